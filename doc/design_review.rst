@@ -1,0 +1,189 @@
+Soroti-RCU design review
+========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it and recomputing its budgets. Each row below is a fault that was shown with a failing
+case, together with the change made to the plan or the reason for none, and the test or run that
+covers it. The pad counts, the die size, the bank addressing, the fill rate and the port budgets
+were recomputed as well and held. Their derivations are in the Soroti-RCU plan, Sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - PIX_DATA changed only on falling edges and was 0 between lines, so the first rising edge of
+       PIX_CLK sampled 0 and the last pixel of a line was never sampled. Driving pixel 0 with that
+       rising edge instead left no time against the 70 ns budget.
+     - high
+     - A line starts in the low half of the CLK/18 divider. Pixel 0 is driven 9 CLK cycles before
+       the first rising edge, a line of N pixels has N rising edges, and the least useful
+       FACET_DELAY is 8.
+     - ``+test=workload`` and ``+test=beamdetect``, whose laser model checks pixel 0 at the first
+       rising edge and the last pixel at edge N of every line and measures the beam-detect
+       latency.
+   * - DR-2
+     - A prefetch for the block past a line's end still waited in a slot when the next line
+       evicted that slot. The late fill named only station and slot and was written as the new
+       strip.
+     - high
+     - A slot that waits for a fill is never a victim. The fill header names the row pair and
+       column block, a fill that matches no waiting tag is dropped and counted, and no prefetch
+       passes the line's last block.
+     - ``+test=packets``, with lines that end a few pixels into a block, a slow sender and
+       unmatched fills, pixel-exact against the model.
+   * - DR-3
+     - After a long stall beam 0, which won ties, ran two blocks ahead of beam 1. The blocks that
+       had to stay cached needed 12 strips in 8 slots, and beam 0's miss blocked stage 1, so no
+       slot was ever freed.
+     - high
+     - The beams take turns, the beam in front is held at most one block ahead, a lookup that finds
+       no free slot lets the other beam's lookups pass, and a prefetch without a slot is retried.
+     - ``+test=workload``, with odd starting rows and a stall of all four stations of about
+       10 us that drains every FIFO.
+   * - DR-4
+     - After RST_N in mid-traffic the sender resumed mid-packet and the parser read pixel words as
+       headers. A request cut after two beats left the store two beats out of step, and a fill
+       from before the reset could land in a reused slot.
+     - high
+     - RST_N also resets the tile sender and the tile store, which restart at a packet boundary.
+       The store discards a request cut short, and fills carry their strip identity (DR-2).
+     - ``+test=resets``, with RST_N during a fill and during a request, then a tile word and a
+       request in the first cycle after each domain leaves reset.
+   * - DR-5
+     - A beam was chosen at stage 0 by free FIFO space but wrote its code at stage 6. With 63 of
+       64 entries in use, six codes entered the pipeline and five were lost.
+     - medium
+     - Each beam starts pixels against a credit counter that holds the FIFO depth less its occupancy
+       and the codes in flight.
+     - tests/unit/station_front_tb.sv (both FIFOs near full with back-to-back hits) and the pixel
+       comparison of ``+test=workload``.
+   * - DR-6
+     - One underrun, a bouncing beam detect or a register write in mid-line shifted every later
+       line. The late code became pixel 0 of the next line, a bounce advanced the facet counter
+       twice, the pipeline and the modulator took different line lengths, and a wide start value
+       could be torn.
+     - medium
+     - FIFO entries carry a line-start bit. A late code is dropped and the FIFO is read up to the
+       next line start. Beam detect is ignored for BD_HOLDOFF cycles after an accepted edge.
+       Staged registers take effect only at a page start or through a commit (R2-3).
+     - ``+test=beamdetect`` (a bounced edge, an underrun forced by holding off the sender),
+       ``+test=config`` (writes in mid-line) and tests/unit/facet_modulator_tb.sv.
+   * - DR-7
+     - Memory BIST was started while printing. A fill write met the change of A_BIST_EN, which the
+       SRAM forbids, and BIST then overwrote banks whose tags stayed valid and cleared the
+       screens.
+     - medium
+     - A start is accepted only with every station disabled, no fill outstanding and the parser
+       between packets, and is otherwise reported as refused. A_MEN and A_BIST_MEN are low for one
+       cycle on each side of an A_BIST_EN change. At the end the tags are cleared and the screens
+       are marked unloaded.
+     - ``+test=bist`` (a start while printing is refused, a start after disabling runs and passes
+       over JTAG, printing resumes after a screen reload), also on the final netlist.
+   * - DR-8
+     - SCAN_EN was held by case analysis in every mode. Sign-off rejects an inserted enable held at
+       one value, and the enable's own paths and the capture cycle went untimed.
+     - medium
+     - Scan mode holds only TEST_MODE at 1, and SCAN_EN is an input timed against CLK at 40 ns.
+     - The scan-mode constraints in the early sign-off run on the placed database, and the full
+       sign-off run in scan mode.
+   * - DR-9
+     - The core supply pairs were not centered. At least twelve pads lay on one side of the north
+       pair and sixteen on one side of the south pair.
+     - medium
+     - On north, south and west the pair sits in slots 11 and 12, with ten pads on each side.
+     - scripts/check_floorplan.py, which holds the pad sides and order.
+   * - DR-10
+     - The beam-detect target was measured at the RTL ports. The pads add about 0.6 to 0.8 cycle,
+       so a bench figure of 7 could be 7.8 cycles at the pads.
+     - low
+     - The bench limit stays at 7 and the design gives at most D + 6 at the ports (Soroti-RCU
+       plan, Beam-detect latency). A script adds the timed input and output pad delays to the
+       bench figure.
+     - Open until the chip is routed. The pad-delay script then runs in ``make signoff``.
+   * - DR-11
+     - A tile FIFO of 16 words left about five words beyond the almost-full threshold for the
+       sender's reaction.
+     - low
+     - 32 words with the threshold at 20 (Soroti-RCU plan, Tile FIFO threshold).
+     - ``+test=bist``, in which tile words arrive while the parser is held and the sender reacts
+       at its slowest allowed time.
+   * - DR-12
+     - With OCV and a scan flip-flop's setup, the wire from a band SRAM to its capture flip-flop
+       has about 1.45 ns, not the 1.6 ns first stated.
+     - low
+     - Figure corrected (Soroti-RCU plan, SRAM read). The capture flip-flops sit beside the macro
+       pins.
+     - Open until the chip is routed. Routed timing of the SRAM read paths at the slow corner then
+       covers it, and placed timing checks them before.
+   * - DR-13
+     - The locked cell ceiling of 62,000 is twice the planned 31,000, and with the size check's
+       ratio of 1.5 a netlist of up to 93,000 cells would pass.
+     - medium, not adopted
+     - The limit is a ceiling, because synthesis settings alone move the count by about half. The
+       planned size is reached with BEAM_FIFO_DEPTH, and the count is recorded at every synthesis.
+     - The cell count and BEAM_FIFO_DEPTH in the runs table (runs/README.rst) at every synthesis.
+
+A second review of the revised plan found the five cases below. Each held for the plan, and the
+specification adopts a fix for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The beams had already started a further line when the host disabled the station at the
+       end of page 1 and enabled it for page 2. Nothing emptied the FIFOs or cleared the tags, so
+       page 2 began with codes of page 1 and could hit on its strips.
+     - high
+     - Enabling a station starts a page. The station waits for its outstanding fills, then clears
+       its tags, FIFOs, skip counts and facet counter and loads its staged values. The first beam
+       detect of a page is accepted only with both FIFOs full.
+     - ``+test=config`` (two pages back to back, the second pixel-exact against the model) and
+       tests/unit/station_front_tb.sv (a page start with fills outstanding).
+   * - R2-2
+     - The pixel-rate widths covered one line of 8,192 pixels, but the starting value of d3x is
+       also stepped by a per-line increment of the same resolution. Over 3,300 steps per beam on
+       an 11-inch page the error at the last line reached about 34 pixels.
+     - high
+     - Starting values and per-line increments are widened, to 56 fraction bits for d3x, which
+       keeps the last line of 6,600 within 1/64 pixel (Soroti-RCU plan, Displacement widths).
+     - tests/unit/station_front_tb.sv, in which the last line of a 6,600-line page is checked
+       against a real-valued calculation.
+   * - R2-3
+     - A commit of a new line length arrived after the displacement engine had started the next
+       line but before the modulator had. The modulator took the new length one line early, read
+       the head of the following line as the end of the current one and then discarded a line.
+     - medium
+     - A commit applies at the displacement engine's next line pair start and marks the first
+       entries of that line. The modulator applies the new values at the marked entry.
+     - ``+test=config`` (a commit while the FIFOs hold the next line) and
+       tests/unit/facet_modulator_tb.sv.
+   * - R2-4
+     - A tile store that held REQ_READY low until each strip was sent and began every strip 2 us
+       after its request met the stated rules, yet twelve strips took 31.9 us against 10.0 us of
+       beam time per block. A store that took all twelve at once could not meet the 2 us bound for
+       the last one.
+     - high
+     - The tile store accepts at least twelve outstanding requests, the 2 us bound applies to a
+       request that finds the store idle, and queued strips follow back to back.
+     - ``+test=workload``, whose tile store model keeps to these rules at their limits and must
+       give no underrun.
+   * - R2-5
+     - The conditions for a BIST start were checked only when it was accepted. Packets that
+       arrived during the run lost their screen and fill writes to the BIST port, the tags still
+       became valid, and at the end the screen was marked unloaded while the station was enabled.
+     - medium
+     - While BIST runs, the parser stops at a packet boundary. Words wait in the tile FIFO,
+       TILE_AFULL stops the sender, and parsing resumes after the tags are cleared.
+     - ``+test=bist``, with screen, enable and fill packets sent during a run.

@@ -1,0 +1,563 @@
+Soroti-RCU interface specification
+==================================
+
+Soroti-RCU takes tiles of four gray source planes (C, M, Y, K) on the tile port, resamples each plane
+along displacement curves that cancel skew, bow and magnification error, halftones the result and
+sends two beams of 2-bit pulse-width codes per station to the laser drivers. Strips of source rows
+are requested on the request port when a station's band cache misses. Configuration arrives as
+packets on the tile port. Status and memory BIST are reached through JTAG.
+
+This document states what is seen at the ports and in the registers. The plan (Soroti-RCU plan)
+derives the sizes and margins and describes the units.
+
+Ports
+-----
+
+Every signal pad is a 3.3 V IHP SG13G2 I/O cell. Inputs are sampled on the rising edge of the clock
+named in the table. Outputs are registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - CLK
+     - in
+     - south
+     - (115 MHz)
+     - Core clock.
+   * - RST_N
+     - in
+     - south
+     - async
+     - Chip reset, low active.
+   * - TEST_MODE
+     - in
+     - south
+     - static
+     - 1 selects scan test.
+   * - SCAN_EN
+     - in
+     - south
+     - CLK
+     - Scan shift enable, used only with TEST_MODE = 1.
+   * - IRQ
+     - out
+     - south
+     - CLK
+     - Interrupt, high active.
+   * - REQ_CLK
+     - out
+     - south
+     - CLK/2
+     - Forwarded request clock.
+   * - REQ_DATA[7:0]
+     - out
+     - south
+     - REQ_CLK
+     - Request beat, changes on the falling edge of REQ_CLK.
+   * - REQ_VALID
+     - out
+     - south
+     - REQ_CLK
+     - High through every beat of a request.
+   * - REQ_READY
+     - in
+     - south
+     - REQ_CLK
+     - The receiver takes the beat at a rising edge of REQ_CLK with REQ_READY high.
+   * - TILE_CLK
+     - in
+     - west
+     - (100 MHz)
+     - Forwarded tile clock.
+   * - TILE_DATA[15:0]
+     - in
+     - west
+     - TILE_CLK
+     - Tile word.
+   * - TILE_VALID
+     - in
+     - west
+     - TILE_CLK
+     - TILE_DATA holds a word.
+   * - TILE_AFULL
+     - out
+     - west
+     - TILE_CLK
+     - Tile FIFO almost full. The sender synchronizes it.
+   * - BD_C, BD_M, BD_Y, BD_K
+     - in
+     - north, east
+     - async
+     - Beam detect, rising edge.
+   * - PIX_CLK_C, _M, _Y, _K
+     - out
+     - north, east
+     - CLK/18
+     - Pixel clock. The laser driver samples on its rising edge.
+   * - PIX_DATA_x[3:0]
+     - out
+     - north, east
+     - PIX_CLK_x
+     - [1:0] beam 0 code, [3:2] beam 1 code. Changes on the falling edge of PIX_CLK_x.
+   * - TCK
+     - in
+     - north
+     - (10 MHz)
+     - JTAG clock.
+   * - TMS, TDI
+     - in
+     - north
+     - TCK
+     - JTAG mode select and data in, sampled on the rising edge.
+   * - TDO
+     - out
+     - north
+     - TCK
+     - JTAG data out, changes on the falling edge.
+   * - TRST_N
+     - in
+     - north
+     - async
+     - TAP reset, low active.
+
+Stations C and M face north, Y and K face east. The pad order is given in the plan.
+
+In scan test (TEST_MODE = 1) TILE_DATA[3:0] are the scan inputs of chains 0 to 3, and
+PIX_DATA_C[0], PIX_DATA_M[0], PIX_DATA_Y[0] and PIX_DATA_K[0] are their scan outputs.
+
+Clocks and resets
+-----------------
+
+CLK, TILE_CLK and TCK are asynchronous to one another. REQ_CLK and PIX_CLK_x are divided from CLK
+and leave the chip with their data. They clock nothing inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - RST_N low
+     - Resets the CLK and TILE_CLK domains (asynchronous assertion, synchronous release in each domain).
+       While either domain is in reset, TILE_AFULL is 1, REQ_VALID, REQ_CLK, IRQ, PIX_CLK_x and
+       PIX_DATA_x are 0, and tile words are dropped. After release every register holds its reset
+       value: stations disabled, tags invalid, FIFOs empty, counters zero, screens unloaded. The TAP
+       keeps its state and its instruction.
+   * - TRST_N low
+     - Resets the TAP alone: Test-Logic-Reset state, instruction IDCODE. Stations, ports and BIST keep
+       running. A BIST run in progress completes and its result waits for the next MBIST read.
+
+The board also resets the tile sender and the tile store with RST_N, so both restart at a packet
+boundary with no request outstanding. A request cut short by reset is discarded by the store.
+
+No port accepts a transfer while the logic behind it is in reset. The tile port accepts a word in
+the first TILE_CLK cycle in which TILE_AFULL is 0 after reset. The request port can start a request
+in the first REQ_CLK cycle after reset. The TAP accepts TMS in the first TCK cycle after TRST_N
+rises. An MBIST start shifted in while the CLK domain is in reset is refused, and a STATUS read at
+that time returns VALID = 0.
+
+Tile port
+---------
+
+A word is taken on each rising edge of TILE_CLK with TILE_VALID high. Words enter a FIFO of 32
+words that crosses into the CLK domain. TILE_AFULL is 1 while the write side counts 20 or more words
+in the FIFO (its count lags the read side, so it errs toward full). The sender must stop within 4
+TILE_CLK cycles of seeing TILE_AFULL through its own synchronizer. TILE_AFULL is registered, so it
+follows the count one TILE_CLK cycle later. A word that arrives with the FIFO
+full is dropped and sets IRQ_STATUS.TILE_OVERFLOW.
+
+Packets follow one another without gaps or padding. The first word of a packet is a header whose
+bits [15:14] give its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Words
+   * - 01
+     - Strip fill
+     - 2 header words, 65 data words
+   * - 10
+     - Register write
+     - 1 header word, 1 data word
+   * - 11
+     - Screen write
+     - 1 header word, 2 data words
+   * - 00
+     - Invalid
+     - The word is skipped and IRQ_STATUS.PARSE_ERROR is set.
+
+Strip fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - 0
+     - [15:14] 01, [13:12] station (0 C, 1 M, 2 Y, 3 K), [11:9] slot, [8:2] column block, [1:0] 0
+   * - 1
+     - [15:12] 0, [11:0] row pair
+   * - 2 + k, k = 0 to 64
+     - [7:0] pixel (64 × column block + k) of row 2 × row pair, [15:8] the same pixel of row
+       2 × row pair + 1
+
+A fill is accepted when the station's tag of that slot is waiting for a fill with the same row
+pair and column block. Otherwise every word of it is dropped, the station's FILL_DROPPED counter
+increments and IRQ_STATUS.FILL_DROPPED is set. An accepted fill writes word k − 1 of the slot in
+both banks on data word k (k = 1 to 64), and the tag becomes valid after the last word.
+
+Register write: word 0 is [15:14] 10, [13:11] target (0 to 3 station C, M, Y, K, 4 global),
+[10:8] 0, [7:0] address. Word 1 is the data. A write to target 5 to 7 sets IRQ_STATUS.PARSE_ERROR.
+A write to an undefined address is ignored.
+
+Screen write: word 0 is [15:14] 11, [13:12] station, [11:8] 0, [7:0] position (16 × (line mod 16)
++ (x mod 16)). Word 1 holds threshold 0 in [7:0] and threshold 1 in [15:8], word 2 threshold 2 in
+[7:0]. A screen write to an enabled station is ignored and sets IRQ_STATUS.PARSE_ERROR. A write to
+position 255 sets the station's SCREEN_LOADED flag.
+
+While memory BIST runs, the parser stops at the next packet boundary. Words wait in the tile FIFO
+and TILE_AFULL stops the sender. Parsing resumes after BIST has cleared the tags.
+
+Request port
+------------
+
+A request names one strip in three beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - REQ_DATA
+   * - 0
+     - [7:6] station, [5:3] slot, [2:0] column block [6:4]
+   * - 1
+     - [7:4] column block [3:0], [3:0] row pair [11:8]
+   * - 2
+     - [7:0] row pair [7:0]
+
+REQ_CLK toggles on every CLK rising edge outside reset. REQ_DATA and REQ_VALID change only on the CLK
+edge on which REQ_CLK falls. A beat moves at a rising edge of REQ_CLK with REQ_VALID and REQ_READY
+both high. REQ_VALID stays high from the first beat to the last, and may stay high into the next
+request. The chip samples REQ_READY on the CLK edge on which REQ_CLK rises, which gives the receiver
+two CLK cycles (17.39 ns) from a REQ_CLK rising edge to a valid REQ_READY at the pin less the
+8.0 ns input budget. Stations are served round robin, one whole request at a time.
+
+The tile store answers requests in order with a strip fill of the same station, slot, row pair and
+column block. It accepts at least twelve outstanding requests without holding REQ_READY low, and
+may hold REQ_READY low beyond that. The
+first word of a strip follows the last beat of its request within 2 us when the store is idle, and
+queued strips follow back to back at one word per TILE_CLK.
+
+Laser ports
+-----------
+
+Each station sends two beams of one facet together on PIX_CLK_x and PIX_DATA_x. Beam 0 prints the
+even output lines (0, 2, 4 ...) and beam 1 the odd ones. Lines hold LINE_LAST + 1 pixels.
+
+BD_x passes through a two-stage synchronizer and an edge detector. Call s the CLK edge at which the
+first synchronizer stage samples BD_x high after a low sample. An edge is accepted when the station
+is enabled, the modulator is idle (no line or start delay in progress), the holdoff has run out, and
+(for the first edge of a page) both beam FIFOs are full. Other edges are ignored. A facet counter
+then selects delay D = FACET_DELAY[facet] and counts facets modulo
+FACETS + 1. The first accepted edge of a page is facet 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLK edge
+     - PIX_CLK_x
+     - PIX_DATA_x
+   * - s + D − 4 + 18i (i = 0 to LINE_LAST)
+     - 0
+     - codes of pixel i
+   * - s + D + 5 + 18i
+     - 1
+     - unchanged
+   * - s + D + 14 + 18 × LINE_LAST
+     - 0
+     - 0
+
+PIX_CLK_x and PIX_DATA_x stay 0 between lines, while the station is disabled, and in reset. The
+first rising edge of PIX_CLK_x at the port therefore comes D + 5 cycles after s, or D + 6 cycles
+after the BD_x edge at the port at most, before pad delays. Beam detect edges are ignored for
+BD_HOLDOFF cycles after an accepted edge.
+
+Beam FIFOs and underruns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beam FIFO holds BEAM_FIFO_DEPTH entries of a 2-bit code, a line-start bit (first pixel of a
+line) and a commit mark (first pixel of the first line after a commit). The modulator keeps a skip
+count for each FIFO, zero at page start, and applies these rules in every CLK cycle:
+
+1. With skip above zero and the FIFO not empty, the head entry is discarded and skip decreases by
+   one.
+2. Between the last pixel of a line and pixel 0 of the next, with skip at zero, a head entry that is
+   not a line start is discarded.
+3. At the edge that drives pixel i, the head entry is sent and removed when skip is zero, the FIFO
+   is not empty and the head's line-start bit equals (i = 0). Otherwise code 0 is sent and the
+   FIFO's underrun counter increments. Skip then increases by one if the FIFO was empty or skip was
+   above zero (rule 1 removes one entry in the same cycle, so skip is unchanged in that case).
+
+A code that misses its slot is therefore dropped when it arrives, and one error never shifts a later
+line. The underrun counters saturate at 65535 and are cleared only by RST_N.
+
+Registers
+---------
+
+Registers are written by register-write packets. They are read only through the JTAG STATUS
+register. Unlisted bits read and reset as 0.
+
+Station registers (target 0 to 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - CTRL
+     - [0] ENABLE
+     - 0
+     - Writing 1 while 0 starts a page. Writing 0 disables the station at once.
+   * - 0x01
+     - COMMIT
+     - none
+     - 
+     - Any write requests a commit of the staged values.
+   * - 0x02
+     - LINE_LAST
+     - [12:0]
+     - 0
+     - Index of a line's last pixel (pixels per line less one).
+   * - 0x03
+     - FACETS
+     - [2:0]
+     - 0
+     - Facets per polygon less one.
+   * - 0x04
+     - BD_HOLDOFF
+     - [15:0]
+     - 0
+     - CLK cycles in which beam detect is ignored after an accepted edge.
+   * - 0x08 to 0x0F
+     - FACET_DELAY[0..7]
+     - [15:0]
+     - 8
+     - CLK cycles from beam detect to pixel clock start (D above). Values below 8 are not supported
+       and act as 8.
+   * - 0x10 to 0x4F
+     - DISPLACEMENT
+     - 16 × 64
+     - 0
+     - Starting values and per-line increments, 4 words each (below).
+
+All station registers but CTRL and COMMIT are staged. Staged values take effect at a page start, or
+after a COMMIT write at the next line pair that the displacement engine starts while no earlier
+commit is still waiting at the modulator. The first pixel of each beam's line at that point carries
+the commit mark. The modulator applies the new LINE_LAST, FACETS, BD_HOLDOFF and FACET_DELAY at the
+accepted beam-detect edge whose beam 0 head entry is marked, or, if that entry was discarded, at the
+next accepted edge.
+
+Page start: when ENABLE goes from 0 to 1, the station waits until no fill of its own is
+outstanding, then clears its tags, beam FIFOs, skip counts and facet counter, loads its staged
+values and starts the first line pair. Enabling a station whose SCREEN_LOADED flag is 0 is refused: ENABLE stays
+0 and IRQ_STATUS.ENABLE_REFUSED is set. Disable stops the displacement engine and the laser outputs at once. Requests
+already made are still answered, and their fills are accepted or dropped by the usual rule.
+
+Displacement register j (j = 0 to 15) occupies addresses 0x10 + 4j to 0x13 + 4j, least significant
+word first. The value is the two's complement number in the register's low W bits, times 2^−F.
+Higher bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - Name
+     - W
+     - F
+   * - 0, 4
+     - X0, Y0 (position of pixel 0 of line 0, source pixels)
+     - 58
+     - 44
+   * - 1, 5
+     - DX0, DY0 (first difference)
+     - 48
+     - 44
+   * - 2, 6
+     - D2X0, D2Y0 (second difference)
+     - 49
+     - 48
+   * - 3, 7
+     - D3X0, D3Y0 (third difference)
+     - 57
+     - 56
+   * - 8 to 15
+     - IX0 to ID3Y0, per output line increments of registers 0 to 7, in the same order
+     - as register j − 8
+     - as register j − 8
+
+Global registers (target 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - IRQ_ENABLE
+     - [7:0]
+     - 0
+     - Enable of each IRQ_STATUS bit.
+   * - 0x01
+     - IRQ_STATUS
+     - [7:0]
+     - 0
+     - Sticky event flags, write one to clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IRQ_STATUS bit
+     - Name
+     - Set by
+   * - 0
+     - UNDERRUN
+     - Reserved for a sticky beam FIFO underrun flag. Reads 0.
+   * - 1
+     - FILL_DROPPED
+     - A fill that matched no waiting tag.
+   * - 2
+     - PARSE_ERROR
+     - An invalid header, an unknown target, or a screen write to an enabled station.
+   * - 3
+     - TILE_OVERFLOW
+     - A tile word that found the FIFO full.
+   * - 4
+     - BIST_DONE
+     - The end of a memory BIST run.
+   * - 5
+     - ENABLE_REFUSED
+     - An enable of a station without a loaded screen.
+
+IRQ is registered and equals the OR of IRQ_STATUS AND IRQ_ENABLE. A set event and a clearing write in
+the same cycle leave the bit set.
+
+Resampling
+----------
+
+Displacement. For output line L (beam L mod 2) the engine holds four values per axis. At a page start
+or commit the starting values are S for line 0 (relative to the commit, see above) and S + I for line 1,
+and each later line of a beam adds 2I, exactly, in the staged widths. At pixel 0 the pixel-rate
+registers take the starting values rounded down to 44 fraction bits. After each pixel,
+x ← x + dx, dx ← dx + d2x and d2x ← d2x + d3x, all from the values before the step, and the same for
+y. The source position of a pixel is (x, y) rounded down to 1/32 pixel, giving a column c and row r
+(the integer parts taken modulo 8192) and fractions fx and fy in 1/32.
+
+Band cache. Bank 0 holds even source rows and bank 1 odd rows. A slot holds one strip: 64 columns of
+one row pair, with word k of the slot holding pixels k and k + 1 of the column block. Pixel (r, c)
+uses column block c div 64, word c mod 64, and row pair r div 2 in bank r mod 2. When r is odd, the
+bottom row r + 1 comes from row pair (r + 1) div 2 in bank 0. A pixel leaves the cache when both strips are
+valid in the cache. Misses and prefetches raise requests. The order of requests is free, and
+verification must not depend on it.
+
+Interpolation. With left and right pixels a, b of the top row and c, d of the bottom row:
+top = a(32 − fx) + b·fx, bottom = c(32 − fx) + d·fx, v = top(32 − fy) + bottom·fy, and
+gray = (v + 512) div 1024.
+
+Halftone. The screen word at position 16 × (L mod 16) + (i mod 16), for pixel i of line L, holds
+thresholds t0, t1 and t2. The code is the number of thresholds that gray exceeds.
+
+JTAG
+----
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x150C2001 (selected after TAP reset)
+   * - MBIST
+     - 1000
+     - 16 bits
+   * - STATUS
+     - 1001
+     - 185 bits
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+Data registers shift least significant bit first.
+
+MBIST: Update-DR with bit 0 set requests a start. Capture-DR loads [0] RUNNING, [1] DONE, [2] REFUSED,
+[3] PASS (done without a fail), [15:4] FAIL for SRAMs 0 to 11 (band SRAMs 2s and 2s + 1 are banks 0
+and 1 of station s, SRAM 8 + s is the screen of station s). DONE and the FAIL bits stay until the
+next accepted start. A start is accepted only while every station is disabled, no station has a fill
+outstanding and the parser is between packets. Otherwise REFUSED is set. A start during a run is
+ignored.
+
+STATUS: Capture-DR loads a snapshot of the CLK-domain status taken at the last Update-IR that
+selected STATUS or the last Update-DR while STATUS was selected. Bit 0 is VALID (the snapshot
+completed), bits [8:1] IRQ_STATUS, then for each station in the order C, M, Y, K: UNDERRUN0 (16),
+UNDERRUN1 (16), FILL_DROPPED (8, saturating) and STATE (4: [0] ENABLE, [1] SCREEN_LOADED, [2] page
+start waiting for fills, [3] commit waiting).
+
+Memory BIST
+-----------
+
+A run tests the eight band SRAMs in parallel and then the four screen SRAMs, at speed, with March
+C− (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) on all-zero and all-one words. Around every change of
+A_BIST_EN the SRAM enables A_MEN and A_BIST_MEN are low for one cycle on each side. At the end every
+tag is cleared, every SCREEN_LOADED flag is cleared and IRQ_STATUS.BIST_DONE is set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Fill write and lookup on one bank in one cycle
+     - The fill write goes first. The lookup waits a cycle.
+   * - Two beams miss on one strip
+     - One request is made. The second lookup finds the tag waiting and waits for the same fill.
+   * - A fill for a slot that is being evicted
+     - A slot waiting for a fill is never a victim. A fill that no longer matches its tag is dropped
+       and counted.
+   * - Register written mid-line
+     - Staged. It takes effect only through a commit or a page start.
+   * - COMMIT written while an earlier commit waits
+     - The second commit applies at a later line pair, after the modulator has applied the first.
+   * - Beam detect during the start delay or a line
+     - Ignored.
+   * - Beam detect within the holdoff
+     - Ignored.
+   * - Enable during outstanding fills
+     - The page start waits for them.
+   * - MBIST start while printing or filling
+     - Refused.
+   * - Tile packets during BIST
+     - Held in the tile FIFO until BIST ends.
+   * - Screen write to an enabled station
+     - Ignored, PARSE_ERROR set.
+   * - Clearing write to IRQ_STATUS as the event recurs
+     - The bit stays set.
+   * - Two stations with requests ready
+     - Round robin. The order is free.

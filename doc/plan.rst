@@ -1,0 +1,778 @@
+Soroti-RCU plan
+===============
+
+Soroti-RCU is the registration-correction image path of a 600 dpi tandem color laser printer. Four
+identical stations (C, M, Y, K) resample their gray toner planes along displacement curves that
+cancel skew, bow and magnification error, halftone the result against a 16x16 screen and drive two
+laser beams each. Source strips are requested on the request port (south) and arrive, together with
+configuration packets, on the tile port (west). Each station's pulse-width codes leave with their
+own pixel clock, on the north edge for C and M and on the east edge for Y and K.
+
+The chip is one flat IHP SG13G2 design at 115 MHz with about 31,000 cells, twelve SRAMs and 88 pads.
+It is implemented as the single level ``soroti``, with the top module ``soroti_chip`` (pads and
+core) and the core module ``soroti_core``. The four stations face two different die edges, so a
+hardened station would be needed in two orientations. The flat layout avoids that and keeps one
+timing and one IR analysis. What is seen at the ports and in the registers is specified in the
+Soroti-RCU interface specification.
+
+Station
+-------
+
+All station logic runs on CLK. The two beams of a station share one pipeline and take turns at
+stage 0. Beam 0 prints the even output lines and beam 1 the odd ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - 0
+     - displacement engine
+     - The beam whose turn it is steps its forward differences and sends a source position
+       (sx, sy) in 1/32 pixel to the lookup, provided it has credit.
+   * - 1
+     - band cache lookup
+     - Each bank compares the position with its eight tags and drives its address in the same
+       cycle. A miss holds the pixel here and raises a request.
+   * - 2
+     - band SRAM read
+     - Both banks read. The data is captured in flip-flops beside the macro pins.
+   * - 3
+     - interpolator
+     - Two horizontal interpolations (top and bottom row) with fx.
+   * - 4
+     - interpolator
+     - Vertical interpolation with fy and rounding to an 8-bit gray value.
+   * - 3, 4
+     - halftone
+     - Screen SRAM read at (line mod 16, x mod 16), addressed from the stage 2 registers and
+       captured beside the macro.
+   * - 5
+     - halftone
+     - The gray value against the three thresholds gives the 2-bit code.
+   * - 6
+     - beam FIFO write
+     - The code enters its beam's FIFO with the line-start bit and the commit mark.
+
+A beam starts a pixel only while its credit counter is above zero. The counter is loaded with
+BEAM_FIFO_DEPTH at a page start, falls when the beam starts a pixel and rises when the modulator
+removes an entry. It therefore equals the depth less the occupancy and the codes in flight, and a
+FIFO never overfills. A beam that has reached the column block after the other beam's block is held
+until the other beam catches up. The displacement engine starts a new line pair only after both
+beams have finished their previous lines, so that a commit takes effect at the same line pair for
+both beams.
+
+Bank 0 holds even source rows and bank 1 odd rows. A word holds pixels x and x + 1 of one row, so
+one read of each bank gives the 2x2 neighborhood. The bank address is the strip slot times 64 plus
+the column. Each bank has eight tags (row pair, column block, valid, fill pending) and does its own
+lookup, because for an odd top row the two rows come from adjacent row pairs. When no slot can be
+allocated for a miss, the other beam's lookups go ahead. When a beam enters a column block, the
+cache prefetches the strips of the next block, never past the line's last block, and retries a
+prefetch that found no free slot. A slot that waits for a fill is never a victim, nor is a strip
+that the current block of either beam uses. The current blocks of the two beams need at most six
+strips (three row pairs each), so eight slots always leave room to make progress.
+
+A strip fill carries 65 pixels of both rows of a row pair, one pixel of each row per word. Both
+banks therefore take one write per fill word, which is at most one per CLK cycle, and fill writes
+go ahead of lookups. A fill that matches no waiting tag is dropped and counted.
+
+The facet modulator synchronizes BD_x in two flip-flops and detects its rising edge. A facet
+counter selects one of eight start delays. A line starts in the low half of the CLK/18 divider, so
+that pixel 0 is driven 9 CLK cycles ahead of the first rising edge of PIX_CLK_x. The path from the
+synchronizer input to the PIX_CLK_x output register has at most five register stages. Edge timing,
+the FIFO read rules and underrun counting are given in the Soroti-RCU interface specification,
+Laser ports.
+
+Enabling a station starts a page. The station waits until none of its fills is outstanding, then
+clears its tags, beam FIFOs, skip counts and facet counter, loads its staged registers and starts
+the first line pair. The first beam-detect edge of a page is accepted only with both FIFOs full, so
+every page begins with the full FIFO cover. A commit is taken by the displacement engine at the
+start of a line pair, and the first entry of each beam's line at that point carries the commit mark.
+The modulator applies the new line length, facet count, holdoff and delays at the beam-detect edge
+for the marked entry, so the engine and the modulator change at the same line.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Work
+   * - station registers
+     - ``station_regs``
+     - CLK
+     - Staged registers, CTRL, COMMIT, SCREEN_LOADED, page start sequencing
+   * - station front end
+     - ``station_front``, ``displacement_engine``, ``band_cache``
+     - CLK
+     - Beam turns and credits, forward differences, tags, lookup, fill writes, miss queue,
+       prefetch
+   * - interpolator
+     - ``interpolator``
+     - CLK
+     - Bilinear interpolation with 5-bit fractions
+   * - halftone
+     - ``halftone``
+     - CLK
+     - Screen SRAM and threshold compare
+   * - beam FIFOs
+     - ``beam_fifo``
+     - CLK
+     - Two per station, BEAM_FIFO_DEPTH entries of code, line-start bit and commit mark, in
+       flip-flops
+   * - facet modulator
+     - ``facet_modulator``
+     - CLK
+     - Beam detect, facet delays, pixel clock, underrun counters
+   * - tile port
+     - ``tile_port``, ``async_fifo``
+     - TILE_CLK, CLK
+     - Input registers, a 32-word FIFO with Gray pointers, TILE_AFULL from the write side
+   * - packet parser
+     - ``packet_parser``
+     - CLK
+     - Strip fills to the fill bus, register and screen writes to the stations and global
+       registers, stop at a packet boundary while memory BIST runs
+   * - fill bus
+     - ``fill_bus``
+     - CLK
+     - Registered broadcast of fill words, one more register at each station's entry
+   * - request port
+     - ``request_port``
+     - CLK
+     - Round robin over the four miss queues, three beats a request, REQ_CLK divider
+   * - global registers
+     - ``global_regs``
+     - CLK
+     - IRQ_ENABLE, IRQ_STATUS and the IRQ register
+   * - memory BIST
+     - ``mbist``
+     - CLK
+     - March C- at speed, eight band SRAMs in parallel, then four screen SRAMs
+   * - JTAG TAP
+     - ``jtag_tap``
+     - TCK
+     - IEEE 1149.1 TAP with handshake synchronizers to and from CLK
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Wrapper
+     - Count
+     - Size (um)
+     - Clock to output, slow corner
+     - Use
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - ``sram_512x16``
+     - 8
+     - 236.80 x 191.34
+     - 6.25 ns
+     - Band banks 0 and 1 of each station (``u_bank0``, ``u_bank1``)
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``sram_256x32``
+     - 4
+     - 416.64 x 118.78
+     - 5.13 ns
+     - Halftone screen of each station (``u_screen``), three thresholds in bits 23:0
+
+Each wrapper holds one macro as ``u_macro``, ties A_DLY high and brings the BIST port out to the
+BIST controller. Read data is captured by flip-flops beside the macro pins with no logic between,
+and BIST reads return through the same flip-flops. Macros are found in the netlist by master and by
+their station instance (``u_station_c``, ``u_station_m``, ``u_station_y``, ``u_station_k``).
+Clock gates (``clock_gate``, sg13g2_slgcp_1 with its test enable on SCAN_EN), synchronizers
+(``synchronizer``, two flip-flops), reset synchronizers (``reset_synchronizer``) and the clock mux
+(``clock_mux``) are wrappers of one function each.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - CLK
+     - pad, south
+     - 8.695 ns (115 MHz)
+     - Everything but the tile port's write side and the TAP
+   * - TILE_CLK
+     - pad, west
+     - 10 ns
+     - Tile input registers, FIFO write side, TILE_AFULL
+   * - TCK
+     - pad, north
+     - 100 ns
+     - TAP
+   * - REQ_CLK
+     - CLK/2, generated on its output port
+     - 17.39 ns
+     - Request port budgets
+   * - PIX_CLK_C, _M, _Y, _K
+     - CLK/18, generated on their output ports
+     - 156.51 ns
+     - Laser port budgets
+
+CLK, TILE_CLK and TCK are asynchronous to one another. Every crossing between them goes through
+the synchronizer wrapper, the Gray-coded tile FIFO or a handshake. SDC clock names equal their
+source ports. The divided clocks leave the chip beside their data and clock nothing inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Domains
+     - Release
+   * - chip reset
+     - RST_N, low
+     - CLK and TILE_CLK
+     - Asynchronous assertion, synchronous release through one reset synchronizer per domain. The
+       board resets the tile sender and the tile store with the same pin.
+   * - TAP reset
+     - TRST_N, low
+     - TCK
+     - Asynchronous. Stations, ports and BIST keep running.
+
+The two domains of RST_N leave reset at different times, so the tile port holds TILE_AFULL at 1
+until both synchronizers have released. The effect of each reset at the ports is given in the
+Soroti-RCU interface specification, Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - TEST_MODE
+     - SCAN_EN
+     - Clocks timed
+   * - func
+     - 0
+     - 0
+     - CLK, TILE_CLK, TCK, REQ_CLK, PIX_CLK_x
+   * - scan
+     - 1
+     - timed input against CLK
+     - CLK at 40 ns (shift and capture at 25 MHz), TCK
+   * - bist
+     - 0
+     - 0
+     - CLK, TILE_CLK, TCK, REQ_CLK, PIX_CLK_x, with memory BIST running
+
+Pads
+----
+
+Each side has 22 slots. North and south are counted from the west end, east and west from the
+north end. The core supply pair sits in slots 11 and 12 on north, south and west, with ten pads on
+either side, and east carries three pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - North
+     - East
+     - South
+     - West
+   * - 1
+     - TRST_N
+     - IOVDD
+     - IOVDD
+     - TILE_AFULL
+   * - 2
+     - TCK
+     - IOVSS
+     - IOVSS
+     - TILE_DATA[15]
+   * - 3
+     - IOVDD
+     - VDD
+     - IOVDD
+     - TILE_DATA[14]
+   * - 4
+     - IOVSS
+     - VSS
+     - IOVSS
+     - IOVSS
+   * - 5
+     - IOVDD
+     - BD_Y
+     - TEST_MODE
+     - TILE_DATA[13]
+   * - 6
+     - TMS
+     - PIX_DATA_Y[3]
+     - SCAN_EN
+     - TILE_DATA[12]
+   * - 7
+     - TDI
+     - PIX_DATA_Y[2]
+     - IRQ
+     - TILE_DATA[11]
+   * - 8
+     - TDO
+     - PIX_CLK_Y
+     - RST_N
+     - TILE_DATA[10]
+   * - 9
+     - BD_C
+     - PIX_DATA_Y[1]
+     - REQ_READY
+     - TILE_DATA[9]
+   * - 10
+     - PIX_DATA_C[3]
+     - PIX_DATA_Y[0]
+     - CLK
+     - TILE_DATA[8]
+   * - 11
+     - VDD
+     - VDD
+     - VDD
+     - VDD
+   * - 12
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+   * - 13
+     - PIX_DATA_C[2]
+     - BD_K
+     - REQ_CLK
+     - TILE_CLK
+   * - 14
+     - PIX_CLK_C
+     - PIX_DATA_K[3]
+     - REQ_DATA[0]
+     - TILE_VALID
+   * - 15
+     - PIX_DATA_C[1]
+     - PIX_DATA_K[2]
+     - REQ_DATA[1]
+     - TILE_DATA[7]
+   * - 16
+     - PIX_DATA_C[0]
+     - PIX_CLK_K
+     - REQ_DATA[2]
+     - TILE_DATA[6]
+   * - 17
+     - BD_M
+     - PIX_DATA_K[1]
+     - REQ_DATA[3]
+     - TILE_DATA[5]
+   * - 18
+     - PIX_DATA_M[3]
+     - PIX_DATA_K[0]
+     - REQ_DATA[4]
+     - TILE_DATA[4]
+   * - 19
+     - PIX_DATA_M[2]
+     - VDD
+     - REQ_DATA[5]
+     - TILE_DATA[3]
+   * - 20
+     - PIX_CLK_M
+     - VSS
+     - REQ_DATA[6]
+     - TILE_DATA[2]
+   * - 21
+     - PIX_DATA_M[1]
+     - IOVSS
+     - REQ_DATA[7]
+     - TILE_DATA[1]
+   * - 22
+     - PIX_DATA_M[0]
+     - IOVDD
+     - REQ_VALID
+     - TILE_DATA[0]
+
+The sides hold 64 signal pads (31 inputs, 33 outputs), 6 VDD, 6 VSS, 6 IOVDD and 6 IOVSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Cell
+     - Instance name in ``soroti_chip``
+   * - input
+     - sg13g2_IOPadIn
+     - ``pad_<PORT>``, brackets written as ``_N`` (``pad_TILE_DATA_15``)
+   * - output
+     - sg13g2_IOPadOut16mA
+     - ``pad_<PORT>``
+   * - core supply
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - ``pad_vdd_<side><slot>``, ``pad_vss_<side><slot>`` (``pad_vdd_e3``)
+   * - I/O supply
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - ``pad_iovdd_<side><slot>``, ``pad_iovss_<side><slot>`` (``pad_iovss_w1``)
+   * - corner, filler, bond pad
+     - sg13g2_Corner, sg13g2_Filler*, bondpad_70x70
+     -
+
+Side letters are n, e, s and w. Every output drives a 5 pF board load, which is above the 2.1 pF
+limit of sg13g2_IOPadOut16mA at the slow corner (the 30 mA pad allows 2.6 pF), so the outside pin
+of every output pad is listed in the sign-off configuration as a board load beyond the pad's own
+limit. In TEST_MODE, ``soroti_chip`` drives PIX_DATA_x[0] from the scan outputs of the core.
+
+Floorplan
+---------
+
+::
+
+                     north pads:  IO  JTAG  C  VDD VSS  C  M  IO
+       +---------------------------------------------------------------+
+       | keep-out   | TAP |  station C             station M           |
+       | 300 x 300  |     |  bank0 lookup bank1     bank0 lookup bank1 |
+       |------------+     |  screen, halftone, modulator at its pads   |
+  west |                                              +----------------| east
+  IO   |  tile                                        |  station Y     | IO, VDD VSS
+  tile |  port     ===== fill bus, cell channels ===> |                | Y
+  VDD  |  parser                                      |----------------| VDD VSS
+  VSS  |                                              |  station K     | K
+  tile |           BIST   registers                   |                | VDD VSS
+       |                  request port                |                | IO
+       +---------------------------------------------------------------+
+          south pads:  IO  TEST_MODE .. CLK  VDD VSS  REQ_CLK REQ_DATA REQ_VALID
+
+The 300 x 300 um area in the core's northwest corner is kept for the fab's process monitor. It
+carries a placement blockage and routing blockages on Metal1 to Metal5, and only TopMetal1 and
+TopMetal2 cross it. At the planned die size north and west slots 3 to 5 face it. North puts its
+three IO supply pads there and west its IOVSS pad. TILE_DATA[14] and TILE_DATA[13], and the pads in
+slots 1 and 2 beside the corners, escape through the channel between the pad ring and the core.
+
+Stations C and M lie along the north edge east of the keep-out, with the TAP between the keep-out
+and station C. Stations Y and K lie along the east edge. The two banks of a station face each
+other across the channel that holds its tag lookup, so the one-cycle lookup reaches both address
+buses over a short distance. The screen SRAM faces the halftone logic, and the modulator's output
+flip-flops sit at the station's pads. SRAMs are placed in R0 or MX, with their signal pins on
+Metal2 along one long edge, and carry 40 um halos.
+
+The tile port sits at the west center, beside TILE_CLK. The fill bus runs from there through
+standard-cell channels to the four stations and never over a macro, because macros block Metal1 to
+Metal4 and Metal5 carries both the grid straps and the lookup wires. The request port and the CLK
+input sit at the south center. Signals are routed on Metal1 to Metal5 only.
+
+Power grid
+----------
+
+The grid is fed by six VDD and six VSS pads, one pair centered on each of north, south and west and
+three pairs on east. A core ring on TopMetal1 and TopMetal2 in the channel inside the pad ring joins
+them. Standard cells take their supply from Metal1 rails, which are strapped on Metal5 (horizontal).
+The Metal5 straps also cross the vertical Metal4 supply pins of every SRAM and connect to them.
+TopMetal1 (vertical) and TopMetal2 (horizontal) form the mesh
+above. The Metal1 rails and Metal5 straps stop at the keep-out. Strap widths and pitches are set
+from the static IR analysis against the budget below.
+
+Decap cells make up at least 8% of standard-cell area in every 200 um window of placed logic and
+are inserted before detailed routing. Spare groups (flip-flops, NAND, NOR, inverters, a mux and a
+buffer, with inputs tied) make up at least 2% of instances. Every flip-flop must lie within 150 um
+of a group, which a square grid of groups meets with a pitch of at most 150 um x 1.414 = 212 um.
+Over the 1,700 um core that is a 9 x 9 grid at 189 um, of which four positions fall in the
+keep-out and are moved to its edge. The size of a group follows from the instance count at
+placement.
+
+Scan
+----
+
+Scan runs in TEST_MODE on four chains at 25 MHz on CLK. Chain k starts at TILE_DATA[k] and ends at
+PIX_DATA_C[0], PIX_DATA_M[0], PIX_DATA_Y[0] or PIX_DATA_K[0] for k = 0 to 3. The chains are
+balanced and stitched by placement, and chain k ends at its station's pads. No chain ends on
+the first stage of a synchronizer. In TEST_MODE the clock mux wrapper feeds the TILE_CLK tree from
+CLK and the reset synchronizers are bypassed by RST_N, so every scanned flip-flop shifts on CLK.
+TAP flip-flops are not scanned and the TAP stays usable during test. The scan-mode constraints hold
+only TEST_MODE by case analysis and time SCAN_EN as an input against CLK at 40 ns.
+
+Sizes and margins
+-----------------
+
+Nothing below is measured. Figures from runs are recorded in the runs table and the README.
+
+Die and core
+~~~~~~~~~~~~
+
+The die is square and its side is set by the pad ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um
+   * - 22 pads of 80 um
+     - 1,760
+   * - I/O fillers between neighbors (23 gaps)
+     - 30
+   * - pad row
+     - 1,790
+   * - corner cells, 2 x 180
+     - 360
+   * - bond pads and seal-ring offset, 2 x (70 + 70)
+     - 280
+   * - die side
+     - 2,430
+   * - inner edge of the pad ring, 2,430 - 2 x (140 + 180)
+     - 1,790
+   * - channel for the core ring and pin escape, 2 x 45
+     - 90
+   * - core side
+     - 1,700
+
+Fillers separate every pair of neighboring pads, because some of the kit's supply pads break its
+rules where they abut another pad. The core is 2.89 mm², or 2.80 mm² without the keep-out.
+Utilization is the area of the placed standard cells (before decap and filler) and the SRAMs over
+the core area less the keep-out. At 53% the core holds 1.484 mm², of which the SRAMs take
+0.560 mm². The die therefore stays pad-limited while the standard cells take less than 0.924 mm²,
+which is about 30 um² per planned cell with buffers, clock gates and scan flip-flops counted in the
+area. Beyond that, the side is that of a core at 53% utilization plus 730 um for the channel, the
+pad ring, the bond pads and the seal ring, or sqrt((A + 0.560 mm²) / 0.53 + 0.09 mm²) + 0.73 mm for
+a standard-cell area A. The final die size is set at RTL freeze from the utilization measured on
+the placed design.
+
+SRAM read
+~~~~~~~~~
+
+Read data is captured by a scan flip-flop beside the macro in the cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ns)
+     - Band SRAM
+     - Screen SRAM
+   * - period
+     - 8.695
+     - 8.695
+   * - setup uncertainty
+     - -0.26
+     - -0.26
+   * - clock to output at the slow corner, with 5% OCV
+     - -6.56 (6.25 x 1.05)
+     - -5.39 (5.13 x 1.05)
+   * - setup of sg13g2_sdfrbpq_1 at the slow corner
+     - -0.42
+     - -0.42
+   * - left for the wire
+     - 1.45
+     - 2.63
+
+The band read leaves about 1.45 ns for the wire, so the capture flip-flops sit beside the macro
+pins. The stage 1 path ends at the macro's address pins, whose setup at the slow corner is
+negative, so the tag compare, the slot select and the wire to the macro share the whole period
+less the uncertainty.
+
+Fill bandwidth
+~~~~~~~~~~~~~~
+
+At the steepest specified skew of one line per 32 pixels, a 64-pixel column block drifts by two
+source rows. The two beams' 2x2 neighborhoods then span at most five rows, which lie in at most
+three row pairs, so a station needs at most three strips per block. A strip fill is 2 header words
+and 65 data words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - tile words per station and block, 3 x 67
+     - 201
+   * - tile words for four stations
+     - 804
+   * - beam time per block, 64 x 18 x 8.695 ns
+     - 10.0 us
+   * - tile port capacity in that time at 100 MHz
+     - 1,002 words
+   * - tile port load, 804 / 1,002
+     - 80%
+
+When all four stations enter a block together, their twelve requests (three beats each, 52 ns a
+request) are outstanding at once. The tile store answers the first within 2 us and sends the rest
+back to back, so the last strip ends 2.0 + 12 x 0.67 = 10.0 us after the requests. The prefetch
+asks for a block while the beams are still sending the block before, which gives 10.0 us, and a
+full FIFO covers another 10.0 us (below). At a page start the stations can have more than twelve
+requests outstanding together, and the store may then hold REQ_READY low. The first beam detect
+waits for full FIFOs, so the page start absorbs that delay.
+
+Beam FIFO cover
+~~~~~~~~~~~~~~~
+
+A beam takes one code every 18 CLK cycles, so a full FIFO of 64 codes covers 64 x 18 x 8.695 ns =
+10.0 us without a new code. Because the prefetch runs one block ahead, a strip may arrive 20.0 us
+after its request before the beam underruns, against the 10.0 us worst case above. The least
+accepted depth of 32 still gives 5.0 + 10.0 = 15.0 us.
+
+BEAM_FIFO_DEPTH is 64 until the first synthesis sets it, within 32 to 128, to bring the chip
+nearest 31,000 cells. Each entry holds four flip-flops (code, line-start bit, commit mark), so a
+change of 16 entries in the eight FIFOs moves the count by 512 flip-flops and their read
+multiplexers. The count and the setting are recorded in the runs table at every synthesis.
+
+Beam-detect latency
+~~~~~~~~~~~~~~~~~~~
+
+Let s be the CLK edge at which the first synchronizer stage samples BD_x high. The first
+rising edge of PIX_CLK_x leaves the output register D + 5 cycles after s, where D is the programmed
+delay. The BD_x edge at the port precedes s by at most one cycle, so the latency at the ports is at
+most D + 6 cycles before pad delays. The input and output pads add 0.6 to 0.8 cycle (5.2 to 7.0 ns)
+at the slow corner, which gives at most D + 6.8, within the target of D + 7 at the pads. The CLK
+pad and tree delay is common to the sampling and the launching edge and cancels. The target holds
+for programmed delays of 8 or more, the least useful value. The bench figure is taken at the ports,
+and a project script adds the timed pad delays to it.
+
+Displacement widths
+~~~~~~~~~~~~~~~~~~~
+
+Positions are needed to 1/32 pixel, so the accumulated error must stay below 1/64 pixel over a line
+of n = 8,192 pixels and over the longest page of 6,600 lines (11 inches at 600 dpi). Beam 0 and
+beam 1 each step their starting values 3,300 times, by twice the per-line increment.
+
+The pixel-rate registers x, dx, d2x and d3x take their starting values truncated to 44 fraction
+bits and then add exactly. An error in d3x grows by n(n - 1)(n - 2)/6 = 9.2e10 over the line, which
+dominates the growth by n(n - 1)/2 = 3.4e7 for d2x and by n for dx. Truncation to 44 bits therefore
+costs at most 2^-44 x 9.2e10 = 5.2e-3 pixel, or 1/192. 44 is the least width that keeps this term
+below half of the allowance (1/128 pixel), since 43 bits would give 1.04e-2.
+
+The starting values are stepped at line rate in their own widths. An increment that the host
+truncates to F fraction bits is off by up to 2^-F, and the start value of the last line by 6,600
+times that. For d3x this error is again multiplied by 9.2e10 along the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error term
+     - Fraction bits
+     - Error (pixel)
+   * - pixel-rate truncation, 2^-44 x 9.2e10
+     - 44
+     - 5.2e-3
+   * - d3x start after 6,600 lines, 6,600 x 2^-56 x 9.2e10
+     - 56
+     - 8.4e-3
+   * - d2x start after 6,600 lines, 6,600 x 2^-48 x 3.4e7
+     - 48
+     - 7.9e-4
+   * - dx and x starts
+     - 44
+     - below 1e-5
+   * - total
+     -
+     - 1.44e-2, below 1/64 = 1.56e-2
+
+The d3x term must fit in what the others leave, 1.56e-2 - 5.2e-3 - 7.9e-4 = 9.6e-3 pixel. That
+needs 2^-F <= 9.6e-3 / (6,600 x 9.2e10) = 1.6e-17, or F >= 55.8, so the start and increment of d3x
+carry 56 fraction bits. With the 44 bits of the pixel rate the same page would drift by
+6,600 x 2^-44 x 9.2e10 = 34 pixels. A page longer than 6,600 lines keeps this accuracy when the host
+commits fresh starting values at least every 6,600 lines. The widths of every register are given in
+the Soroti-RCU interface specification, Registers.
+
+Tile FIFO threshold
+~~~~~~~~~~~~~~~~~~~
+
+The tile FIFO holds 32 words and raises TILE_AFULL when the write side counts 20 or more. Words
+still arrive after the count reaches 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - TILE_CLK cycles
+   * - TILE_AFULL output register
+     - 1
+   * - sender's synchronizer
+     - 2
+   * - sender's reaction
+     - 4
+   * - word held in the input register
+     - 1
+   * - total, words after the threshold
+     - 8
+
+The FIFO then holds at most 28 words, and the remaining four cover the pad delays and a sender whose
+synchronizer samples one cycle late. The write side sees reads through a Gray pointer that lags by
+up to three TILE_CLK cycles (one register in the CLK domain and two synchronizer stages), so its
+count errs toward full and never hides an overflow. The lag instead delays the restart. When the
+count falls below 20, the FIFO still holds at least 15 words. A sender with the same reaction time
+needs about 100 ns to resume, in which the fill path takes at most 12 words. The fill path therefore
+does not run dry at the restart.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - Launch and capture
+     - Left after 0.26 ns uncertainty
+   * - REQ_DATA, REQ_VALID
+     - output 7.0 ns against REQ_CLK
+     - launched as REQ_CLK falls, taken at its next rise 8.695 ns later
+     - 1.4 ns of skew between REQ_CLK and its data at the pins
+   * - REQ_READY
+     - input 8.0 ns against REQ_CLK
+     - captured on the CLK edge of the next REQ_CLK rise, 17.39 ns later
+     - 9.1 ns for the REQ_CLK output path, the input pad and the wire
+   * - PIX_DATA_x
+     - output 70 ns against PIX_CLK_x
+     - launched as PIX_CLK_x falls, taken at its next rise 78.25 ns later
+     - 8.0 ns of skew between PIX_CLK_x and its data at the pins
+   * - TILE_DATA, TILE_VALID
+     - input 4.5 ns against TILE_CLK
+     - captured on the next TILE_CLK rise
+     - 5.2 ns beyond the TILE_CLK pad and tree for the input pad and wire
+   * - TDO
+     - output 40 ns against TCK
+     - launched as TCK falls, taken at its next rise 50 ns later
+     - 9.7 ns for the TCK tree, the register and the pad
+   * - TDI, TMS
+     - input 40 ns against TCK
+     - captured on the next TCK rise
+     - 59.7 ns
+
+The request port forwards REQ_CLK beside its data and changes REQ_DATA and REQ_VALID on the CLK edge
+on which REQ_CLK falls. REQ_READY is captured two CLK cycles after the REQ_CLK rising edge that the
+receiver answers. A one-cycle capture would leave 8.695 - 8.0 - 0.26 = 0.44 ns, less than the pad
+delays alone. The constraint is a multicycle path of two cycles, and a testbench assertion holds
+the design to sampling REQ_READY only on the CLK edges on which REQ_CLK rises.
+
+The pixel port has the same form at CLK/18. Pixel 0 is driven 9 CLK cycles (78.26 ns) before the
+first rising edge, so it has the same window as the pixels that follow.
+
+Throughput
+~~~~~~~~~~
+
+On hits a station starts one pixel per clock. Its two beams need 2/18 = 0.111 pixel per clock, so
+a station has nine times the rate it needs, and the spare rate refills the FIFOs after misses. A
+fill to one station at the full tile rate takes one bank write every 10 ns, 87% of its CLK cycles,
+and still leaves 13% for lookups against the 11% that the beams need.
+
+IR drop
+~~~~~~~
+
+Static drop must stay under 2% per rail at 1.25 times the power of the peak workload (all four
+stations at full rate under maximum skew with continuous tile fill). Static drop scales with
+current, so at the workload's own power the limit is 2% / 1.25 = 1.6%, the specification's
+``ir_drop_pct``. The activity comes from the bench's workload run. The chip is flat, so the whole
+1.6% belongs to one level.
+
+Cell count
+~~~~~~~~~~
+
+The chip is planned at about 31,000 cells as Yosys counts them, buffers and ties aside. Each station
+takes about 6,500 and the units outside the stations about 5,000. The specification's limit is a
+ceiling of 62,000, because synthesis settings alone move the count by about half. The planned size
+is reached with BEAM_FIFO_DEPTH and recorded at every synthesis.
+
+Engineering change
+------------------
+
+After release, a metal-only change built from the spare groups adds a sticky FIFO-underrun flag to
+the interrupt. The released design already brings the underrun event of each FIFO to its status
+counter and reserves IRQ_STATUS bit 0 and its enable, so the change rewires spare cells only and
+the layers below Metal1 stay identical to the released GDS.
