@@ -158,7 +158,8 @@ No port accepts a transfer while the logic behind it is in reset. The tile port 
 the first TILE_CLK cycle in which TILE_AFULL is 0 after reset. The request port can start a request
 in the first REQ_CLK cycle after reset. The TAP accepts TMS in the first TCK cycle after TRST_N
 rises. An MBIST start shifted in while the CLK domain is in reset is refused, and a STATUS read at
-that time returns VALID = 0.
+that time returns VALID = 0. A start still crossing into the CLK domain when RST_N falls is
+discarded.
 
 Tile port
 ---------
@@ -171,7 +172,7 @@ follows the count one TILE_CLK cycle later. A word that arrives with the FIFO
 full is dropped and sets IRQ_STATUS.TILE_OVERFLOW.
 
 Packets follow one another without gaps or padding. The first word of a packet is a header whose
-bits [15:14] give its type.
+bits [15:14] give its type. Bits shown as 0 in the formats below are reserved and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +286,10 @@ FACETS + 1. The first accepted edge of a page is facet 0.
 
 PIX_CLK_x and PIX_DATA_x stay 0 between lines, while the station is disabled, and in reset. The
 first rising edge of PIX_CLK_x at the port therefore comes D + 5 cycles after s, or D + 6 cycles
-after the BD_x edge at the port at most, before pad delays. Beam detect edges are ignored for
-BD_HOLDOFF cycles after an accepted edge.
+after the BD_x edge at the port at most, before pad delays. An edge at s' with s' − s at most
+BD_HOLDOFF is ignored, so s + BD_HOLDOFF + 1 is the first edge that can be accepted. Disable clears
+the holdoff. PIX_CLK_x and PIX_DATA_x are 0 from the CLK edge after the write that disables the
+station.
 
 Beam FIFOs and underruns
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,15 +300,16 @@ count for each FIFO, zero at page start, and applies these rules in every CLK cy
 
 1. With skip above zero and the FIFO not empty, the head entry is discarded and skip decreases by
    one.
-2. Between the last pixel of a line and pixel 0 of the next, with skip at zero, a head entry that is
-   not a line start is discarded.
+2. After the edge that drives the last pixel of a line and before the edge that drives pixel 0 of
+   the next, with skip at zero, a head entry that is not a line start is discarded.
 3. At the edge that drives pixel i, the head entry is sent and removed when skip is zero, the FIFO
    is not empty and the head's line-start bit equals (i = 0). Otherwise code 0 is sent and the
    FIFO's underrun counter increments. Skip then increases by one if the FIFO was empty or skip was
    above zero (rule 1 removes one entry in the same cycle, so skip is unchanged in that case).
 
 A code that misses its slot is therefore dropped when it arrives, and one error never shifts a later
-line. The underrun counters saturate at 65535 and are cleared only by RST_N.
+line. Every code 0 that rule 3 sends counts as an underrun. The underrun counters saturate at 65535
+and are cleared only by RST_N. The skip counts are 16 bits wide and saturate.
 
 Registers
 ---------
@@ -364,8 +368,11 @@ All station registers but CTRL and COMMIT are staged. Staged values take effect 
 after a COMMIT write at the next line pair that the displacement engine starts while no earlier
 commit is still waiting at the modulator. The first pixel of each beam's line at that point carries
 the commit mark. The modulator applies the new LINE_LAST, FACETS, BD_HOLDOFF and FACET_DELAY at the
-accepted beam-detect edge whose beam 0 head entry is marked, or, if that entry was discarded, at the
-next accepted edge.
+accepted beam-detect edge whose beam 0 head entry is marked, or, if that entry left the FIFO unseen
+(discarded, or sent during a start delay), at the next accepted edge. The new values govern the line
+that starts at that edge (its delay, its length and the holdoff it starts). The facet counter then
+counts with the new FACETS and wraps to 0 when it is at or above FACETS. A COMMIT pending at a page
+start is absorbed by the page start.
 
 Page start: when ENABLE goes from 0 to 1, the station waits until no fill of its own is
 outstanding, then clears its tags, beam FIFOs, skip counts and facet counter, loads its staged
@@ -482,7 +489,8 @@ thresholds t0, t1 and t2. The code is the number of thresholds that gray exceeds
 JTAG
 ----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001. TDO is 0
+outside the Shift-IR and Shift-DR states, because its pad has no tri-state driver.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +513,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
 
 Data registers shift least significant bit first.
 
-MBIST: Update-DR with bit 0 set requests a start. Capture-DR loads [0] RUNNING, [1] DONE, [2] REFUSED,
+MBIST: Update-DR with bit 0 set requests a start. MBIST and STATUS share one snapshot of the
+CLK-domain status, taken at every Update-IR that selects either and every Update-DR while either is
+selected. Until that snapshot completes, MBIST reads RUNNING = 1 and every other bit 0. The snapshot
+completes within 5 TCK cycles, so a poller spends at least 5 TCK cycles in Run-Test/Idle between an
+Update-DR and the next Capture-DR. Capture-DR loads [0] RUNNING, [1] DONE, [2] REFUSED,
 [3] PASS (done without a fail), [15:4] FAIL for SRAMs 0 to 11 (band SRAMs 2s and 2s + 1 are banks 0
 and 1 of station s, SRAM 8 + s is the screen of station s). DONE and the FAIL bits stay until the
 next accepted start. A start is accepted only while every station is disabled, no station has a fill

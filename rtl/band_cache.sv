@@ -1,0 +1,313 @@
+module band_cache #(
+  parameter int STATION = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        phase,
+  input  logic        lookup_enable,
+  input  logic        tag_clear,
+  input  logic        bist_clear,
+
+  input  logic        launch,
+  input  logic [11:0] launch_pair_even,
+  input  logic [11:0] launch_pair_odd,
+  input  logic        launch_odd_row,
+  input  logic [6:0]  launch_block,
+  input  logic [5:0]  launch_word,
+  input  logic [4:0]  launch_fx,
+  input  logic [4:0]  launch_fy,
+  input  logic        launch_line_start,
+  input  logic        launch_commit_mark,
+  input  logic [3:0]  launch_x_mod16,
+  input  logic [3:0]  launch_line_mod16,
+  input  logic [11:0] launch_prefetch_pair,
+  input  logic [1:0]  launch_prefetch_count,
+  output logic        entry_full,
+  output logic        other_valid,
+  output logic [6:0]  other_block,
+
+  input  logic        fill_header,
+  input  logic [1:0]  fill_station,
+  input  logic [2:0]  fill_slot,
+  input  logic [11:0] fill_row_pair,
+  input  logic [6:0]  fill_col_block,
+  input  logic        fill_word_valid,
+  input  logic [15:0] fill_word,
+
+  output logic        request_valid,
+  output logic [2:0]  request_slot,
+  output logic [11:0] request_row_pair,
+  output logic [6:0]  request_col_block,
+  input  logic        request_taken,
+
+  input  logic        bist_enable,
+  input  logic        bist_band_men,
+  input  logic        bist_band_wen,
+  input  logic        bist_band_ren,
+  input  logic [8:0]  bist_band_addr,
+  input  logic [15:0] bist_band_din,
+  output logic [15:0] bank0_read_data,
+  output logic [15:0] bank1_read_data,
+
+  output logic        fill_pending,
+  output logic        fill_dropped_event,
+  output logic [7:0]  fill_dropped_count,
+
+  output logic        pixel_valid,
+  output logic        pixel_beam,
+  output logic        pixel_line_start,
+  output logic        pixel_commit_mark,
+  output logic        pixel_odd_row,
+  output logic [4:0]  pixel_fx,
+  output logic [4:0]  pixel_fy,
+  output logic [3:0]  pixel_x_mod16,
+  output logic [3:0]  pixel_line_mod16
+);
+
+  logic             clear;
+  logic [7:0]       tag_valid;
+  logic [7:0]       tag_pending;
+  logic [7:0][11:0] tag_pair;
+  logic [7:0][6:0]  tag_block;
+  logic [1:0][7:0]  in_use;
+  logic             trailing_valid;
+  logic [6:0]       trailing_block;
+
+  logic             use_update;
+  logic             use_beam;
+  logic             use_clear;
+  logic [7:0]       use_set;
+  logic             victim_found;
+  logic [2:0]       victim_slot;
+  logic             demand_want;
+  logic [11:0]      demand_pair;
+  logic [6:0]       demand_block;
+  logic             prefetch_want;
+  logic [11:0]      prefetch_pair;
+  logic [6:0]       prefetch_block;
+  logic             allocate;
+  logic [11:0]      allocate_pair;
+  logic [6:0]       allocate_block;
+
+  logic             prefetch_arm;
+  logic [1:0]       prefetch_arm_count;
+  logic [11:0]      prefetch_arm_pair;
+  logic [6:0]       prefetch_arm_block;
+
+  logic             bank_read;
+  logic [8:0]       lookup_address0;
+  logic [8:0]       lookup_address1;
+  logic             fill_write;
+  logic [8:0]       fill_address;
+  logic [15:0]      fill_data0;
+  logic [15:0]      fill_data1;
+  logic             fill_done;
+  logic [2:0]       fill_done_slot;
+
+  assign clear = tag_clear || bist_clear;
+
+  cache_tags u_tags (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (clear),
+    .allocate        (allocate),
+    .allocate_slot   (victim_slot),
+    .allocate_pair   (allocate_pair),
+    .allocate_block  (allocate_block),
+    .allocate_demand (demand_want),
+    .use_update      (use_update),
+    .use_beam        (use_beam),
+    .use_clear       (use_clear),
+    .use_set         (use_set),
+    .fill_done       (fill_done),
+    .fill_slot       (fill_done_slot),
+    .valid           (tag_valid),
+    .pending         (tag_pending),
+    .pair            (tag_pair),
+    .block           (tag_block),
+    .in_use          (in_use)
+  );
+
+  cache_lookup u_lookup (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .phase                 (phase),
+    .lookup_enable         (lookup_enable),
+    .fill_write            (fill_write),
+    .launch                 (launch),
+    .launch_pair_even       (launch_pair_even),
+    .launch_pair_odd        (launch_pair_odd),
+    .launch_odd_row         (launch_odd_row),
+    .launch_block           (launch_block),
+    .launch_word            (launch_word),
+    .launch_fx              (launch_fx),
+    .launch_fy              (launch_fy),
+    .launch_line_start      (launch_line_start),
+    .launch_commit_mark     (launch_commit_mark),
+    .launch_x_mod16         (launch_x_mod16),
+    .launch_line_mod16      (launch_line_mod16),
+    .launch_prefetch_pair   (launch_prefetch_pair),
+    .launch_prefetch_count  (launch_prefetch_count),
+    .entry_full            (entry_full),
+    .other_valid           (other_valid),
+    .other_block           (other_block),
+    .tag_valid             (tag_valid),
+    .tag_pending           (tag_pending),
+    .tag_pair              (tag_pair),
+    .tag_block             (tag_block),
+    .use_update            (use_update),
+    .use_beam              (use_beam),
+    .use_clear             (use_clear),
+    .use_set               (use_set),
+    .allocate_want         (demand_want),
+    .allocate_pair         (demand_pair),
+    .allocate_block        (demand_block),
+    .prefetch_arm          (prefetch_arm),
+    .prefetch_arm_count    (prefetch_arm_count),
+    .prefetch_arm_pair     (prefetch_arm_pair),
+    .prefetch_arm_block    (prefetch_arm_block),
+    .trailing_valid        (trailing_valid),
+    .trailing_block        (trailing_block),
+    .bank_read             (bank_read),
+    .bank0_address         (lookup_address0),
+    .bank1_address         (lookup_address1),
+    .pixel_valid           (pixel_valid),
+    .pixel_beam            (pixel_beam),
+    .pixel_line_start      (pixel_line_start),
+    .pixel_commit_mark     (pixel_commit_mark),
+    .pixel_odd_row         (pixel_odd_row),
+    .pixel_fx              (pixel_fx),
+    .pixel_fy              (pixel_fy),
+    .pixel_x_mod16         (pixel_x_mod16),
+    .pixel_line_mod16      (pixel_line_mod16)
+  );
+
+  // victim choice, kept apart from the lookup
+  cache_victim u_victim (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .valid          (tag_valid),
+    .pending        (tag_pending),
+    .in_use         (in_use),
+    .hit            (use_update ? use_set : 8'h00),
+    .entering       (use_clear),
+    .entering_beam  (use_beam),
+    .block          (tag_block),
+    .trailing_valid (trailing_valid),
+    .trailing_block (trailing_block),
+    .allocate       (allocate),
+    .found          (victim_found),
+    .slot           (victim_slot)
+  );
+
+  cache_prefetch u_prefetch (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear || !lookup_enable),
+    .phase          (phase),
+    .arm            (prefetch_arm),
+    .arm_beam       (use_beam),
+    .arm_count      (prefetch_arm_count),
+    .arm_pair       (prefetch_arm_pair),
+    .arm_block      (prefetch_arm_block),
+    .tag_valid      (tag_valid),
+    .tag_pending    (tag_pending),
+    .tag_pair       (tag_pair),
+    .tag_block      (tag_block),
+    .demand_want    (demand_want),
+    .victim_found   (victim_found),
+    .allocate_want  (prefetch_want),
+    .allocate_pair  (prefetch_pair),
+    .allocate_block (prefetch_block)
+  );
+
+  // one slot a cycle, a demand miss before a prefetch
+  assign allocate = (demand_want || prefetch_want) && victim_found;
+  assign allocate_pair = demand_want ? demand_pair : prefetch_pair;
+  assign allocate_block = demand_want ? demand_block : prefetch_block;
+
+  fill_writer #(
+    .STATION(STATION)
+  ) u_fill (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .fill_header        (fill_header),
+    .fill_station       (fill_station),
+    .fill_slot          (fill_slot),
+    .fill_row_pair      (fill_row_pair),
+    .fill_col_block     (fill_col_block),
+    .fill_word_valid    (fill_word_valid),
+    .fill_word          (fill_word),
+    .tag_pending        (tag_pending),
+    .tag_pair           (tag_pair),
+    .tag_block          (tag_block),
+    .bank_write         (fill_write),
+    .bank_address       (fill_address),
+    .bank0_data         (fill_data0),
+    .bank1_data         (fill_data1),
+    .fill_done          (fill_done),
+    .fill_slot_done     (fill_done_slot),
+    .fill_dropped_event (fill_dropped_event),
+    .fill_dropped_count (fill_dropped_count)
+  );
+
+  // requests name the strip of a pending slot, which stays put until its fill
+  logic [2:0] queue_slot;
+
+  miss_queue u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (clear),
+    .push          (allocate),
+    .push_slot     (victim_slot),
+    .pop           (request_taken),
+    .request_valid (request_valid),
+    .request_slot  (queue_slot)
+  );
+
+  assign request_slot = queue_slot;
+  assign request_row_pair = tag_pair[queue_slot];
+  assign request_col_block = tag_block[queue_slot];
+  assign fill_pending = tag_pending != '0;
+
+  // banks: a fill write goes first and the lookup waits a cycle
+  sram_512x16 u_bank0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .men         (fill_write || bank_read),
+    .wen         (fill_write),
+    .ren         (!fill_write && bank_read),
+    .addr        (fill_write ? fill_address : lookup_address0),
+    .din         (fill_data0),
+    .read_data   (bank0_read_data),
+    .bist_enable (bist_enable),
+    .bist_men    (bist_band_men),
+    .bist_wen    (bist_band_wen),
+    .bist_ren    (bist_band_ren),
+    .bist_addr   (bist_band_addr),
+    .bist_din    (bist_band_din)
+  );
+
+  sram_512x16 u_bank1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .men         (fill_write || bank_read),
+    .wen         (fill_write),
+    .ren         (!fill_write && bank_read),
+    .addr        (fill_write ? fill_address : lookup_address1),
+    .din         (fill_data1),
+    .read_data   (bank1_read_data),
+    .bist_enable (bist_enable),
+    .bist_men    (bist_band_men),
+    .bist_wen    (bist_band_wen),
+    .bist_ren    (bist_band_ren),
+    .bist_addr   (bist_band_addr),
+    .bist_din    (bist_band_din)
+  );
+
+  // every queued request belongs to a pending slot
+  assert property (@(posedge clk) !(request_valid && !tag_pending[queue_slot]))
+    else $error("request for a slot that waits for no fill");
+
+endmodule

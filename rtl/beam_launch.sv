@@ -1,0 +1,235 @@
+module beam_launch
+  import soroti_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              page_start,
+  input  logic              enable,
+  input  logic              commit_request,
+  input  logic              commit_blocked,
+  input  logic [12:0]       staged_line_last,
+  output logic              page_start_done,
+  output logic              commit_applied,
+
+  input  logic [1:0]        fifo_release,
+
+  output logic              load_staged,
+  output logic              start_pair,
+  input  logic              pair_ready,
+  input  logic              pair_busy,
+  input  logic              phase,
+  output logic              step,
+  input  logic [1:0][18:0]  x_position,
+  input  logic [1:0][18:0]  y_position,
+  input  logic [1:0][14:0]  x_slope,
+  input  logic [1:0][14:0]  y_slope,
+
+  input  logic              fill_pending,
+  input  logic              entry_full,
+  input  logic              other_valid,
+  input  logic [6:0]        other_block,
+  output logic              cache_clear,
+  output logic              lookup_enable,
+
+  output logic [11:0]       launch_pair_even,
+  output logic [11:0]       launch_pair_odd,
+  output logic              launch_odd_row,
+  output logic [6:0]        launch_block,
+  output logic [5:0]        launch_word,
+  output logic [4:0]        launch_fx,
+  output logic [4:0]        launch_fy,
+  output logic              launch_line_start,
+  output logic              launch_commit_mark,
+  output logic [3:0]        launch_x_mod16,
+  output logic [3:0]        launch_line_mod16,
+  output logic [11:0]       launch_prefetch_pair,
+  output logic [1:0]        launch_prefetch_count
+);
+
+  localparam int CREDIT_W = $clog2(BEAM_FIFO_DEPTH + 1);
+
+  logic                     armed;
+  logic                     running;
+  logic [1:0]               line_active;
+  logic [1:0][12:0]         pixel_index;
+  logic [1:0][CREDIT_W-1:0] credit;
+  logic [2:0]               pair_count;
+  logic                     commit_pending;
+  logic                     pair_marked;
+  logic [12:0]              line_last;
+
+  logic                     page_begin;
+  logic                     pair_begin;
+  logic                     commit_now;
+  logic                     other;
+  logic [12:0]              index;
+  logic [12:0]              column;
+  logic [12:0]              row;
+  logic [6:0]               lead;
+  logic                     hold;
+
+  // page start once no tag waits for a fill and a line pair start cut short by a disable has run
+  // out; no lookup while armed
+  assign page_begin = armed && enable && !fill_pending && !pair_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      armed <= 1'b0;
+      running <= 1'b0;
+    end else if (!enable) begin
+      armed <= 1'b0;
+      running <= 1'b0;
+    end else if (page_start) begin
+      armed <= 1'b1;
+      running <= 1'b0;
+    end else if (page_begin) begin
+      armed <= 1'b0;
+      running <= 1'b1;
+    end
+
+  assign page_start_done = page_begin;
+  assign cache_clear = page_begin;
+  assign lookup_enable = running && enable;
+
+  // line pairs start together, after both beams have launched their lines
+  assign pair_begin = running && enable && line_active == 2'b00 && !pair_busy;
+  assign commit_now = pair_begin && commit_pending && !commit_blocked;
+  assign start_pair = page_begin || pair_begin;
+  assign load_staged = page_begin || commit_now;
+  assign commit_applied = commit_now;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      commit_pending <= 1'b0;
+    else if (commit_request)
+      commit_pending <= 1'b1;
+    else if (page_begin || commit_now)
+      commit_pending <= 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      line_last <= '0;
+      pair_count <= '0;
+      pair_marked <= 1'b0;
+    end else if (page_begin) begin
+      line_last <= staged_line_last;
+      pair_count <= '0;
+      pair_marked <= 1'b0;
+    end else if (pair_begin) begin
+      if (commit_now)
+        line_last <= staged_line_last;
+      pair_count <= pair_count + 1'b1;
+      pair_marked <= commit_now;
+    end
+
+  // launch of beam `phase`
+  assign other = !phase;
+  assign index = pixel_index[phase];
+  assign column = x_position[phase][17:5];
+  assign row = y_position[phase][17:5];
+
+  // A beam may lead the other by one column block at most. The other beam's block is that of its
+  // pixel waiting in stage 1, else that of its next pixel.
+  assign lead = column[12:6] - (other_valid ? other_block : x_position[other][17:11]);
+  assign hold = line_active[other] && !lead[6] && lead > 7'd1;
+
+  assign step = running && enable && line_active[phase] && !entry_full && credit[phase] != '0 && !hold;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      line_active <= '0;
+      pixel_index <= '0;
+    end else if (!running || !enable) begin
+      line_active <= '0;
+      pixel_index <= '0;
+    end else if (pair_ready) begin
+      line_active <= 2'b11;
+      pixel_index <= '0;
+    end else if (step) begin
+      pixel_index[phase] <= index + 1'b1;
+      if (index == line_last)
+        line_active[phase] <= 1'b0;
+    end
+
+  // credits: FIFO depth less entries held less codes in flight
+  for (genvar b = 0; b < 2; b++) begin : g_credit
+    logic taken;
+
+    assign taken = step && phase == 1'(b);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        credit[b] <= CREDIT_W'(BEAM_FIFO_DEPTH);
+      else if (page_begin)
+        credit[b] <= CREDIT_W'(BEAM_FIFO_DEPTH);
+      else if (taken && !fifo_release[b])
+        credit[b] <= credit[b] - 1'b1;
+      else if (fifo_release[b] && !taken)
+        credit[b] <= credit[b] + 1'b1;
+  end
+
+  // stage 1 entry
+  assign launch_pair_odd = row[12:1];
+  assign launch_pair_even = row[12:1] + 12'(row[0]);
+  assign launch_odd_row = row[0];
+  assign launch_block = column[12:6];
+  assign launch_word = column[5:0];
+  assign launch_fx = x_position[phase][4:0];
+  assign launch_fy = y_position[phase][4:0];
+  assign launch_line_start = index == '0;
+  assign launch_commit_mark = pair_marked && index == '0;
+  assign launch_x_mod16 = index[3:0];
+  assign launch_line_mod16 = {pair_count, phase};
+
+  // Prefetch of the next block only where the rest of the line reaches it: with slope dx at least
+  // 1, 15/16 or 1/2, the remaining pixels must cover the distance d, 9d/8 + 1 or 2d.
+  logic [7:0]  slope;
+  logic [12:0] remaining;
+  logic [6:0]  distance;
+  logic        slope_one;
+  logic        slope_most;
+  logic        slope_half;
+  logic        reaches;
+
+  assign slope = x_slope[phase][14:7];
+  assign remaining = line_last - index;
+  assign distance = 7'd64 - 7'(column[5:0]);
+  assign slope_one = !slope[7] && slope[6:4] != '0;
+  assign slope_most = !slope[7] && (slope[6:4] != '0 || slope[3:0] == 4'hF);
+  assign slope_half = !slope[7] && (slope[6:4] != '0 || slope[3]);
+  assign reaches = (slope_one && remaining >= 13'(distance))
+                || (slope_most && remaining >= 13'(distance) + 13'(distance[6:3]) + 13'd1)
+                || (slope_half && remaining >= {5'b0, distance, 1'b0});
+
+  // Row pairs that the next block spans at the present slope, from its entry 64 pixels on to its
+  // exit 128 pixels on, three at most. The fractions only carry into the rows.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] entry_y;
+  logic [17:0] exit_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [17:0] block_rise;
+  logic [11:0] top_pair;
+  logic [12:0] bottom_row;
+  logic [11:0] last_pair;
+  logic [11:0] span;
+
+  assign block_rise = {{3{y_slope[phase][14]}}, y_slope[phase]};
+  assign entry_y = y_position[phase][17:0] + block_rise;
+  assign exit_y = entry_y + block_rise;
+  assign top_pair = y_slope[phase][14] ? exit_y[17:6] : entry_y[17:6];
+  assign bottom_row = y_slope[phase][14] ? entry_y[17:5] : exit_y[17:5];
+  assign last_pair = bottom_row[12:1] + 12'(bottom_row[0]);
+  assign span = last_pair - top_pair;
+  assign launch_prefetch_pair = top_pair;
+  assign launch_prefetch_count = !reaches ? 2'd0 : span > 12'd2 ? 2'd3 : 2'(span + 1'b1);
+
+  // credits keep every beam FIFO within its depth
+  assert property (@(posedge clk) !(step && credit[phase] == '0))
+    else $error("launch without credit");
+  assert property (@(posedge clk) !(fifo_release[0] && credit[0] == CREDIT_W'(BEAM_FIFO_DEPTH) && running))
+    else $error("beam 0 credit above the FIFO depth");
+  assert property (@(posedge clk) !(fifo_release[1] && credit[1] == CREDIT_W'(BEAM_FIFO_DEPTH) && running))
+    else $error("beam 1 credit above the FIFO depth");
+
+endmodule
