@@ -90,7 +90,9 @@
       "+test=bist",
       "+test=packets",
       "+test=config",
-      "+test=beamdetect"
+      "+test=beamdetect",
+      "+test=underrun",
+      "+test=cache"
     ]
   },
   "spec": "doc/interface.rst",

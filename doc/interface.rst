@@ -366,7 +366,8 @@ Station registers (target 0 to 3):
 
 All station registers but CTRL and COMMIT are staged. Staged values take effect at a page start, or
 after a COMMIT write at the next line pair that the displacement engine starts while no earlier
-commit is still waiting at the modulator. The first pixel of each beam's line at that point carries
+commit is still waiting at the modulator. A commit takes the values staged at that line pair start,
+not those staged at the COMMIT write. The first pixel of each beam's line at that point carries
 the commit mark. The modulator applies the new LINE_LAST, FACETS, BD_HOLDOFF and FACET_DELAY at the
 accepted beam-detect edge whose beam 0 head entry is marked, or, if that entry left the FIFO unseen
 (discarded, or sent during a start delay), at the next accepted edge. The new values govern the line
@@ -470,7 +471,8 @@ and each later line of a beam adds 2I, exactly, in the staged widths. At pixel 0
 registers take the starting values rounded down to 44 fraction bits. After each pixel,
 x ← x + dx, dx ← dx + d2x and d2x ← d2x + d3x, all from the values before the step, and the same for
 y. The source position of a pixel is (x, y) rounded down to 1/32 pixel, giving a column c and row r
-(the integer parts taken modulo 8192) and fractions fx and fy in 1/32.
+(the integer parts taken modulo 8192) and fractions fx and fy in 1/32. Row pairs are taken modulo
+4096, so the row below row 8191 is row 0.
 
 Band cache. Bank 0 holds even source rows and bank 1 odd rows. A slot holds one strip: 64 columns of
 one row pair, with word k of the slot holding pixels k and k + 1 of the column block. Pixel (r, c)
@@ -484,7 +486,8 @@ top = a(32 − fx) + b·fx, bottom = c(32 − fx) + d·fx, v = top(32 − fy) + 
 gray = (v + 512) div 1024.
 
 Halftone. The screen word at position 16 × (L mod 16) + (i mod 16), for pixel i of line L, holds
-thresholds t0, t1 and t2. The code is the number of thresholds that gray exceeds.
+thresholds t0, t1 and t2. L counts output lines from the page start, and a commit does not restart
+it. The code is the number of thresholds that gray exceeds.
 
 JTAG
 ----

@@ -1,0 +1,1190 @@
+`timescale 1ns / 1ps
+
+`define ON_STATION(index, call) \
+  case (index) \
+    0: station[0].u_laser.call; \
+    1: station[1].u_laser.call; \
+    2: station[2].u_laser.call; \
+    default: station[3].u_laser.call; \
+  endcase
+
+module soroti_tb;
+  import soroti_model_pkg::*;
+  import soroti_tb_pkg::*;
+
+  logic clk = 0;
+  logic tile_clk = 0;
+  logic rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  wire irq;
+  wire req_clk;
+  wire [7:0] req_data;
+  wire req_valid;
+  wire req_ready;
+  wire [15:0] tile_data;
+  wire tile_valid;
+  wire tile_afull;
+  wire [3:0] bd;
+  wire [3:0] pix_clk;
+  wire [3:0] pix_data[4];
+  wire [3:0] pix_data_c;
+  wire [3:0] pix_data_m;
+  wire [3:0] pix_data_y;
+  wire [3:0] pix_data_k;
+  wire tck;
+  wire tms;
+  wire tdi;
+  wire tdo;
+  wire trst_n;
+
+  soroti_chip dut (
+    .CLK(clk),
+    .RST_N(rst_n),
+    .TEST_MODE(test_mode),
+    .SCAN_EN(scan_en),
+    .IRQ(irq),
+    .REQ_CLK(req_clk),
+    .REQ_DATA(req_data),
+    .REQ_VALID(req_valid),
+    .REQ_READY(req_ready),
+    .TILE_CLK(tile_clk),
+    .TILE_DATA(tile_data),
+    .TILE_VALID(tile_valid),
+    .TILE_AFULL(tile_afull),
+    .BD_C(bd[0]),
+    .BD_M(bd[1]),
+    .BD_Y(bd[2]),
+    .BD_K(bd[3]),
+    .PIX_CLK_C(pix_clk[0]),
+    .PIX_CLK_M(pix_clk[1]),
+    .PIX_CLK_Y(pix_clk[2]),
+    .PIX_CLK_K(pix_clk[3]),
+    .PIX_DATA_C(pix_data_c),
+    .PIX_DATA_M(pix_data_m),
+    .PIX_DATA_Y(pix_data_y),
+    .PIX_DATA_K(pix_data_k),
+    .TCK(tck),
+    .TMS(tms),
+    .TDI(tdi),
+    .TDO(tdo),
+    .TRST_N(trst_n)
+  );
+
+  assign pix_data[0] = pix_data_c;
+  assign pix_data[1] = pix_data_m;
+  assign pix_data[2] = pix_data_y;
+  assign pix_data[3] = pix_data_k;
+
+  tile_sender u_sender (
+    .tile_clk(tile_clk),
+    .rst_n(rst_n),
+    .tile_afull(tile_afull),
+    .tile_data(tile_data),
+    .tile_valid(tile_valid)
+  );
+
+  tile_store u_store (
+    .rst_n(rst_n)
+  );
+
+  request_receiver u_receiver (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_clk(req_clk),
+    .req_data(req_data),
+    .req_valid(req_valid),
+    .req_ready(req_ready)
+  );
+
+  jtag_driver u_jtag (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo)
+  );
+
+  for (genvar s = 0; s < 4; s++) begin : station
+    laser_station #(.STATION(s)) u_laser (
+      .clk(clk),
+      .rst_n(rst_n),
+      .pix_clk(pix_clk[s]),
+      .pix_data(pix_data[s]),
+      .bd(bd[s])
+    );
+  end
+
+  // clocks: CLK from +period_ns, TILE_CLK 100 MHz and TCK 10 MHz at unrelated phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0) clk = 1;
+      #(clk_period / 2.0) clk = 0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever #5.0 tile_clk = ~tile_clk;
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  // outputs in reset and unknowns after it
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (tile_afull !== 1'b1)
+        fail("TILE_AFULL not 1 during reset");
+      if (irq !== 1'b0)
+        fail("IRQ not 0 during reset");
+    end else if (!chip_in_reset) begin
+      if ($isunknown({irq, tile_afull, req_clk, req_valid, req_data, pix_clk, pix_data[0], pix_data[1], pix_data[2], pix_data[3], tdo}))
+        fail("unknown value on an output");
+    end
+  end
+
+  bit run_finished = 0;
+
+  // station helpers
+  station_setup setups[4];
+
+  function automatic station_setup new_setup(int station_index, int line_last, int epoch);
+    station_setup setup;
+    setup = new();
+    setup.line_last = line_last;
+    setup.epoch = epoch;
+    setup.facets = 3;
+    setup.holdoff = 1000;
+    setup.facet_delay = '{20, 26, 32, 38, 8, 8, 8, 8};
+    foreach (setup.screen[p, t])
+      setup.screen[p][t] = 8'($urandom_range(255, 0));
+    return setup;
+  endfunction
+
+  function automatic void set_curve(station_setup setup, real x0, real dx, real x3, real x_per_line,
+                                    real y0, real dy, real y2, real y_per_line);
+    surface curve;
+    curve = new();
+    curve.x_start[0] = x0;
+    curve.x_start[1] = dx;
+    curve.x_start[3] = x3;
+    curve.x_line[0] = x_per_line;
+    curve.y_start[0] = y0;
+    curve.y_start[1] = dy;
+    curve.y_start[2] = y2;
+    curve.y_line[0] = y_per_line;
+    curve.registers(setup.displacement);
+  endfunction
+
+  // BD period that keeps a station printing at full rate
+  int line_gap = 0;
+
+  function automatic int full_rate_period(station_setup setup);
+    int longest;
+    longest = 0;
+    for (int f = 0; f <= setup.facets; f++)
+      if (setup.delay(f) > longest)
+        longest = setup.delay(f);
+    return PIXEL_CYCLES * (setup.line_last + 1) + longest + LINE_END_OFFSET + 30 + line_gap;
+  endfunction
+
+  // configuration packets
+  task automatic write_register(int target, int address, int data);
+    word_t words[$];
+    words.push_back({2'b10, 3'(target), 3'b000, 8'(address)});
+    words.push_back(16'(data));
+    push_packet(words);
+  endtask
+
+  task automatic write_screen(int station_index, station_setup setup, int last_position = 255);
+    for (int p = 0; p <= last_position; p++) begin
+      word_t words[$];
+      words.push_back({2'b11, 2'(station_index), 4'b0000, 8'(p)});
+      words.push_back({setup.screen[p][1], setup.screen[p][0]});
+      words.push_back({8'h00, setup.screen[p][2]});
+      push_packet(words);
+    end
+  endtask
+
+  task automatic write_setup(int station_index, station_setup setup);
+    write_register(station_index, ADDRESS_LINE_LAST, setup.line_last);
+    write_register(station_index, ADDRESS_FACETS, setup.facets);
+    write_register(station_index, ADDRESS_BD_HOLDOFF, setup.holdoff);
+    for (int f = 0; f < 8; f++)
+      write_register(station_index, ADDRESS_FACET_DELAY + f, setup.facet_delay[f]);
+    for (int j = 0; j < 16; j++)
+      for (int w = 0; w < 4; w++)
+        write_register(station_index, ADDRESS_DISPLACEMENT + 4 * j + w, int'(setup.displacement[j][16 * w +: 16]));
+  endtask
+
+  task automatic load_station(int station_index, station_setup setup);
+    setups[station_index] = setup;
+    write_screen(station_index, setup);
+    write_setup(station_index, setup);
+  endtask
+
+  task automatic enable_station(int station_index);
+    image_epoch[station_index] = setups[station_index].epoch;
+    `ON_STATION(station_index, begin_page(setups[station_index]))
+    write_register(station_index, ADDRESS_CTRL, 1);
+  endtask
+
+  task automatic disable_station(int station_index);
+    `ON_STATION(station_index, end_page())
+    write_register(station_index, ADDRESS_CTRL, 0);
+  endtask
+
+  task automatic wait_tile_idle();
+    while (tile_queue.size() > 0)
+      @(posedge tile_clk);
+    repeat (60)
+      @(posedge tile_clk);
+  endtask
+
+  // no request queued at the store and no fill on its way
+  task automatic wait_fills_done();
+    bit waiting;
+    do begin
+      waiting = tile_queue.size() > 0 || store_backlog() > 0;
+      foreach (slot_waiting[s, k])
+        if (slot_waiting[s][k])
+          waiting = 1;
+      repeat (20)
+        @(posedge tile_clk);
+    end while (waiting);
+    repeat (200)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic print_pairs(int station_index, int pairs, int period = 0);
+    int wanted_period;
+    wanted_period = period > 0 ? period : full_rate_period(setups[station_index]);
+    `ON_STATION(station_index, print_pairs(pairs, wanted_period))
+  endtask
+
+  task automatic pulse(int station_index, int expectation = 0, int high_cycles = 24);
+    case (station_index)
+      0: station[0].u_laser.pulse(expectation_t'(expectation), high_cycles);
+      1: station[1].u_laser.pulse(expectation_t'(expectation), high_cycles);
+      2: station[2].u_laser.pulse(expectation_t'(expectation), high_cycles);
+      default: station[3].u_laser.pulse(expectation_t'(expectation), high_cycles);
+    endcase
+  endtask
+
+  function automatic int lines_done(int station_index);
+    case (station_index)
+      0: return station[0].u_laser.lines_done;
+      1: return station[1].u_laser.lines_done;
+      2: return station[2].u_laser.lines_done;
+      default: return station[3].u_laser.lines_done;
+    endcase
+  endfunction
+
+  function automatic int printing_pair(int station_index);
+    case (station_index)
+      0: return station[0].u_laser.printing_pair();
+      1: return station[1].u_laser.printing_pair();
+      2: return station[2].u_laser.printing_pair();
+      default: return station[3].u_laser.printing_pair();
+    endcase
+  endfunction
+
+  function automatic longint accepted_s(int station_index);
+    case (station_index)
+      0: return station[0].u_laser.accepted_s;
+      1: return station[1].u_laser.accepted_s;
+      2: return station[2].u_laser.accepted_s;
+      default: return station[3].u_laser.accepted_s;
+    endcase
+  endfunction
+
+  function automatic int line_zeros(int station_index, int back);
+    case (station_index)
+      0: return station[0].u_laser.pair_zeros[station[0].u_laser.pair_zeros.size() - 1 - back];
+      1: return station[1].u_laser.pair_zeros[station[1].u_laser.pair_zeros.size() - 1 - back];
+      2: return station[2].u_laser.pair_zeros[station[2].u_laser.pair_zeros.size() - 1 - back];
+      default: return station[3].u_laser.pair_zeros[station[3].u_laser.pair_zeros.size() - 1 - back];
+    endcase
+  endfunction
+
+  // status over JTAG
+  task automatic read_status(output status_t status);
+    u_jtag.read_status(status);
+  endtask
+
+  int irq_enable_value = 0;
+
+  task automatic set_irq_enable(int value);
+    irq_enable_value = value;
+    write_register(TARGET_GLOBAL, ADDRESS_IRQ_ENABLE, value);
+    wait_tile_idle();
+  endtask
+
+  // IRQ_STATUS read bit by bit through IRQ, much faster than a STATUS scan
+  task automatic probe_irq_status(output int value);
+    value = 0;
+    for (int b = 0; b < 8; b++) begin
+      write_register(TARGET_GLOBAL, ADDRESS_IRQ_ENABLE, 1 << b);
+      while (tile_queue.size() > 0)
+        @(posedge tile_clk);
+      wait_cycles(30);
+      if (irq === 1'b1)
+        value |= 1 << b;
+      else if (irq !== 1'b0)
+        fail("IRQ unknown");
+    end
+    write_register(TARGET_GLOBAL, ADDRESS_IRQ_ENABLE, irq_enable_value);
+    wait_tile_idle();
+  endtask
+
+  task automatic check_irq_status(int expected, string where);
+    int value;
+    probe_irq_status(value);
+    if (value != expected)
+      fail($sformatf("%s: IRQ_STATUS %02h, expected %02h", where, value, expected));
+  endtask
+
+  task automatic check_irq(bit expected, string where);
+    wait_cycles(40);
+    if (irq !== expected)
+      fail($sformatf("%s: IRQ %b, expected %b", where, irq, expected));
+  endtask
+
+  task automatic clear_irq_status();
+    write_register(TARGET_GLOBAL, ADDRESS_IRQ_STATUS, 8'hff);
+    wait_tile_idle();
+  endtask
+
+  task automatic mbist_read(output logic [15:0] result);
+    u_jtag.mbist_read(result);
+  endtask
+
+  task automatic mbist_wait_done(output logic [15:0] result);
+    int polls;
+    polls = 0;
+    do begin
+      u_jtag.idle(60);
+      mbist_read(result);
+      polls++;
+    end while (!result[1] && polls < 50);
+    if (!result[1])
+      fail($sformatf("memory BIST not done after %0d polls (%h)", polls, result));
+  endtask
+
+  task automatic chip_reset_assert();
+    #(clk_period * real'($urandom_range(1000, 0)) / 1000.0);
+    rst_n = 0;
+    chip_in_reset = 1;
+    for (int s = 0; s < 4; s++)
+      beam_detect_generation[s]++;
+  endtask
+
+  task automatic chip_reset_release();
+    #(clk_period * real'($urandom_range(1000, 0)) / 1000.0);
+    rst_n = 1;
+    wait_cycles(20);
+    chip_in_reset = 0;
+  endtask
+
+  task automatic power_on();
+    logic [31:0] code;
+    rst_n = 0;
+    chip_in_reset = 1;
+    #1000;
+    u_jtag.reset_by_pin();
+    u_jtag.read_idcode(code);
+    if (code !== IDCODE)
+      fail($sformatf("IDCODE %h after TAP reset", code));
+    u_jtag.check_bypass();
+    chip_reset_release();
+  endtask
+
+  // final status: counters, flags and the pixel totals
+  task automatic finish_run(int expected_irq_status = 0, int expected_dropped = 0, bit print_figures = 0);
+    status_t status;
+    int zeroed;
+    int total;
+    for (int s = 0; s < 4; s++)
+      `ON_STATION(s, wait_idle())
+    wait_tile_idle();
+    read_status(status);
+    total = underrun_total(status);
+    zeroed = 0;
+    for (int s = 0; s < 4; s++)
+      zeroed += int'(pixels_zeroed[s][0] + pixels_zeroed[s][1]);
+    if (status.irq_status != expected_irq_status)
+      fail($sformatf("IRQ_STATUS %02h at the end, expected %02h", status.irq_status, expected_irq_status));
+    for (int s = 0; s < 4; s++)
+      if (status.fill_dropped[s] != ((expected_dropped >> (8 * s)) & 255))
+        fail($sformatf("station %0d FILL_DROPPED %0d at the end", s, status.fill_dropped[s]));
+    if (zeroed > total)
+      fail($sformatf("%0d pixels sent as 0 against %0d counted underruns", zeroed, total));
+    if (beats_taken != 3 * (requests_taken[0] + requests_taken[1] + requests_taken[2] + requests_taken[3]) + u_receiver.beat_index)
+      fail($sformatf("%0d beats taken for %0d requests", beats_taken, requests_taken.sum()));
+    if (beats_presented != beats_taken + (u_receiver.previous_valid && !u_receiver.previous_taken))
+      fail($sformatf("chip presented %0d beats, receiver took %0d", beats_presented, beats_taken));
+    note($sformatf("lines checked C %0d M %0d Y %0d K %0d, %0d pixels, requests %0d, tile words %0d",
+                   lines_checked[0], lines_checked[1], lines_checked[2], lines_checked[3], pixels_checked,
+                   requests_taken.sum(), tile_words_sent));
+    note($sformatf("underrun counters %0d, pixels sent as 0 %0d", total, zeroed));
+    if (print_figures) begin
+      $display("FIGURE underruns %0d", total);
+      $display("FIGURE bd_latency_cycles %0d", bd_latency_worst);
+      if (total != 0 || zeroed != 0)
+        fail($sformatf("peak workload underran %0d times", total));
+      if (bd_latency_worst > 7)
+        fail($sformatf("beam detect latency %0d cycles beyond the programmed delay", bd_latency_worst));
+    end
+    run_finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  // peak workload: four stations at full rate, one line per 32 pixels
+  task automatic test_workload();
+    int pairs;
+    pairs = 4;
+    void'($value$plusargs("pairs=%d", pairs));
+    sender_random_reaction = 1;
+    ready_percent = 75;
+    for (int s = 0; s < 4; s++) begin
+      station_setup setup;
+      setup = new_setup(s, 383, 1);
+      setup.facet_delay = '{16, 24, 9, 30, 8, 8, 8, 8};
+      setup.holdoff = 4000;
+      set_curve(setup, 0.3 + 0.1 * s, 1.0 - 0.0005 * s, 1.0e-9, 0.01, 20.4 + 5.0 * s, 1.0 / 32.0, 0.0, 1.0);
+      allow_underrun[s] = 1;
+      load_station(s, setup);
+    end
+    for (int s = 0; s < 4; s++)
+      enable_station(s);
+    fork
+      print_pairs(0, pairs);
+      print_pairs(1, pairs);
+      print_pairs(2, pairs);
+      print_pairs(3, pairs);
+    join
+    note($sformatf("tile port carried %0d words in %0.1f us", tile_words_sent, $realtime / 1000.0));
+    finish_run(0, 0, 1);
+  endtask
+
+  task automatic test_resets();
+    status_t status;
+    logic [15:0] result;
+    logic [31:0] code;
+    realtime release_time;
+    int waited;
+    for (int s = 0; s < 4; s += 3) begin
+      station_setup setup;
+      setup = new_setup(s, 127, 3);
+      set_curve(setup, 3.5 + 7.0 * s, 1.001, 0.0, 0.02, 10.25 + 3.0 * s, 1.0 / 32.0, -2.0e-5, 1.0);
+      load_station(s, setup);
+      enable_station(s);
+    end
+    fork
+      print_pairs(0, 1);
+      print_pairs(3, 1);
+    join
+
+    // chip reset with a fill and a request in flight
+    fork
+      print_pairs(0, 20);
+      print_pairs(3, 20);
+    join_none
+    wait_cycles(3000);
+    allow_underrun[0] = 1;
+    allow_underrun[3] = 1;
+    waited = 0;
+    while (store_backlog() < 3 && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    receiver_hold_mid_request = 1;
+    while (!(u_receiver.beat_index == 1 && u_sender.in_fill) && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200000)
+      fail("no request and fill in flight together");
+    note($sformatf("RST_N asserted with request beat %0d taken and tile packet %0d in flight", u_receiver.beat_index, last_packet_sent + 1));
+    chip_reset_assert();
+    receiver_hold_mid_request = 0;
+    ready_percent = 100;
+    wait_cycles(100);
+    allow_underrun[0] = 0;
+    allow_underrun[3] = 0;
+    foreach (pixels_zeroed[s, b])
+      pixels_zeroed[s][b] = 0;
+
+    // TAP keeps running: a start is refused and STATUS is not valid while the CLK domain is in reset
+    u_jtag.mbist_start();
+    u_jtag.read_status(status, 0);
+    if (status.valid)
+      fail("STATUS VALID during chip reset");
+
+    // first cycle after reset: a register write, then an invalid header that it enables onto IRQ
+    begin
+      word_t words[$];
+      sender_first_word = 1;
+      words.push_back({2'b10, 3'(TARGET_GLOBAL), 3'b000, 8'(ADDRESS_IRQ_ENABLE)});
+      words.push_back(16'h0001 << IRQ_PARSE_ERROR);
+      push_packet(words);
+      words.delete();
+      words.push_back(16'h0000);
+      push_packet(words);
+    end
+    release_time = $realtime;
+    chip_reset_release();
+    wait (sender_first_word == 0);
+    note($sformatf("first tile word %0.1f ns after RST_N rose", sender_first_word_time - release_time));
+    wait_tile_idle();
+    check_irq(1, "tile word in the first cycle after reset");
+
+    // the TAP kept STATUS selected through the reset
+    u_jtag.idle(4);
+    begin
+      logic [255:0] data;
+      u_jtag.scan_dr(STATUS_BITS, '0, data);
+      u_jtag.idle(4);
+      u_jtag.scan_dr(STATUS_BITS, '0, data);
+      status = decode_status(data);
+    end
+    if (!status.valid || status.irq_status != (1 << IRQ_PARSE_ERROR))
+      fail($sformatf("STATUS after reset: VALID %b IRQ_STATUS %02h", status.valid, status.irq_status));
+    for (int s = 0; s < 4; s++)
+      if (status.underrun[s][0] != 0 || status.underrun[s][1] != 0 || status.fill_dropped[s] != 0 || status.state[s] != 0)
+        fail($sformatf("station %0d status not at reset values after RST_N (state %h)", s, status.state[s]));
+    mbist_read(result);
+    if (result[0] || result[1])
+      fail($sformatf("memory BIST ran from a start given in reset (%h)", result));
+    clear_irq_status();
+    check_irq(0, "after clearing PARSE_ERROR");
+    write_register(TARGET_GLOBAL, ADDRESS_IRQ_ENABLE, 0);
+
+    // stations start again from their own loads
+    for (int s = 0; s < 4; s += 3) begin
+      load_station(s, setups[s]);
+      enable_station(s);
+    end
+    fork
+      print_pairs(0, 1);
+      print_pairs(3, 1);
+    join
+
+    // TAP reset alone in mid-traffic
+    fork
+      print_pairs(0, 2);
+      print_pairs(3, 2);
+      begin
+        wait_cycles(2500);
+        u_jtag.reset_by_pin();
+        u_jtag.read_idcode(code);
+        if (code !== IDCODE)
+          fail($sformatf("IDCODE %h in the first TCK cycles after TRST_N", code));
+      end
+    join
+
+    // TAP reset during memory BIST
+    disable_station(0);
+    disable_station(3);
+    wait_fills_done();
+    `ON_STATION(0, page_off())
+    `ON_STATION(3, page_off())
+    u_jtag.mbist_start();
+    mbist_read(result);
+    if (!result[0])
+      fail($sformatf("memory BIST not running after an accepted start (%h)", result));
+    u_jtag.reset_by_pin();
+    u_jtag.read_idcode(code);
+    if (code !== IDCODE)
+      fail($sformatf("IDCODE %h after TRST_N during BIST", code));
+    mbist_wait_done(result);
+    if (result[3:0] != 4'b1010 || result[15:4] != 0)
+      fail($sformatf("memory BIST result %h after TRST_N during the run", result));
+    finish_run(1 << IRQ_BIST_DONE);
+  endtask
+
+  task automatic test_bist();
+    logic [15:0] result;
+    status_t status;
+    for (int s = 0; s < 2; s++) begin
+      station_setup setup;
+      setup = new_setup(s, 127, 4);
+      set_curve(setup, 1.5 + 9.0 * s, 0.999, 0.0, -0.01, 30.6 + 4.0 * s, 1.0 / 40.0, 1.0e-5, 1.0);
+      load_station(s, setup);
+      enable_station(s);
+    end
+    begin
+      station_setup setup;
+      setup = new_setup(3, 127, 4);
+      set_curve(setup, 12.0, 1.002, 0.0, 0.0, 7.3, -1.0 / 64.0, 0.0, 1.0);
+      setups[3] = setup;
+    end
+
+    // refused while printing
+    fork
+      print_pairs(0, 2);
+      print_pairs(1, 2);
+      begin
+        wait_cycles(4000);
+        u_jtag.mbist_start();
+        mbist_read(result);
+        if (result[2:0] != 3'b100)
+          fail($sformatf("memory BIST start while printing not refused (%h)", result));
+      end
+    join
+
+    // accepted once the stations are disabled and every fill is in
+    disable_station(0);
+    disable_station(1);
+    wait_fills_done();
+    `ON_STATION(0, page_off())
+    `ON_STATION(1, page_off())
+    u_jtag.mbist_start();
+    mbist_read(result);
+    if (result[2:0] != 3'b001)
+      fail($sformatf("memory BIST start not accepted with the stations idle (%h)", result));
+    u_jtag.mbist_start();
+
+    // packets during the run wait in the tile FIFO, the sender reacting as late as allowed
+    sender_reaction = 4;
+    sender_random_reaction = 0;
+    load_station(3, setups[3]);
+    enable_station(3);
+    fork
+      begin
+        int waited;
+        waited = 0;
+        while (tile_afull !== 1'b1 && waited < 20000) begin
+          @(posedge tile_clk);
+          waited++;
+        end
+        if (tile_afull !== 1'b1)
+          fail("TILE_AFULL never rose while BIST held the parser");
+      end
+    join
+    mbist_wait_done(result);
+    if (result[3:0] != 4'b1010 || result[15:4] != 0)
+      fail($sformatf("memory BIST result %h", result));
+    wait_tile_idle();
+    read_status(status);
+    if (status.irq_status != (1 << IRQ_BIST_DONE))
+      fail($sformatf("IRQ_STATUS %02h after BIST with held packets", status.irq_status));
+    if (status.state[3][1:0] != 2'b11)
+      fail($sformatf("station K state %h after its packets waited for BIST", status.state[3]));
+    if (status.state[0][1] || status.state[1][1])
+      fail("a screen stayed loaded through memory BIST");
+    print_pairs(3, 2);
+
+    // enable without a screen is refused, then printing after a reload
+    write_register(0, ADDRESS_CTRL, 1);
+    wait_tile_idle();
+    pulse(0, 1);
+    read_status(status);
+    if (!status.irq_status[IRQ_ENABLE_REFUSED] || status.state[0][0])
+      fail($sformatf("enable of C without a screen: IRQ_STATUS %02h state %h", status.irq_status, status.state[0]));
+    clear_irq_status();
+    load_station(0, setups[0]);
+    enable_station(0);
+    print_pairs(0, 2);
+
+    // a sender that ignores TILE_AFULL while BIST holds the parser overflows the FIFO
+    disable_station(0);
+    disable_station(3);
+    wait_fills_done();
+    `ON_STATION(0, page_off())
+    `ON_STATION(3, page_off())
+    u_jtag.mbist_start();
+    mbist_read(result);
+    if (result[2:0] != 3'b001)
+      fail($sformatf("second memory BIST start not accepted (%h)", result));
+    sender_ignores_afull = 1;
+    for (int i = 0; i < 48; i++) begin
+      word_t words[$];
+      words.push_back(16'h0000);
+      push_packet(words);
+    end
+    wait_tile_idle();
+    sender_ignores_afull = 0;
+    mbist_wait_done(result);
+    if (result[3:0] != 4'b1010)
+      fail($sformatf("second memory BIST result %h", result));
+    wait_tile_idle();
+    finish_run((1 << IRQ_BIST_DONE) | (1 << IRQ_PARSE_ERROR) | (1 << IRQ_TILE_OVERFLOW));
+  endtask
+
+  task automatic test_packets();
+    status_t status;
+    word_t words[$];
+    int station_undefined[6] = '{8'h05, 8'h06, 8'h07, 8'h50, 8'h80, 8'hff};
+    int global_undefined[4] = '{8'h02, 8'h07, 8'h40, 8'hff};
+    check_irq(0, "after reset");
+
+    // invalid headers
+    words = '{16'h0000, 16'h1234};
+    push_packet(words);
+    wait_tile_idle();
+    check_irq_status(1 << IRQ_PARSE_ERROR, "invalid headers");
+    check_irq(0, "PARSE_ERROR not enabled");
+    set_irq_enable(1 << IRQ_PARSE_ERROR);
+    check_irq(1, "PARSE_ERROR enabled");
+    write_register(TARGET_GLOBAL, ADDRESS_IRQ_STATUS, 1 << IRQ_PARSE_ERROR);
+    wait_tile_idle();
+    check_irq(0, "PARSE_ERROR cleared");
+    check_irq_status(0, "after write one to clear");
+
+    // unknown targets
+    for (int target = 5; target < 8; target++) begin
+      write_register(target, ADDRESS_CTRL, 1);
+      wait_tile_idle();
+      check_irq(1, $sformatf("write to target %0d", target));
+      write_register(TARGET_GLOBAL, ADDRESS_IRQ_STATUS, 1 << IRQ_PARSE_ERROR);
+      wait_tile_idle();
+      check_irq(0, "cleared");
+    end
+
+    // a fill that no tag waits for; its data words read as headers would clear IRQ_ENABLE
+    set_irq_enable((1 << IRQ_PARSE_ERROR) | (1 << IRQ_FILL_DROPPED));
+    words.delete();
+    words.push_back(fill_header(1, 3, 2));
+    words.push_back(16'd5);
+    for (int k = 0; k < 65; k++)
+      words.push_back(k % 2 == 0 ? 16'hA000 : 16'h0000);
+    push_packet(words);
+    wait_tile_idle();
+    check_irq(1, "stray fill");
+    check_irq_status(1 << IRQ_FILL_DROPPED, "stray fill");
+    write_register(TARGET_GLOBAL, ADDRESS_IRQ_STATUS, 1 << IRQ_FILL_DROPPED);
+    wait_tile_idle();
+    check_irq(0, "FILL_DROPPED cleared");
+    words = '{16'h0000};
+    push_packet(words);
+    wait_tile_idle();
+    check_irq(1, "IRQ_ENABLE kept through the dropped fill");
+    clear_irq_status();
+
+    // a screen write to an enabled station is ignored
+    begin
+      station_setup setup;
+      station_setup zero_screen;
+      setup = new_setup(2, 159, 5);
+      set_curve(setup, 4.75, 1.0, 0.0, 0.0, 14.5, 1.0 / 32.0, 0.0, 1.0);
+      load_station(2, setup);
+      enable_station(2);
+      print_pairs(2, 1);
+      zero_screen = setup.copy();
+      foreach (zero_screen.screen[p, t])
+        zero_screen.screen[p][t] = 8'h00;
+      write_screen(2, zero_screen, 15);
+      wait_tile_idle();
+      check_irq(1, "screen write to an enabled station");
+      read_status(status);
+      if (status.irq_status != (1 << IRQ_PARSE_ERROR) || status.state[2][1:0] != 2'b11)
+        fail($sformatf("screen write to Y while enabled: IRQ_STATUS %02h state %h", status.irq_status, status.state[2]));
+      clear_irq_status();
+
+      // undefined addresses are ignored without an error
+      foreach (station_undefined[n])
+        write_register(2, station_undefined[n], 16'hffff);
+      foreach (global_undefined[n])
+        write_register(TARGET_GLOBAL, global_undefined[n], 16'hffff);
+      wait_tile_idle();
+      print_pairs(2, 2);
+      check_irq_status(0, "undefined addresses");
+      check_irq(0, "undefined addresses");
+    end
+    finish_run(0, 1 << 8);
+  endtask
+
+  // integer engine against the real surface down a full page
+  task automatic check_precision();
+    surface curves[3];
+    axis_trace trace;
+    real worst;
+    real coarse;
+    longint registers[16];
+    int lines[6] = '{0, 1, 2, 3300, 6600, 6601};
+    trace = new();
+    for (int n = 0; n < 3; n++)
+      curves[n] = new();
+    curves[0].x_start = '{12.3, 1.0008, 3.0e-8, 1.5e-12};
+    curves[0].x_line = '{0.004, 2.0e-7, 0.0, 1.0e-17};
+    curves[0].y_start = '{40.7, 1.0 / 32.0, -1.2e-7, 2.0e-13};
+    curves[0].y_line = '{1.0, -1.0e-6, 1.0e-12, 1.0e-19};
+    curves[1].x_start = '{0.0, 0.9975, -6.0e-8, -1.0e-12};
+    curves[1].x_line = '{-0.01, 1.0e-7, 1.0e-12, -3.0e-17};
+    curves[1].y_start = '{3.0, -1.0 / 32.0, 2.4e-7, 0.0};
+    curves[1].y_line = '{1.0, 4.0e-7, -2.0e-12, 2.0e-18};
+    curves[2].x_start = '{100.0, 1.0, 0.0, 2.0e-12};
+    curves[2].x_line = '{0.0, 0.0, 0.0, 2.0e-16};
+    curves[2].y_start = '{8.0, 1.0 / 32.0, 0.0, 0.0};
+    curves[2].y_line = '{1.0, 0.0, 0.0, 0.0};
+    for (int n = 0; n < 3; n++) begin
+      worst = 0.0;
+      curves[n].registers(registers);
+      foreach (lines[m]) begin
+        real error;
+        error = surface_error(curves[n], registers, lines[m], COLUMNS, trace);
+        if (error > worst)
+          worst = error;
+      end
+      curves[n].registers(registers, 42);
+      coarse = surface_error(curves[n], registers, 6601, COLUMNS, trace);
+      note($sformatf("surface %0d: worst %0.5f pixel over 8192 pixels by 6602 lines, %0.3f with 42-bit increments", n, worst, coarse));
+      if (worst > 1.0 / 64.0)
+        fail($sformatf("surface %0d: engine %0.5f pixel off the real curve", n, worst));
+      if (n < 2 && coarse <= 1.0 / 64.0)
+        fail($sformatf("surface %0d: the precision check does not see 42-bit increments", n));
+    end
+
+    // the same registers stepped in doubles
+    curves[0].registers(registers);
+    for (int axis = 0; axis < 2; axis++) begin
+      trace.run(registers, axis, 6601, COLUMNS);
+      worst = 0.0;
+      for (int i = 0; i < COLUMNS; i += 7) begin
+        real error;
+        error = to_real(trace.position[i], PIXEL_FRACTION) - real_position(registers, axis, 6601, i);
+        if (error < 0.0)
+          error = -error;
+        if (error > worst)
+          worst = error;
+      end
+      if (worst > 1.0 / 64.0)
+        fail($sformatf("axis %0d: integer steps %0.5f pixel off the real-valued steps", axis, worst));
+    end
+  endtask
+
+  task automatic test_config();
+    status_t status;
+    station_setup changed;
+    station_setup second;
+    int k;
+    check_precision();
+
+    // enable refused without a screen
+    begin
+      station_setup setup;
+      setup = new_setup(0, 127, 6);
+      set_curve(setup, 2.5, 1.0, 0.0, 0.0, 11.0, 1.0 / 36.0, 0.0, 1.0);
+      setups[0] = setup;
+      write_setup(0, setup);
+      write_register(0, ADDRESS_CTRL, 1);
+      wait_tile_idle();
+      pulse(0, 1);
+      read_status(status);
+      if (status.irq_status != (1 << IRQ_ENABLE_REFUSED) || status.state[0] != 0)
+        fail($sformatf("enable without screen: IRQ_STATUS %02h state %h", status.irq_status, status.state[0]));
+      clear_irq_status();
+    end
+
+    // C: commit written in the middle of a line
+    setups[0].facets = 1;
+    setups[0].facet_delay = '{24, 30, 8, 8, 8, 8, 8, 8};
+    setups[0].holdoff = 2000;
+    load_station(0, setups[0]);
+    enable_station(0);
+    changed = setups[0].copy();
+    changed.line_last = 143;
+    changed.facet_delay = '{28, 36, 8, 8, 8, 8, 8, 8};
+    set_curve(changed, 40.25, 0.995, 0.0, 0.0, 60.5, -1.0 / 50.0, 1.0e-5, 1.0);
+    fork
+      print_pairs(0, 5, full_rate_period(changed));
+      begin
+        while (printing_pair(0) != 2)
+          @(posedge clk);
+        wait_cycles(1100);
+        k = printing_pair(0);
+        write_setup(0, changed);
+        write_register(0, ADDRESS_COMMIT, 0);
+        `ON_STATION(0, expect_commit(changed, k + 1, k + 2))
+      end
+    join
+
+    // M: commits written in the gap between lines, the second while the first still waits
+    begin
+      station_setup setup;
+      int period;
+      setup = new_setup(1, 127, 7);
+      setup.facets = 1;
+      setup.facet_delay = '{20, 44, 8, 8, 8, 8, 8, 8};
+      set_curve(setup, 6.0, 1.0, 0.0, 0.01, 21.5, 1.0 / 32.0, 0.0, 1.0);
+      load_station(1, setup);
+      enable_station(1);
+      changed = setup.copy();
+      changed.line_last = 139;
+      set_curve(changed, 9.0, 1.0, 0.0, 0.01, 25.75, 1.0 / 32.0, 0.0, 1.0);
+      second = setup.copy();
+      second.line_last = 119;
+      second.facet_delay = '{32, 12, 8, 8, 8, 8, 8, 8};
+      set_curve(second, 3.0, 1.003, 0.0, 0.0, 30.25, 1.0 / 34.0, 0.0, 1.0);
+      period = full_rate_period(changed) + 1500;
+      fork
+        print_pairs(1, 6, period);
+        begin
+          int done;
+          while (lines_done(1) < 2)
+            @(posedge clk);
+          k = 1;
+          write_setup(1, changed);
+          write_register(1, ADDRESS_COMMIT, 0);
+          `ON_STATION(1, expect_commit(changed, k + 2, k + 2))
+          while (lines_done(1) < 3)
+            @(posedge clk);
+          write_setup(1, second);
+          write_register(1, ADDRESS_COMMIT, 0);
+          `ON_STATION(1, expect_commit(second, k + 3, k + 3))
+        end
+      join
+    end
+
+    // page end and a new page with other values, image and screen
+    disable_station(1);
+    wait_fills_done();
+    `ON_STATION(1, page_off())
+    begin
+      station_setup page;
+      page = new_setup(1, 127, 8);
+      page.facets = 2;
+      page.facet_delay = '{40, 16, 60, 8, 8, 8, 8, 8};
+      page.holdoff = 500;
+      set_curve(page, 6.0, 1.0, 0.0, 0.01, 21.5, 1.0 / 32.0, 0.0, 1.0);
+      load_station(1, page);
+      enable_station(1);
+      print_pairs(1, 2);
+    end
+
+    // disable in the middle of a line stops the laser outputs at once
+    fork
+      print_pairs(0, 1);
+      begin
+        while (printing_pair(0) < 0)
+          @(posedge clk);
+        wait_cycles(900);
+        `ON_STATION(0, allow_cut_line())
+        disable_station(0);
+      end
+    join
+    if (station[0].u_laser.truncated_lines != 1)
+      fail("disable in the middle of a line did not cut it");
+    wait_fills_done();
+    `ON_STATION(0, page_off())
+
+    // a page cancelled in its first blocks, enabled again at once, leaves no strip behind
+    begin
+      station_setup page;
+      page = new_setup(0, 127, 9);
+      set_curve(page, 0.5, 1.0, 0.0, 0.0, 2.5, 1.0 / 32.0, 0.0, 1.0);
+      load_station(0, page);
+      enable_station(0);
+      wait_tile_idle();
+      wait_cycles(1500);
+      disable_station(0);
+      page = page.copy();
+      page.epoch = 10;
+      load_station(0, page);
+      enable_station(0);
+      print_pairs(0, 2);
+    end
+    finish_run();
+  endtask
+
+  task automatic pulse_at(int station_index, longint target, int expectation = 0, int high_cycles = 24);
+    while (cycle < target - 1)
+      @(posedge clk);
+    pulse(station_index, expectation, high_cycles);
+  endtask
+
+  task automatic test_beamdetect();
+    station_setup setup;
+    longint s0;
+    setup = new_setup(2, 63, 11);
+    setup.facet_delay = '{8, 40, 3, 100, 8, 8, 8, 8};
+    setup.holdoff = 1500;
+    set_curve(setup, 8.5, 1.0, 0.0, 0.0, 17.5, 1.0 / 32.0, 0.0, 1.0);
+    load_station(2, setup);
+    setup = new_setup(3, 31, 11);
+    setup.facets = 7;
+    setup.facet_delay = '{8, 15, 22, 29, 36, 43, 50, 57};
+    setup.holdoff = 0;
+    set_curve(setup, 1.5, 1.0, 0.0, 0.0, 5.5, 1.0 / 32.0, 0.0, 1.0);
+    load_station(3, setup);
+    wait_tile_idle();
+    enable_station(2);
+    enable_station(3);
+    fork
+      print_pairs(3, 17);
+      begin
+        // early: before any strip can have arrived, so the FIFOs are not full
+        wait_tile_idle();
+        wait_cycles(20);
+        pulse(2, 1);
+        while (lines_done(2) == 0 && printing_pair(2) < 0) begin
+          pulse(2);
+          wait_cycles(376);
+        end
+        s0 = accepted_s(2);
+
+        // facet 0: an edge inside the line, then one inside the holdoff after the line
+        pulse_at(2, s0 + 600);
+        pulse_at(2, s0 + 1300);
+
+        // facet 1 after the holdoff, with a bounce on the accepted edge
+        pulse_at(2, s0 + 1600, 0, 3);
+        wait_cycles(3);
+        pulse(2);
+        wait_cycles(100);
+        s0 = accepted_s(2);
+
+        // facet 2 programmed below the least delay
+        pulse_at(2, s0 + 1600);
+        wait_cycles(100);
+        s0 = accepted_s(2);
+
+        // facet 3 with an edge in its start delay
+        pulse_at(2, s0 + 1600);
+        pulse_at(2, s0 + 1650);
+        wait_cycles(200);
+        s0 = accepted_s(2);
+
+        // a late edge after a long idle time, then regular lines
+        pulse_at(2, s0 + 8000);
+        wait_cycles(100);
+        s0 = accepted_s(2);
+        while (cycle < s0 + 1600)
+          @(posedge clk);
+        print_pairs(2, 4, 1600);
+      end
+    join
+    finish_run();
+  endtask
+
+  // forced underrun: the sender stops for 20 us, every FIFO drains, later lines are exact
+  task automatic test_underrun();
+    int stall_ns;
+    stall_ns = 20000;
+    void'($value$plusargs("stall_ns=%d", stall_ns));
+    for (int s = 0; s < 4; s++) begin
+      station_setup setup;
+      setup = new_setup(s, 255, 12);
+      set_curve(setup, 0.25 + 0.125 * s, 1.0, 0.0, 0.0, 41.0 + 2.0 * s, 1.0 / 32.0, 0.0, 1.0);
+      allow_underrun[s] = 1;
+      load_station(s, setup);
+    end
+    for (int s = 0; s < 4; s++)
+      enable_station(s);
+    fork
+      print_pairs(0, 6, full_rate_period(setups[0]) + 1200);
+      print_pairs(1, 6, full_rate_period(setups[1]) + 1200);
+      print_pairs(2, 6, full_rate_period(setups[2]) + 1200);
+      print_pairs(3, 6, full_rate_period(setups[3]) + 1200);
+      begin
+        while (lines_done(0) < 1 || lines_done(1) < 1 || lines_done(2) < 1 || lines_done(3) < 1)
+          @(posedge clk);
+        wait_cycles(2000);
+        note("sender held");
+        sender_hold = 1;
+        #(stall_ns);
+        sender_hold = 0;
+        note("sender released");
+      end
+    join
+    for (int s = 0; s < 4; s++) begin
+      string profile;
+      profile = "";
+      for (int n = 5; n >= 0; n--)
+        profile = {profile, $sformatf(" %0d", line_zeros(s, n))};
+      note($sformatf("station %0d pixels sent as 0 per line pair:%s", s, profile));
+      if (pixels_zeroed[s][0] + pixels_zeroed[s][1] == 0)
+        fail($sformatf("station %0d: the stall caused no underrun", s));
+      if (line_zeros(s, 0) != 0 || line_zeros(s, 1) != 0 || line_zeros(s, 2) != 0)
+        fail($sformatf("station %0d: last three line pairs not exact after the stall", s));
+    end
+    finish_run();
+  endtask
+
+  // lines ending a few pixels into a block with a slow sender, and FIFOs kept nearly full on hits
+  task automatic test_cache();
+    station_setup setup;
+    sender_gap = 2;
+    for (int s = 0; s < 4; s += 2) begin
+      setup = new_setup(s, 196, 13);
+      set_curve(setup, 0.0, 1.0, 0.0, 0.0, 9.5 + 6.0 * s, 1.0 / 32.0, 1.5e-5, 1.0);
+      allow_underrun[s] = 1;
+      load_station(s, setup);
+    end
+    setup = new_setup(1, 95, 13);
+    set_curve(setup, 70.4, 0.0, 0.0, 0.0, 33.3, 0.0, 0.0, 1.0);
+    load_station(1, setup);
+    setup = new_setup(3, 127, 13);
+    set_curve(setup, 20.0, 0.125, 0.0, 0.0, 4.0, 0.0, 0.0, 0.25);
+    load_station(3, setup);
+    for (int s = 0; s < 4; s++)
+      enable_station(s);
+    fork
+      print_pairs(0, 5, full_rate_period(setups[0]) + 1500);
+      print_pairs(2, 5, full_rate_period(setups[2]) + 1500);
+      print_pairs(1, 3, full_rate_period(setups[1]) + 3000);
+      print_pairs(3, 3, full_rate_period(setups[3]) + 3000);
+    join
+    finish_run();
+  endtask
+
+  string test_name;
+  int seed;
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("line_gap=%d", line_gap));
+    void'($urandom(seed));
+    #1;
+    note($sformatf("test %s, seed %0d, CLK %0.3f ns", test_name, seed, clk_period));
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "bist": test_bist();
+      "packets": test_packets();
+      "config": test_config();
+      "beamdetect": test_beamdetect();
+      "underrun": test_underrun();
+      "cache": test_cache();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!run_finished) begin
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+  end
+
+  // watchdog in simulated time, and an early stop once errors pile up
+  initial begin
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("limit_us=%f", limit_us));
+    fork
+      #(limit_us * 1000.0);
+      wait (errors >= 25);
+    join_any
+    if (!run_finished) begin
+      if (errors < 25)
+        fail($sformatf("watchdog: test not finished after %0.0f us", limit_us));
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+      $finish;
+    end
+  end
+
+endmodule
