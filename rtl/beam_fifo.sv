@@ -4,7 +4,6 @@ module beam_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             clear,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
@@ -28,23 +27,14 @@ module beam_fifo #(
     return pointer + 1'b1;
   endfunction
 
-  // Each entry has its own clock gate in place of a load multiplexer on every flip-flop. The gates
-  // also open while the reset is low, so that a simulation whose reset never falls clears them.
+  // entries
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic             entry_clock;
     logic [WIDTH-1:0] entry;
 
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(!rst_n || write && write_pointer == POINTER_W'(k)),
-      .test_enable(scan_en),
-      .gated_clk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock or negedge rst_n)
+    always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         entry <= '0;
-      else
+      else if (write && write_pointer == POINTER_W'(k))
         entry <= write_data;
 
     assign entries[k] = entry;

@@ -24,6 +24,8 @@ module beam_launch
   input  logic [1:0][18:0]  y_position,
   input  logic [1:0][14:0]  x_slope,
   input  logic [1:0][14:0]  y_slope,
+  input  logic [1:0][18:0]  x_next_start,
+  input  logic [1:0][18:0]  y_next_start,
 
   input  logic              fill_pending,
   input  logic              entry_full,
@@ -44,7 +46,10 @@ module beam_launch
   output logic [3:0]        launch_x_mod16,
   output logic [3:0]        launch_line_mod16,
   output logic [11:0]       launch_prefetch_pair,
-  output logic [1:0]        launch_prefetch_count
+  output logic [1:0]        launch_prefetch_count,
+  output logic [6:0]        next_line_block,
+  output logic [11:0]       next_line_pair,
+  output logic [1:0]        next_line_count
 );
 
   localparam int CREDIT_W = $clog2(BEAM_FIFO_DEPTH + 1);
@@ -202,27 +207,60 @@ module beam_launch
                 || (slope_most && remaining >= 13'(distance) + 13'(distance[6:3]) + 13'd1)
                 || (slope_half && remaining >= {5'b0, distance, 1'b0});
 
-  // Row pairs that the next block spans at the present slope, from its entry 64 pixels on to its
-  // exit 128 pixels on, three at most. The fractions only carry into the rows.
+  // row pairs from a block's entry to its exit, three at most
+  typedef struct packed {
+    logic [11:0] pair;
+    logic [1:0]  count;
+  } strips_t;
+
+  function automatic strips_t block_strips(logic [12:0] entry_row, logic [12:0] exit_row, logic falling);
+    logic [11:0] top_pair;
+    logic [12:0] bottom_row;
+    logic [11:0] span;
+    top_pair = falling ? exit_row[12:1] : entry_row[12:1];
+    bottom_row = falling ? entry_row : exit_row;
+    span = bottom_row[12:1] + 12'(bottom_row[0]) - top_pair;
+    block_strips.pair = top_pair;
+    block_strips.count = span > 12'd2 ? 2'd3 : 2'(span + 1'b1);
+  endfunction
+
+  // Next block at the present slope, from its entry 64 pixels on to its exit 128 pixels on. The
+  // fractions only carry into the rows.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0] entry_y;
   logic [17:0] exit_y;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [17:0] block_rise;
-  logic [11:0] top_pair;
-  logic [12:0] bottom_row;
-  logic [11:0] last_pair;
-  logic [11:0] span;
+  strips_t     ahead;
 
   assign block_rise = {{3{y_slope[phase][14]}}, y_slope[phase]};
   assign entry_y = y_position[phase][17:0] + block_rise;
   assign exit_y = entry_y + block_rise;
-  assign top_pair = y_slope[phase][14] ? exit_y[17:6] : entry_y[17:6];
-  assign bottom_row = y_slope[phase][14] ? entry_y[17:5] : exit_y[17:5];
-  assign last_pair = bottom_row[12:1] + 12'(bottom_row[0]);
-  assign span = last_pair - top_pair;
-  assign launch_prefetch_pair = top_pair;
-  assign launch_prefetch_count = !reaches ? 2'd0 : span > 12'd2 ? 2'd3 : 2'(span + 1'b1);
+  assign ahead = block_strips(entry_y[17:5], exit_y[17:5], y_slope[phase][14]);
+  assign launch_prefetch_pair = ahead.pair;
+  assign launch_prefetch_count = reaches ? ahead.count : 2'd0;
+
+  // First block of the next line of the beam looked up now, from its start to 64 pixels on at the
+  // present slope, which the prefetch takes in place of a block past the line's end. The line
+  // registers give that start only outside a line pair start. An entry left over from the previous
+  // line gets none once its beam waits at pixel 0 of a new line, because the registers have moved
+  // on to the line after. No prefetch with dx below 1/2.
+  logic        other_half;
+  logic        next_known;
+  logic [17:0] next_rise;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] next_end_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+  strips_t     first;
+
+  assign other_half = !x_slope[other][14] && x_slope[other][13:10] != '0;
+  assign next_known = !pair_busy && !(line_active[other] && pixel_index[other] == '0) && other_half;
+  assign next_rise = {{3{y_slope[other][14]}}, y_slope[other]};
+  assign next_end_y = y_next_start[other][17:0] + next_rise;
+  assign first = block_strips(y_next_start[other][17:5], next_end_y[17:5], y_slope[other][14]);
+  assign next_line_block = x_next_start[other][17:11];
+  assign next_line_pair = first.pair;
+  assign next_line_count = next_known ? first.count : 2'd0;
 
   // credits keep every beam FIFO within its depth
   assert property (@(posedge clk) !(step && credit[phase] == '0))

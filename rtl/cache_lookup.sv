@@ -19,6 +19,9 @@ module cache_lookup (
   input  logic [3:0]       launch_line_mod16,
   input  logic [11:0]      launch_prefetch_pair,
   input  logic [1:0]       launch_prefetch_count,
+  input  logic [6:0]       next_line_block,
+  input  logic [11:0]      next_line_pair,
+  input  logic [1:0]       next_line_count,
   output logic             entry_full,
   output logic             other_valid,
   output logic [6:0]       other_block,
@@ -168,10 +171,14 @@ module cache_lookup (
   assign use_clear = entering;
   assign use_set = valid_even | valid_odd;
 
+  // an entry with no next block to fetch arms the first block of its beam's next line
+  logic ahead;
+
+  assign ahead = current.prefetch_count != '0;
   assign prefetch_arm = entering;
-  assign prefetch_arm_count = current.prefetch_count;
-  assign prefetch_arm_pair = current.prefetch_pair;
-  assign prefetch_arm_block = current.block + 1'b1;
+  assign prefetch_arm_count = ahead ? current.prefetch_count : next_line_count;
+  assign prefetch_arm_pair = ahead ? current.prefetch_pair : next_line_pair;
+  assign prefetch_arm_block = ahead ? current.block + 1'b1 : next_line_block;
 
   // a miss takes the odd-bank strip first
   assign allocate_want = demand && !(present_even && present_odd);

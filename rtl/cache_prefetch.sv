@@ -22,7 +22,8 @@ module cache_prefetch (
   output logic [6:0]       allocate_block
 );
 
-  // per beam: up to three strips of the next block, one row pair apart
+  // per beam: up to three strips of the next block or of the next line's first block, one row pair
+  // apart
   logic [1:0][1:0]  count;
   logic [1:0][11:0] pair;
   logic [1:0][6:0]  block;

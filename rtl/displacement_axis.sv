@@ -23,7 +23,8 @@ module displacement_axis
   input  logic                step_high,
 
   output logic [1:0][18:0]    position,
-  output logic [1:0][14:0]    slope
+  output logic [1:0][14:0]    slope,
+  output logic [1:0][18:0]    next_start
 );
 
   // pixel-rate second and third differences keep 44 fraction bits
@@ -48,63 +49,77 @@ module displacement_axis
   logic [D1_P-1:0] line_delta1_q;
   logic [D2_P-1:0] line_delta2_q;
   logic [D3_P-1:0] line_delta3_q;
+  logic [V_P-1:0]  line_increment_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
   line_register #(
     .WIDTH(V_P)
   ) u_line_value (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .load      (load_staged),
-    .start     (V_P'(start_value)),
-    .increment (V_P'(increment_value)),
-    .step      (line_step),
-    .digit     (line_digit),
-    .value     (line_value_q)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load           (load_staged),
+    .start          (V_P'(start_value)),
+    .increment      (V_P'(increment_value)),
+    .step           (line_step),
+    .digit          (line_digit),
+    .value          (line_value_q),
+    .held_increment (line_increment_q)
   );
 
+  // only the start value's increment is read
+  /* verilator lint_off PINCONNECTEMPTY */
   line_register #(
     .WIDTH(D1_P)
   ) u_line_delta1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .load      (load_staged),
-    .start     (D1_P'(start_delta1)),
-    .increment (D1_P'(increment_delta1)),
-    .step      (line_step),
-    .digit     (line_digit),
-    .value     (line_delta1_q)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load           (load_staged),
+    .start          (D1_P'(start_delta1)),
+    .increment      (D1_P'(increment_delta1)),
+    .step           (line_step),
+    .digit          (line_digit),
+    .value          (line_delta1_q),
+    .held_increment ()
   );
 
   line_register #(
     .WIDTH(D2_P)
   ) u_line_delta2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .load      (load_staged),
-    .start     (D2_P'(start_delta2)),
-    .increment (D2_P'(increment_delta2)),
-    .step      (line_step),
-    .digit     (line_digit),
-    .value     (line_delta2_q)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load           (load_staged),
+    .start          (D2_P'(start_delta2)),
+    .increment      (D2_P'(increment_delta2)),
+    .step           (line_step),
+    .digit          (line_digit),
+    .value          (line_delta2_q),
+    .held_increment ()
   );
 
   line_register #(
     .WIDTH(D3_P)
   ) u_line_delta3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .load      (load_staged),
-    .start     (D3_P'(start_delta3)),
-    .increment (D3_P'(increment_delta3)),
-    .step      (line_step),
-    .digit     (line_digit),
-    .value     (line_delta3_q)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load           (load_staged),
+    .start          (D3_P'(start_delta3)),
+    .increment      (D3_P'(increment_delta3)),
+    .step           (line_step),
+    .digit          (line_digit),
+    .value          (line_delta3_q),
+    .held_increment ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Start of each beam's next line to 1/32 pixel, valid while no line pair start runs: the line
+  // registers already hold the next even line, and the odd one is an increment further. The
+  // fraction bits below 1/32 are left out of the sum, so it can come out 1/32 low.
+  assign next_start[0] = line_value_q[X_W-1:PIX_F-5];
+  assign next_start[1] = line_value_q[X_W-1:PIX_F-5] + line_increment_q[X_W-1:PIX_F-5];
 
   // start values of a beam's line, rounded down to 44 fraction bits
   logic [X_W-1:0]  line_value;

@@ -16,7 +16,9 @@ module displacement_engine
   output logic [1:0][18:0]    x_position,
   output logic [1:0][18:0]    y_position,
   output logic [1:0][14:0]    x_slope,
-  output logic [1:0][14:0]    y_slope
+  output logic [1:0][14:0]    y_slope,
+  output logic [1:0][18:0]    x_next_start,
+  output logic [1:0][18:0]    y_next_start
 );
 
   typedef enum logic [2:0] {
@@ -102,7 +104,8 @@ module displacement_engine
     .step_low           (step),
     .step_high          (step_high),
     .position           (x_position),
-    .slope              (x_slope)
+    .slope              (x_slope),
+    .next_start         (x_next_start)
   );
 
   displacement_axis u_y (
@@ -125,7 +128,8 @@ module displacement_engine
     .step_low           (step),
     .step_high          (step_high),
     .position           (y_position),
-    .slope              (y_slope)
+    .slope              (y_slope),
+    .next_start         (y_next_start)
   );
 
   // a step, a load and a staged load never meet on one beam

@@ -11,7 +11,8 @@ module line_register #(
   input  logic             step,
   input  logic [3:0]       digit,
 
-  output logic [WIDTH-1:0] value
+  output logic [WIDTH-1:0] value,
+  output logic [WIDTH-1:0] held_increment
 );
 
   // the line step adds the increment four bits a cycle while both registers rotate right
@@ -48,5 +49,7 @@ module line_register #(
       increment_q <= {increment_q[3:0], increment_q[WIDTH-1:4]};
       carry <= sum[4];
     end
+
+  assign held_increment = increment_q;
 
 endmodule

@@ -250,7 +250,6 @@ module station
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(scan_en),
       .clear(page_start_done),
       .write(fifo_write[b]),
       .write_data({code_tag[2:1], code}),

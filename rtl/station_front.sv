@@ -67,6 +67,8 @@ module station_front #(
   logic [1:0][18:0] y_position;
   logic [1:0][14:0] x_slope;
   logic [1:0][14:0] y_slope;
+  logic [1:0][18:0] x_next_start;
+  logic [1:0][18:0] y_next_start;
 
   logic             fill_pending;
   logic             entry_full;
@@ -88,6 +90,9 @@ module station_front #(
   logic [3:0]       launch_line_mod16;
   logic [11:0]      launch_prefetch_pair;
   logic [1:0]       launch_prefetch_count;
+  logic [6:0]       next_line_block;
+  logic [11:0]      next_line_pair;
+  logic [1:0]       next_line_count;
 
   // stage 0: page and line pair control, credits, beam turns
   beam_launch u_launch (
@@ -111,6 +116,8 @@ module station_front #(
     .y_position        (y_position),
     .x_slope           (x_slope),
     .y_slope           (y_slope),
+    .x_next_start      (x_next_start),
+    .y_next_start      (y_next_start),
     .fill_pending      (fill_pending),
     .entry_full        (entry_full),
     .other_valid       (other_valid),
@@ -129,7 +136,10 @@ module station_front #(
     .launch_x_mod16     (launch_x_mod16),
     .launch_line_mod16  (launch_line_mod16),
     .launch_prefetch_pair (launch_prefetch_pair),
-    .launch_prefetch_count (launch_prefetch_count)
+    .launch_prefetch_count (launch_prefetch_count),
+    .next_line_block   (next_line_block),
+    .next_line_pair    (next_line_pair),
+    .next_line_count   (next_line_count)
   );
 
   displacement_engine u_engine (
@@ -146,7 +156,9 @@ module station_front #(
     .x_position          (x_position),
     .y_position          (y_position),
     .x_slope             (x_slope),
-    .y_slope             (y_slope)
+    .y_slope             (y_slope),
+    .x_next_start        (x_next_start),
+    .y_next_start        (y_next_start)
   );
 
   // stages 1 and 2
@@ -173,6 +185,9 @@ module station_front #(
     .launch_line_mod16   (launch_line_mod16),
     .launch_prefetch_pair (launch_prefetch_pair),
     .launch_prefetch_count (launch_prefetch_count),
+    .next_line_block     (next_line_block),
+    .next_line_pair      (next_line_pair),
+    .next_line_count     (next_line_count),
     .entry_full         (entry_full),
     .other_valid        (other_valid),
     .other_block        (other_block),

@@ -20,6 +20,8 @@ module displacement_engine_tb;
   logic [1:0][18:0]  y_position;
   logic [1:0][14:0]  x_slope;
   logic [1:0][14:0]  y_slope;
+  logic [1:0][18:0]  x_next_start;
+  logic [1:0][18:0]  y_next_start;
 
   int passed = 0;
   int failed = 0;
@@ -40,7 +42,9 @@ module displacement_engine_tb;
     .x_position          (x_position),
     .y_position          (y_position),
     .x_slope             (x_slope),
-    .y_slope             (y_slope)
+    .y_slope             (y_slope),
+    .x_next_start        (x_next_start),
+    .y_next_start        (y_next_start)
   );
 
   // register widths and fraction bits, in the order of the register table
@@ -124,6 +128,42 @@ module displacement_engine_tb;
     end
   endtask
 
+  // The next line's start, taken once the line pair start is done and again just before the next
+  // one, must stay put and equal pixel 0 of that line, or be 1/32 below it for the odd line.
+  logic [1:0][18:0] early_x;
+  logic [1:0][18:0] early_y;
+  logic [1:0][18:0] late_x;
+  logic [1:0][18:0] late_y;
+  bit               early_taken;
+  bit               late_taken;
+  int               start_checks;
+  int               start_errors;
+
+  task automatic take_early();
+    if (!early_taken && !pair_busy) begin
+      early_x = x_next_start;
+      early_y = y_next_start;
+      early_taken = 1'b1;
+    end
+  endtask
+
+  task automatic check_next_start(int beam, int line);
+    logic [18:0] x_offset;
+    logic [18:0] y_offset;
+    if (!late_taken)
+      return;
+    start_checks++;
+    x_offset = x_position[beam] - late_x[beam];
+    y_offset = y_position[beam] - late_y[beam];
+    if (early_x[beam] != late_x[beam] || early_y[beam] != late_y[beam]
+        || x_offset > 19'(beam) || y_offset > 19'(beam)) begin
+      start_errors++;
+      if (start_errors <= 5)
+        $display("FAIL line %0d: next start %0d %0d, then %0d %0d, pixel 0 at %0d %0d", line,
+                 early_x[beam], early_y[beam], late_x[beam], late_y[beam], x_position[beam], y_position[beam]);
+    end
+  endtask
+
   // +full runs every line at full length; the line steps are the same either way
   bit full = $test$plusargs("full");
 
@@ -139,6 +179,10 @@ module displacement_engine_tb;
     worst_y = 0.0;
     worst_position = 0.0;
     end_checks = 0;
+    early_taken = 1'b0;
+    late_taken = 1'b0;
+    start_checks = 0;
+    start_errors = 0;
     @(negedge clk);
     load_staged = 1'b1;
     start_pair = 1'b1;
@@ -152,7 +196,10 @@ module displacement_engine_tb;
       @(negedge clk);
       pixel = '{0, 0};
       while (pixel[0] <= last || pixel[1] <= last) begin
+        take_early();
         if (pixel[phase] <= last) begin
+          if (pixel[phase] == 0)
+            check_next_start(phase, 2 * pair + phase);
           check_pixel(phase, 2 * pair + phase, pixel[phase], pixel[phase] == last || pixel[phase] == 0);
           pixel[phase]++;
           step = 1'b1;
@@ -164,6 +211,11 @@ module displacement_engine_tb;
       if (pair < PAIRS - 1) begin
         while (pair_busy)
           @(negedge clk);
+        take_early();
+        late_x = x_next_start;
+        late_y = y_next_start;
+        late_taken = 1'b1;
+        early_taken = 1'b0;
         start_pair = 1'b1;
         @(negedge clk);
         start_pair = 1'b0;
@@ -176,6 +228,13 @@ module displacement_engine_tb;
     else begin
       failed++;
       $display("FAIL %s: a pixel of the page is off the reference", name);
+    end
+    $display("%s: %0d next line starts checked, %0d off", name, start_checks, start_errors);
+    if (start_checks == 2 * (PAIRS - 1) && start_errors == 0)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %s: next line start", name);
     end
   endtask
 

@@ -49,7 +49,6 @@ module facet_modulator_tb #(
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(1'b0),
       .clear(page_start),
       .write(fifo_write[b]),
       .write_data(fifo_write_data[b]),

@@ -324,6 +324,85 @@ module station_front_tb;
         pair_starts++;
     end
 
+  // Strips of a line's first block when the line's pixel 0 launches: held in the tags, or requested
+  // since the beam's previous line launched and given up again, or not requested at all.
+  typedef struct {
+    longint cycle;
+    int     row_pair;
+    int     block;
+  } allocation_t;
+
+  allocation_t allocations [$];
+  bit          first_block_check = 1'b0;
+  int          first_block_lines = 0;
+  int          first_block_strips = 0;
+  int          first_block_evicted = 0;
+  int          first_block_missing = 0;
+  int          line_launches [2];
+  longint      line_launch_cycle [2];
+
+  always @(posedge clk)
+    if (rst_n && dut.u_cache.allocate)
+      allocations.push_back('{cycle, int'(dut.u_cache.allocate_pair), int'(dut.u_cache.allocate_block)});
+
+  function automatic bit strip_held(int row_pair, int block);
+    for (int s = 0; s < 8; s++)
+      if ((dut.u_cache.u_tags.valid[s] || dut.u_cache.u_tags.pending[s])
+          && int'(dut.u_cache.u_tags.pair[s]) == row_pair && int'(dut.u_cache.u_tags.block[s]) == block)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit strip_requested(int row_pair, int block, longint since);
+    foreach (allocations[i])
+      if (allocations[i].cycle >= since && allocations[i].row_pair == row_pair && allocations[i].block == block)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && checking && dut.u_launch.step && dut.u_launch.launch_line_start) begin
+      automatic int    b = int'(dut.u_launch.phase);
+      automatic int    line = 2 * line_launches[b] + b;
+      automatic axis_t x = line_axis(beam_setting[b], 0, line);
+      automatic axis_t y = line_axis(beam_setting[b], 4, line);
+      automatic int    block = int'((x.value >>> 44) & 8191) / 64;
+      automatic int    row_pair;
+      automatic int    evicted = 0;
+      automatic int    missing = 0;
+      automatic int    needed [$];
+
+      if (first_block_check && line >= 2) begin
+        for (int i = 0; i <= beam_setting[b].line_last; i++) begin
+          if (int'((x.value >>> 44) & 8191) / 64 != block)
+            break;
+          for (int k = 0; k < 2; k++) begin
+            row_pair = ((int'((y.value >>> 44) & 8191) + k) / 2) & 4095;
+            if (!(row_pair inside {needed}))
+              needed.push_back(row_pair);
+          end
+          x = step_axis(x);
+          y = step_axis(y);
+        end
+        foreach (needed[i])
+          if (!strip_held(needed[i], block)) begin
+            if (strip_requested(needed[i], block, line_launch_cycle[b]))
+              evicted++;
+            else
+              missing++;
+          end
+        first_block_lines++;
+        first_block_strips += needed.size();
+        first_block_evicted += evicted;
+        first_block_missing += missing;
+        if (missing != 0 && first_block_missing == missing)
+          $display("  line %0d launched at cycle %0d with %0d of %0d first-block strips never requested",
+                   line, cycle, missing, needed.size());
+      end
+      line_launches[b]++;
+      line_launch_cycle[b] = cycle;
+    end
+
   // ---------------------------------------------------------------------------------------------
   // back end: a FIFO occupancy per beam, written at pixel_valid, released at a set pace
   int  occupancy [2];
@@ -442,6 +521,8 @@ module station_front_tb;
     commit_pair = -1;
     commit_pulses = 0;
     occupancy_peak = '{0, 0};
+    line_launches = '{0, 0};
+    allocations.delete();
     @(posedge clk);
     enable <= 1'b1;
     page_start <= 1'b1;
@@ -626,6 +707,43 @@ module station_front_tb;
     store_latency = 40;
   endtask
 
+  // Lines that end inside a block: the first block of each beam's next line is requested before
+  // that line launches, at either slope and for both beams. With the beams one source row apart
+  // the strips must still be held then. Two rows apart they compete for slots with the blocks
+  // that both beams are still reading, and the count given up again is only reported.
+  task automatic test_next_line_prefetch();
+    setting_t settings [3];
+    bit       must_hold [3] = '{1'b1, 1'b1, 1'b0};
+    $display("first block of the next line");
+    settings[0] = curved(make_setting(20.5, 1.0, 100.25, 1.0 / 32.0, 0.3, 1.0, 150));
+    settings[1] = curved(make_setting(40.75, 0.998, 900.5, -1.0 / 40.0, -0.2, 1.0, 200));
+    settings[2] = curved(make_setting(20.5, 1.0, 100.25, 1.0 / 32.0, 0.3, 2.0, 150));
+    store_latency = 120;
+    release_period = 9;
+    foreach (settings[k]) begin
+      first_block_lines = 0;
+      first_block_strips = 0;
+      first_block_evicted = 0;
+      first_block_missing = 0;
+      first_block_check = 1'b1;
+      start_page(settings[k]);
+      wait_pixels(12 * (settings[k].line_last + 1), 400000);
+      first_block_check = 1'b0;
+      check(checked_pixels >= 12 * (settings[k].line_last + 1), "twelve lines complete");
+      stop_page();
+      check(mismatches == 0, "every pixel equals the reference");
+      $display("  lines of %0d pixels, %0d rows per line: %0d lines, %0d first-block strips, %0d never requested, %0d given up before the line",
+               settings[k].line_last + 1, settings[k].staged[12] >> 44, first_block_lines, first_block_strips,
+               first_block_missing, first_block_evicted);
+      check(first_block_lines >= 8, "first blocks checked on eight lines or more");
+      check(first_block_missing == 0, "first-block strips requested before their line launches");
+      if (must_hold[k])
+        check(first_block_evicted == 0, "first-block strips still held when their line launches");
+    end
+    release_period = 1;
+    store_latency = 40;
+  endtask
+
   // commit mid-line: the next line pair takes the staged values and carries the mark
   task automatic test_commit();
     setting_t s;
@@ -647,7 +765,7 @@ module station_front_tb;
     repeat (1000) @(posedge clk);
     check(commit_pulses == 0 && pair_starts >= 2, "a blocked commit waits over line pairs");
     commit_blocked <= 1'b0;
-    wait_pixels(200 + 4 * 64 + 8 * 40, 40000);
+    wait_pixels(checked_pixels + 4 * 64 + 8 * 40, 40000);
     $display("  commit took effect at line pair %0d, marks seen at pairs %0d and %0d",
              commit_pair, beam_marked[0], beam_marked[1]);
     check(commit_pulses == 1, "one commit applied");
@@ -770,6 +888,7 @@ module station_front_tb;
     test_stale_fill();
     test_commit();
     test_long_lines();
+    test_next_line_prefetch();
     test_reenable();
     test_counter_and_clear();
     for (int seed = 1; seed <= 6; seed++)
