@@ -33,10 +33,12 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        strip.
      - high
      - A slot that waits for a fill is never a victim. The fill header names the row pair and
-       column block, a fill that matches no waiting tag is dropped and counted, and no prefetch
-       passes the line's last block.
-     - ``+test=packets``, with lines that end a few pixels into a block, a slow sender and
-       unmatched fills, pixel-exact against the model.
+       column block, and a fill that matches no waiting tag is dropped and counted. A prefetch
+       never passes the line's last block; where the line ends, the next line's first block is
+       fetched instead, which is a strip that will be used.
+     - ``+test=cache``, with 197-pixel lines that end four pixels into a block and a slow sender,
+       pixel-exact against the model; ``+test=packets`` for unmatched fills;
+       tests/unit/station_front_tb.sv (stale fills dropped).
    * - DR-3
      - After a long stall beam 0, which won ties, ran two blocks ahead of beam 1. The blocks that
        had to stay cached needed 12 strips in 8 slots, and beam 0's miss blocked stage 1, so no
@@ -44,8 +46,9 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
      - high
      - The beams take turns, the beam in front is held at most one block ahead, a lookup that finds
        no free slot lets the other beam's lookups pass, and a prefetch without a slot is retried.
-     - ``+test=workload``, with odd starting rows and a stall of all four stations of about
-       10 us that drains every FIFO.
+     - ``+test=underrun``, with odd starting rows and a stall of all four stations of 20 us that
+       drains every FIFO, then exact lines; the Murphi model of the lookup pipeline (deadlock
+       freedom).
    * - DR-4
      - After RST_N in mid-traffic the sender resumed mid-packet and the parser read pixel words as
        headers. A request cut after two beats left the store two beats out of step, and a fill
@@ -72,7 +75,8 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
      - FIFO entries carry a line-start bit. A late code is dropped and the FIFO is read up to the
        next line start. Beam detect is ignored for BD_HOLDOFF cycles after an accepted edge.
        Staged registers take effect only at a page start or through a commit (R2-3).
-     - ``+test=beamdetect`` (a bounced edge, an underrun forced by holding off the sender),
+     - ``+test=beamdetect`` (a bounced edge, edges during the start delay and the line),
+       ``+test=underrun`` (an underrun forced by stalling the sender, then exact lines),
        ``+test=config`` (writes in mid-line) and tests/unit/facet_modulator_tb.sv.
    * - DR-7
      - Memory BIST was started while printing. A fill write met the change of A_BIST_EN, which the
@@ -126,7 +130,9 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        ratio of 1.5 a netlist of up to 93,000 cells would pass.
      - medium, not adopted
      - The limit is a ceiling, because synthesis settings alone move the count by about half. The
-       planned size is reached with BEAM_FIFO_DEPTH, and the count is recorded at every synthesis.
+       count is recorded at every synthesis. It came out near 80,000, because the displacement
+       widths of R2-2 cost about 2,500 flip-flops a station, so the planned 31,000 is not met
+       and stands open; the size check passes.
      - The cell count and BEAM_FIFO_DEPTH in the runs table (runs/README.rst) at every synthesis.
 
 A second review of the revised plan found the five cases below. Each held for the plan, and the
@@ -158,8 +164,9 @@ specification adopts a fix for each.
      - high
      - Starting values and per-line increments are widened, to 56 fraction bits for d3x, which
        keeps the last line of 6,600 within 1/64 pixel (Soroti-RCU plan, Displacement widths).
-     - tests/unit/station_front_tb.sv, in which the last line of a 6,600-line page is checked
-       against a real-valued calculation.
+     - tests/unit/displacement_engine_tb.sv, in which 8,192-pixel lines after 3,300 line steps
+       per beam are checked against a real-valued calculation (worst 0.0085 pixel), and the
+       model-level check of ``+test=config`` at lines 6,600 and 6,601.
    * - R2-3
      - A commit of a new line length arrived after the displacement engine had started the next
        line but before the modulator had. The modulator took the new length one line early, read

@@ -8,7 +8,7 @@ laser beams each. Source strips are requested on the request port (south) and ar
 configuration packets, on the tile port (west). Each station's pulse-width codes leave with their
 own pixel clock, on the north edge for C and M and on the east edge for Y and K.
 
-The chip is one flat IHP SG13G2 design at 115 MHz with about 31,000 cells, twelve SRAMs and 88 pads.
+The chip is one flat IHP SG13G2 design at 115 MHz with twelve SRAMs and 88 pads.
 It is implemented as the single level ``soroti``, with the top module ``soroti_chip`` (pads and
 core) and the core module ``soroti_core``. The four stations face two different die edges, so a
 hardened station would be needed in two orientations. The flat layout avoids that and keeps one
@@ -68,8 +68,11 @@ one read of each bank gives the 2x2 neighborhood. The bank address is the strip 
 the column. Each bank has eight tags (row pair, column block, valid, fill pending) and does its own
 lookup, because for an odd top row the two rows come from adjacent row pairs. When no slot can be
 allocated for a miss, the other beam's lookups go ahead. When a beam enters a column block, the
-cache prefetches the strips of the next block, never past the line's last block, and retries a
-prefetch that found no free slot. A slot that waits for a fill is never a victim, nor is a strip
+cache prefetches the strips of the next block at the present slope, and retries a prefetch that
+found no free slot. When the rest of the line does not reach the next block, it fetches instead the
+first block of the beam's next line: the row pairs from that line's start position to 64 pixels on
+at the present y slope, at most three strips. Without that, all four stations missed on their next
+line's first block together at back-to-back lines, and the peak workload underran. A slot that waits for a fill is never a victim, nor is a strip
 that the current block of either beam uses. The current blocks of the two beams need at most six
 strips (three row pairs each), so eight slots always leave room to make progress.
 
@@ -493,7 +496,7 @@ only TEST_MODE by case analysis and time SCAN_EN as an input against CLK at 40 n
 Sizes and margins
 -----------------
 
-Nothing below is measured. Figures from runs are recorded in the runs table and the README.
+The figures below are derived, except where a run is named.
 
 Die and core
 ~~~~~~~~~~~~
@@ -607,10 +610,11 @@ A beam takes one code every 18 CLK cycles, so a full FIFO of 64 codes covers 64 
 after its request before the beam underruns, against the 10.0 us worst case above. The least
 accepted depth of 32 still gives 5.0 + 10.0 = 15.0 us.
 
-BEAM_FIFO_DEPTH is 64 until the first synthesis sets it, within 32 to 128, to bring the chip
-nearest 31,000 cells. Each entry holds four flip-flops (code, line-start bit, commit mark), so a
-change of 16 entries in the eight FIFOs moves the count by 512 flip-flops and their read
-multiplexers. The count and the setting are recorded in the runs table at every synthesis.
+BEAM_FIFO_DEPTH is 64. The rule was to set it within 32 to 128 to bring the chip nearest 31,000
+cells, which would give 32, but the peak workload underruns at 32, 40 and 48 entries (15 or 16
+codes, all in the first line pair of a page, where no earlier line could prefetch) and not at 64.
+The underrun target binds, so the depth is the least tested one without underruns. Each entry holds
+four flip-flops (code, line-start bit, commit mark) with a load enable.
 
 Beam-detect latency
 ~~~~~~~~~~~~~~~~~~~
@@ -764,10 +768,12 @@ current, so at the workload's own power the limit is 2% / 1.25 = 1.6%, the speci
 Cell count
 ~~~~~~~~~~
 
-The chip is planned at about 31,000 cells as Yosys counts them, buffers and ties aside. Each station
-takes about 6,500 and the units outside the stations about 5,000. The specification's limit is a
-ceiling of 62,000, because synthesis settings alone move the count by about half. The planned size
-is reached with BEAM_FIFO_DEPTH and recorded at every synthesis.
+The plan expected about 31,000 cells as Yosys counts them, buffers and ties aside, with about 6,500
+a station. The synthesized chip holds about 80,000 (runs synth-1 to synth-3). The displacement
+registers, whose widths follow from the precision bound above, take 1,672 flip-flops a station with
+848 staged flip-flops beside them, and the engine with its adders is about 7,000 cells a station.
+The size check of the sign-off limits allows 1.5 times the locked 62,000, so the count passes it,
+but the plan's figure of 31,000 is not met and is listed as open.
 
 Engineering change
 ------------------

@@ -1,0 +1,84 @@
+Soroti-RCU runs
+===============
+
+Each row is one run of the flow or of the bench that decided something. Slack figures are at the
+slow corner (1.08 V, 125 C) with 5% derates on cells and nets and 260 ps of setup uncertainty, from
+estimated parasitics after placement. Cell counts are Yosys's, with buffers, ties, pads and memories
+left out (logic cells). Area is standard-cell area with utilization over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 76,023 logic cells, BEAM_FIFO_DEPTH 64
+     - `synth-1 <synth-1.rst>`_
+   * - place-1
+     - detailed placement
+     - −1.104
+     - −982.3
+     - not run
+     - not run
+     - not run
+     - 2.48 mm², 63%
+     - `place-1 <place-1.rst>`_
+   * - place-2
+     - detailed placement
+     - +0.001
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2.57 mm², 65%
+     - `place-2 <place-2.rst>`_
+   * - synth-2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 80,404 logic cells, BEAM_FIFO_DEPTH 64, Kogge-Stone adders
+     - `place-1 <place-1.rst>`_
+   * - bench-1
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - peak workload: 155 underruns
+     - `bench-1 <bench-1.rst>`_
+   * - synth-3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 86,125 logic cells, BEAM_FIFO_DEPTH 64
+     - `bench-1 <bench-1.rst>`_
+   * - place-3
+     - detailed placement
+     - +0.010
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2.61 mm², 65%
+     - `bench-1 <bench-1.rst>`_
+
