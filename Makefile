@@ -16,6 +16,12 @@ SYNTH_INPUTS := $(RTL) $(SETUP) flow/lib/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SETUP) $(SDC) flow/lib/floorplan.tcl flow/lib/scan.tcl \
 	flow/soroti/floorplan.tcl flow/soroti/power.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
+CTS_INPUTS := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/cts.tcl flow/soroti/clock.tcl
+SPARES_INPUTS := $(BUILD)/4_cts.odb $(SETUP) flow/lib/spares.tcl
+GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SETUP) flow/lib/final.tcl
+GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
 # A stage runs when its inputs' contents, or the tools, differ from those its output was built
@@ -35,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-faults clean unit bench ci
+.PHONY: synth floorplan place cts spares grt route final forwarded early check-floorplan check-floorplan-faults clean unit bench ci
 
 synth:
 	@test -n "$(RTL)" || { echo "design.json names no RTL files"; exit 1; }
@@ -48,6 +54,34 @@ floorplan: synth
 place: floorplan
 	$(call stage,$(BUILD)/3_place.odb,$(PLACE_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/place.tcl)
 	@grep "^placed:" $(BUILD)/3_place.log
+
+cts: place
+	$(call stage,$(BUILD)/4_cts.odb,$(CTS_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/cts.tcl)
+	@grep "^cts:" $(BUILD)/4_cts.log
+
+spares: cts
+	$(call stage,$(BUILD)/4_spares.odb,$(SPARES_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/spares.tcl)
+	@grep "^spares:\|^decap:" $(BUILD)/4_spares.log
+
+grt: spares
+	$(call stage,$(BUILD)/5_1_grt.odb,$(GRT_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/global_route.tcl)
+	@grep "^grt:" $(BUILD)/5_1_grt.log
+
+route: grt
+	$(call stage,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route.tcl)
+
+final: route
+	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/final.tcl)
+	$(call stage,$(BUILD)/6_final.gds,$(GDS_INPUTS),sh flow/lib/stream.sh)
+
+# forwarded clocks against their data at each corner, on the database named by DATABASE
+DATABASE ?= $(BUILD)/5_1_grt.odb
+forwarded:
+	@for corner in slow fast; do \
+		CORNER=$$corner DATABASE=$(DATABASE) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/forwarded.tcl \
+			> $(BUILD)/forwarded_$$corner.log 2>&1 || { tail -20 $(BUILD)/forwarded_$$corner.log; exit 1; }; \
+		grep "^forwarded" $(BUILD)/forwarded_$$corner.log; \
+	done
 
 early: place
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(BUILD)/3_place.odb --out build/signoff-early
