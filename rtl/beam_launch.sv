@@ -71,7 +71,7 @@ module beam_launch
   logic [12:0]              index;
   logic [12:0]              column;
   logic [12:0]              row;
-  logic [6:0]               lead;
+  logic [6:0]               block_gap;
   logic                     hold;
 
   // page start once no tag waits for a fill and a line pair start cut short by a disable has run
@@ -134,10 +134,10 @@ module beam_launch
   assign column = x_position[phase][17:5];
   assign row = y_position[phase][17:5];
 
-  // A beam may lead the other by one column block at most. The other beam's block is that of its
+  // A beam may run ahead of the other by one column block at most. The other beam's block is that of its
   // pixel waiting in stage 1, else that of its next pixel.
-  assign lead = column[12:6] - (other_valid ? other_block : x_position[other][17:11]);
-  assign hold = line_active[other] && !lead[6] && lead > 7'd1;
+  assign block_gap = column[12:6] - (other_valid ? other_block : x_position[other][17:11]);
+  assign hold = line_active[other] && !block_gap[6] && block_gap > 7'd1;
 
   assign step = running && enable && line_active[phase] && !entry_full && credit[phase] != '0 && !hold;
 

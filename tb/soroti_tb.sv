@@ -147,7 +147,7 @@ module soroti_tb;
 
   bit run_finished = 0;
 
-  // station helpers
+  // station tasks
   station_setup setups[4];
 
   function automatic station_setup new_setup(int station_index, int line_last, int epoch);

@@ -681,7 +681,7 @@ module station_front_tb;
     check(mismatches == 0, "every pixel equals the reference");
   endtask
 
-  // long lines over many blocks with skew: prefetch, victims and the one-block lead under pressure
+  // long lines over many blocks with skew: prefetch, victims and the one-block limit under pressure
   task automatic test_long_lines();
     setting_t s;
     int       past_end;
