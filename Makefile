@@ -17,7 +17,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SETUP) $(SDC) flow/lib/floorplan.tcl fl
 	flow/soroti/floorplan.tcl flow/soroti/power.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/cts.tcl flow/soroti/clock.tcl
-SPARES_INPUTS := $(BUILD)/4_cts.odb $(SETUP) flow/lib/spares.tcl
+SPARES_INPUTS := $(BUILD)/4_cts.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.tcl
 GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb $(SETUP) flow/lib/final.tcl
@@ -95,7 +95,7 @@ check-floorplan-faults: place
 		scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_faults.log 2>&1; then \
 		echo "the floorplan check passed a faulty database"; exit 1; \
 	fi
-	@for item in signal_layers keep_out_cells pads_north macro_orientation scan_chains; do \
+	@for item in signal_layers keep_out_cells pads_north macro_orientation macro_legal supply_pins scan_chains; do \
 		grep -q "^FAIL $$item " $(BUILD)/check_floorplan_faults.log || { echo "fault not found: $$item"; exit 1; }; \
 	done
 	@echo "the floorplan check fails on every planted fault"

@@ -202,6 +202,48 @@ foreach macro $macros {
 verdict macro_routing [expr {![llength $open]}] "[llength $open] macros without a Metal5 routing blockage over them [lindex $open 0]"
 verdict macro_halo [expr {![llength $crowding]}] "[llength $crowding] cells or rows within $macro_halo um of a macro [lindex $crowding 0]"
 
+# memories: fixed, inside the core, clear of each other
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set misplaced {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    if {![$inst isFixed] || !$inside} {
+        lappend misplaced [$inst getName]
+    }
+    foreach other $macros {
+        if {$other ne $inst && [overlaps [$other getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            lappend misplaced [$inst getName]
+        }
+    }
+}
+verdict macro_legal [expr {![llength $misplaced]}] "[llength $macros] macros, [llength [lsort -unique $misplaced]] loose, outside the core or overlapping [lrange [lsort -unique $misplaced] 0 2]"
+
+# supplies: every supply pin on its net, and each net's shapes in one piece
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend unconnected [$iterm getName]
+        }
+    }
+}
+verdict supply_pins [expr {![llength $unconnected]}] "[llength $unconnected] supply pins off their net [lrange $unconnected 0 2]"
+foreach net {VDD VSS} {
+    set connected [expr {![catch {check_power_grid -net $net -dont_require_terminals} result] && $result == 1}]
+    verdict supply_$net $connected "shapes of $net connected"
+}
+
 # scan chains, traced from each scan-in pad through buffers to its scan-out pad
 proc loads {net} {
     set found {}

@@ -63,5 +63,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 puts "placed: worst setup slack [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
 
+# supply pins of the cells added by repair
+global_connect
+
 write_db $build/3_place.odb
 save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/placed.png

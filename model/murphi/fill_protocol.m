@@ -125,9 +125,8 @@ begin
   return n;
 end;
 
--- The bist decision comes four cycles after the start request, and only a register write or
--- fill word in flight, or a late prefetch, can change it. Every other event commutes with the
--- decision, so it waits.
+-- the bist decision comes four cycles after the start request, and only a write in flight or a
+-- late prefetch can change it, so other events wait for it
 function checking(): boolean;
 begin
   return bist = bist_check;
@@ -215,8 +214,8 @@ ruleset st: station_t do
   end;
 end;
 
--- a demand miss or a prefetch takes a slot without a fill pending for a strip without a tag;
--- a prefetch may still take one in the cycle after ENABLE falls
+-- a demand miss or a prefetch takes a slot without a fill pending for a strip without a tag. a
+-- waiting prefetch may still take one in the cycle after ENABLE falls
 ruleset st: station_t; x: strip_t; victim: slot_t do
   rule "allocate"
     (stations[st].control = control_running & !checking() | stations[st].draining)
@@ -295,9 +294,9 @@ begin
   store_count := store_count - 1;
 end;
 
--- parser; a bist start request holds it at the next packet boundary. A register packet is
--- taken whole, and a fill is matched on its header strobe; the data words before the last
--- write a slot whose data is already unknown.
+-- a bist start request holds the parser at the next packet boundary. register packets are
+-- taken whole, and the data words of a fill before its last one write a slot whose data is
+-- already unknown
 rule "parser takes packet"
   parser = parser_header & stream_count > 0 & bist = bist_idle & bus = bus_empty
 ==>
@@ -351,7 +350,7 @@ begin
   undefine current;
 end;
 
--- memory bist over jtag: the decision comes after writes in flight have reached the stations
+-- memory bist start over jtag
 rule "bist start request"
   bist = bist_idle
 ==>

@@ -107,7 +107,8 @@ begin
   return r = 1 | (b = 1 & r = 2);
 end;
 
--- one-block lead: the other beam's block is that of its stage-1 entry, else of its next pixel
+-- a beam may run one block ahead of the other, whose block is that of its stage-1 entry, else
+-- that of its next pixel
 function hold(b: beam_t): boolean;
 var o: beam_t; other: block_t;
 begin
@@ -205,10 +206,11 @@ begin
   clear_victim();
 end;
 
--- one CLK cycle. credit: the launching beam has FIFO credit. word: a fill data word that
--- writes both banks (2 the last of a strip). move: where the launching beam's next pixel lies,
--- 0 the same block, 1 to ROWS the next block at row move - 1, last the end of the line.
--- count and top: row pairs of the next block at the present slope, armed on a block entry
+-- one CLK cycle. credit is the launching beam's FIFO credit. word is a fill data word that
+-- writes both banks, 2 for the last of a strip. move places the launching beam's next pixel,
+-- 0 in the same block, 1 to ROWS in the next block at row move - 1, the last value ends the
+-- line. count and top give the row pairs of the next block at the present slope, armed on a
+-- block entry
 ruleset credit: boolean; word: 0..2; move: move_t; count: count_t; top: pair_t do
   rule "cycle"
     !choosing_victim

@@ -30,11 +30,45 @@ foreach inst [$block getInsts] {
     }
 }
 
-# a scan chain cut
+# a scan chain cut between two chained flip-flops
+set cut 0
 foreach inst [$block getInsts] {
     set scan_in [$inst findITerm SCD]
-    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
-        $scan_in disconnect
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        continue
+    }
+    foreach driver [[$scan_in getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] findITerm SCD] ne "NULL"} {
+            $scan_in disconnect
+            set cut 1
+            break
+        }
+    }
+    if {$cut} {
         break
     }
 }
+
+# a memory moved onto another
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories $inst
+    }
+}
+set moved [lindex $memories end]
+$moved setPlacementStatus PLACED
+$moved setLocation {*}[[lindex $memories end-1] getLocation]
+
+# a cell cut from its supply
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+                $iterm disconnect
+            }
+        }
+        break
+    }
+}
+
