@@ -95,6 +95,105 @@ start of a line pair, and the first entry of each beam's line at that point carr
 The modulator applies the new line length, facet count, holdoff and delays at the beam-detect edge
 for the marked entry, so the engine and the modulator change at the same line.
 
+Band cache protocol
+-------------------
+
+The band cache's fill and replacement rules were model-checked with two Murphi models before and
+after its RTL was written (``make model``, outside CI). The rules below are those of the RTL.
+
+Tags and fills. One tag array of eight slots with two comparator sets serves both banks, because a
+fill writes the same slot in both. A slot holds a row pair, a column block, valid, pending and one
+in-use bit per beam, and valid and pending are never set together. A fill is matched once, on its
+header at the station entry. It is accepted when its slot is pending with the same row pair and
+column block, and the last data word sets valid. The miss queue holds slot numbers only, and the
+request port reads the strip's fields from the tag, which stays pending until its fill.
+
+Launch and lookup. The beams take fixed turns. In each cycle one beam may launch while the other
+beam's stage-1 entry is looked up. A beam launches only with an empty stage-1 entry, credit, an
+active line and the one-block rule met. The engine steps at launch, so a position travels with its
+entry. A hit frees the entry and reads both banks. A miss keeps the entry and looks it up again
+two cycles later, so a miss holds only its own beam. A fill data word that writes the banks cancels
+that cycle's lookup (no compare, read, in-use update or allocation).
+
+Allocation. At most one slot is allocated a cycle, a demand miss before a prefetch. A victim is not
+pending, carries no in-use bit and is not hit in that cycle. An empty slot is taken first, then a
+strip behind the trailing beam, then any other from a rotating pointer. A demand lookup sets its
+beam's in-use bits on every strip it hits and on its allocation, and a beam's first lookup in a new
+block or line clears its old bits. With at most K = 3 strips a block, the two beams hold at most six
+bits, so eight slots always leave a victim once the pending fills have arrived.
+
+Prefetch. A beam's first lookup in a block arms a prefetch of up to three strips: the row pairs
+that the next block spans at the present slope, or the first block of the beam's next line where
+the line ends first. The prefetch has its own comparators, takes a slot only in a cycle in which the
+demand lookup allocates nothing, and is retried until it succeeds or is replaced.
+
+Page start and BIST. The parser never waits for a station. A page start runs once no tag of the
+station is pending, and clears its tags, in-use bits, prefetches, miss queue, FIFOs and credits. A
+disable never clears the miss queue. A BIST start request holds the parser at the next packet
+boundary, and the decision is taken four cycles later, after any write already on its way has
+landed. The tags are cleared at the end of the run. No lookup can run during BIST, because every
+station is disabled and no enable can arrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Checks
+   * - lookup pipeline, cycle by cycle
+     - one station, 4 slots, 2 row pairs, 3 blocks a line
+     - 1,116,920
+     - data, ownership, order, both stage-1 entries can always leave
+   * - messages
+     - 2 stations of 2 slots, 3 strips, 2 pages
+     - 4,507,680
+     - ownership, one request per pending slot, nothing moves during BIST, every fill and page
+       start completes, unexpected messages are errors
+
+The pipeline model runs the tight case of 2K slots with K = 2. To stay under five minutes it keeps
+one source row per beam through a block, with beam 1 on the same row as beam 0 or the one below,
+limits a prefetch to two strips, and leaves the victim pointer, the fill order and the delays free.
+It leaves out enable, disable, later page starts and BIST, which the message model covers. The
+message model leaves out lookup timing and victim protection (any slot that is not pending may be
+taken), the 65 data words, register packets other than ENABLE, screen loading and the resets.
+Neither model bounds waiting time, which the peak workload of the testbench measures. Each model was
+seen to fail on copies with one rule broken (a pending slot as victim, a lookup during a fill
+write, a launch with the entry still waiting, three slots, in-use bits never cleared, a parser not
+held by BIST, a page start that does not wait, a disable that flushes the miss queue).
+
+Two departures from the plan's wording were found with probe assertions. Neither corrupts data or
+deadlocks, and both stand open:
+
+- F1: the in-use bits protect only strips that a beam has hit or allocated. A strip that a waiting
+  lookup needs, allocated by the other beam, can lose its protection when that beam moves on, and a
+  prefetch can evict it while fill writes cancel the waiting lookup. The strip is then requested a
+  second time, which costs one more fill latency.
+- F2: after a line pair starts, the one-block rule compares against the partner's last pixel of
+  the previous line while that pixel waits in stage 1, so for lines under 66 blocks it does not
+  hold the beam.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Testbench case
+   * - C1 BIST with valid tags
+     - ``+test=bist`` (print, disable, BIST, reload the screen, print again)
+   * - C3 pending slot as victim
+     - ``+test=cache`` (slow sender, lines ending inside a block)
+   * - C4 page start without waiting, C14 no tag clear at page start
+     - ``+test=config`` (two pages back to back, pixel-exact)
+   * - C5 BIST start with a fill outstanding
+     - ``+test=bist`` (start while printing is refused)
+   * - C8 too few slots, C13 in-use bits never cleared
+     - ``+test=underrun`` (odd starting rows) and ``+test=workload`` (many blocks)
+   * - C12 fill write during a lookup
+     - ``+test=workload`` (fills stream in during lookups, pixel-exact)
+   * - C6, C7, C9, C10, C11, F1, F2
+     - no directed case yet
+
+
 Units
 -----
 
