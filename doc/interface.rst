@@ -167,8 +167,10 @@ Tile port
 A word is taken on each rising edge of TILE_CLK with TILE_VALID high. Words enter a FIFO of 32
 words that crosses into the CLK domain. TILE_AFULL is 1 while the write side counts 20 or more words
 in the FIFO (its count lags the read side, so it errs toward full). The sender must stop within 4
-TILE_CLK cycles of seeing TILE_AFULL through its own synchronizer. TILE_AFULL is registered, so it
-follows the count one TILE_CLK cycle later. A word that arrives with the FIFO
+TILE_CLK cycles of seeing TILE_AFULL through its own synchronizer. Words pass an input register
+before the FIFO, and a word already moved to the read side's output register is no longer counted,
+so TILE_AFULL rises two TILE_CLK cycles after the edge that takes the 21st word that the CLK side
+has not yet read. A word that arrives with the FIFO
 full is dropped and sets IRQ_STATUS.TILE_OVERFLOW.
 
 Packets follow one another without gaps or padding. The first word of a packet is a header whose
@@ -520,7 +522,8 @@ MBIST: Update-DR with bit 0 set requests a start. MBIST and STATUS share one sna
 CLK-domain status, taken at every Update-IR that selects either and every Update-DR while either is
 selected. Until that snapshot completes, MBIST reads RUNNING = 1 and every other bit 0. The snapshot
 completes within 5 TCK cycles, so a poller spends at least 5 TCK cycles in Run-Test/Idle between an
-Update-DR and the next Capture-DR. Capture-DR loads [0] RUNNING, [1] DONE, [2] REFUSED,
+Update-DR and the next Capture-DR. The snapshot taken at the Update-DR of a start shows that start's outcome (RUNNING or
+REFUSED). Capture-DR loads [0] RUNNING, [1] DONE, [2] REFUSED,
 [3] PASS (done without a fail), [15:4] FAIL for SRAMs 0 to 11 (band SRAMs 2s and 2s + 1 are banks 0
 and 1 of station s, SRAM 8 + s is the screen of station s). DONE and the FAIL bits stay until the
 next accepted start. A start is accepted only while every station is disabled, no station has a fill

@@ -198,12 +198,10 @@ module laser_station #(
     if (entry.s <= line_end + 2)
       return MAY_ACCEPT;
     holdoff = setup_for(pair - 1).holdoff;
-    if (entry.s - accepted_s <= holdoff - 2) begin
+    if (entry.s - accepted_s <= holdoff) begin
       reason = "the holdoff had not run out";
       return MUST_IGNORE;
     end
-    if (entry.s - accepted_s <= holdoff + 2)
-      return MAY_ACCEPT;
     return CLASSIFY;
   endfunction
 

@@ -214,9 +214,12 @@ module soroti_tb;
     write_register(station_index, ADDRESS_BD_HOLDOFF, setup.holdoff);
     for (int f = 0; f < 8; f++)
       write_register(station_index, ADDRESS_FACET_DELAY + f, setup.facet_delay[f]);
-    for (int j = 0; j < 16; j++)
-      for (int w = 0; w < 4; w++)
-        write_register(station_index, ADDRESS_DISPLACEMENT + 4 * j + w, int'(setup.displacement[j][16 * w +: 16]));
+    // displacement words in a scrambled order, so a write that also lands in another word shows in the pixels
+    for (int n = 0; n < 64; n++) begin
+      int offset;
+      offset = (37 * n + 13 + 16 * station_index) % 64;
+      write_register(station_index, ADDRESS_DISPLACEMENT + offset, int'(setup.displacement[offset / 4][16 * (offset % 4) +: 16]));
+    end
   endtask
 
   task automatic load_station(int station_index, station_setup setup);
@@ -462,7 +465,13 @@ module soroti_tb;
       setup = new_setup(s, 383, 1);
       setup.facet_delay = '{16, 24, 9, 30, 8, 8, 8, 8};
       setup.holdoff = 4000;
-      set_curve(setup, 0.3 + 0.1 * s, 1.0 - 0.0005 * s, 1.0e-9, 0.01, 20.4 + 5.0 * s, 1.0 / 32.0, 0.0, 1.0);
+      set_curve(setup, 0.3 + 0.1 * s, 1.0 - 0.0005 * s, 1.0e-9, 0.01, 20.4 + 5.0 * s + (s == 3 ? 2080.0 : 0.0), 1.0 / 32.0, 0.0, 1.0);
+
+      // M crosses a 1/32 row step near pixel 256 of every line, where the low words of Y0 decide
+      if (s == 1) begin
+        setup.displacement[4] = (longint'(813) <<< 39) - (longint'(1) <<< 29);
+        setup.displacement[5] = (longint'(1) <<< 39) + (longint'(1) <<< 21);
+      end
       allow_underrun[s] = 1;
       load_station(s, setup);
     end
@@ -614,6 +623,26 @@ module soroti_tb;
     finish_run(1 << IRQ_BIST_DONE);
   endtask
 
+  // TILE_AFULL against the words taken while memory BIST holds the parser, so only the first word leaves
+  // the FIFO (for the read register). Between edges k and k + 1 it must be 0 while fewer than the threshold
+  // were taken up to edge k - 1, and 1 once the threshold and that first word were taken up to edge k - 2
+  // (one cycle into the FIFO, one for the register).
+  bit afull_watch = 0;
+  int afull_taken = 0;
+  int afull_counted[2] = '{0, 0};
+
+  always @(negedge tile_clk)
+    if (afull_watch) begin
+      if (tile_afull !== 1'b0 && afull_counted[0] < TILE_AFULL_WORDS)
+        fail($sformatf("TILE_AFULL %b with %0d words taken up to the edge before", tile_afull, afull_counted[0]));
+      if (tile_afull !== 1'b1 && afull_counted[1] > TILE_AFULL_WORDS)
+        fail($sformatf("TILE_AFULL %b with %0d words taken up to two edges before", tile_afull, afull_counted[1]));
+      afull_counted[1] = afull_counted[0];
+      afull_counted[0] = afull_taken;
+      if (tile_valid === 1'b1)
+        afull_taken++;
+    end
+
   task automatic test_bist();
     logic [15:0] result;
     status_t status;
@@ -650,7 +679,24 @@ module soroti_tb;
     wait_fills_done();
     `ON_STATION(0, page_off())
     `ON_STATION(1, page_off())
+
+    // ignored writes place the read pointer, one word ahead once the parser stops, at 4 to 7 modulo 8
+    wait_tile_idle();
+    for (longint words = tile_words_sent; words % 8 < 3 || words % 8 > 6; words += 2)
+      write_register(TARGET_GLOBAL, 8'h02, 0);
+    wait_tile_idle();
+    if (tile_words_sent % 8 < 3 || tile_words_sent % 8 > 6)
+      fail($sformatf("%0d tile words sent before memory BIST", tile_words_sent));
     u_jtag.mbist_start();
+
+    // the snapshot of the start's own Update-DR shows its outcome, not the refusal before it
+    begin
+      logic [255:0] data;
+      u_jtag.idle(5);
+      u_jtag.scan_dr(16, '0, data);
+      if (data[3:0] != 4'b0001)
+        fail($sformatf("first MBIST read after an accepted start %h", data[15:0]));
+    end
     mbist_read(result);
     if (result[2:0] != 3'b001)
       fail($sformatf("memory BIST start not accepted with the stations idle (%h)", result));
@@ -659,6 +705,9 @@ module soroti_tb;
     // packets during the run wait in the tile FIFO, the sender reacting as late as allowed
     sender_reaction = 4;
     sender_random_reaction = 0;
+    afull_taken = 0;
+    afull_counted = '{0, 0};
+    afull_watch = 1;
     load_station(3, setups[3]);
     enable_station(3);
     fork
@@ -671,6 +720,10 @@ module soroti_tb;
         end
         if (tile_afull !== 1'b1)
           fail("TILE_AFULL never rose while BIST held the parser");
+        repeat (100)
+          @(posedge tile_clk);
+        afull_watch = 0;
+        note($sformatf("%0d tile words held in the FIFO during memory BIST", afull_taken));
       end
     join
     mbist_wait_done(result);
@@ -705,6 +758,13 @@ module soroti_tb;
     `ON_STATION(0, page_off())
     `ON_STATION(3, page_off())
     u_jtag.mbist_start();
+    begin
+      logic [255:0] data;
+      u_jtag.idle(5);
+      u_jtag.scan_dr(16, '0, data);
+      if (data[3:0] != 4'b0001)
+        fail($sformatf("first MBIST read after the second start %h, DONE of the first run still shown", data[15:0]));
+    end
     mbist_read(result);
     if (result[2:0] != 3'b001)
       fail($sformatf("second memory BIST start not accepted (%h)", result));
@@ -865,6 +925,22 @@ module soroti_tb;
     end
   endtask
 
+  task automatic commit_mid_line(int station_index, station_setup changed);
+    int k;
+    fork
+      print_pairs(station_index, 5, full_rate_period(changed));
+      begin
+        while (printing_pair(station_index) != 2)
+          @(posedge clk);
+        wait_cycles(1100);
+        k = printing_pair(station_index);
+        write_setup(station_index, changed);
+        write_register(station_index, ADDRESS_COMMIT, 0);
+        `ON_STATION(station_index, expect_commit(changed, k + 1, k + 2))
+      end
+    join
+  endtask
+
   task automatic test_config();
     status_t status;
     station_setup changed;
@@ -888,27 +964,34 @@ module soroti_tb;
       clear_irq_status();
     end
 
-    // C: commit written in the middle of a line
+    // C and Y: commit written in the middle of a line
     setups[0].facets = 1;
     setups[0].facet_delay = '{24, 30, 8, 8, 8, 8, 8, 8};
     setups[0].holdoff = 2000;
     load_station(0, setups[0]);
     enable_station(0);
+    begin
+      station_setup setup;
+      setup = new_setup(2, 127, 6);
+      setup.facets = 1;
+      setup.facet_delay = '{18, 34, 8, 8, 8, 8, 8, 8};
+      setup.holdoff = 1800;
+      set_curve(setup, 5.5, 1.0, 0.0, 0.0, 23.0, 1.0 / 30.0, 0.0, 1.0);
+      load_station(2, setup);
+      enable_station(2);
+    end
     changed = setups[0].copy();
     changed.line_last = 143;
     changed.facet_delay = '{28, 36, 8, 8, 8, 8, 8, 8};
     set_curve(changed, 40.25, 0.995, 0.0, 0.0, 60.5, -1.0 / 50.0, 1.0e-5, 1.0);
+    second = setups[2].copy();
+    second.line_last = 151;
+    second.holdoff = 2100;
+    second.facet_delay = '{22, 12, 8, 8, 8, 8, 8, 8};
+    set_curve(second, 30.0, 1.002, 0.0, 0.0, 44.5, 1.0 / 32.0, 0.0, 1.0);
     fork
-      print_pairs(0, 5, full_rate_period(changed));
-      begin
-        while (printing_pair(0) != 2)
-          @(posedge clk);
-        wait_cycles(1100);
-        k = printing_pair(0);
-        write_setup(0, changed);
-        write_register(0, ADDRESS_COMMIT, 0);
-        `ON_STATION(0, expect_commit(changed, k + 1, k + 2))
-      end
+      commit_mid_line(0, changed);
+      commit_mid_line(2, second);
     join
 
     // M: commits written in the gap between lines, the second while the first still waits
@@ -999,72 +1082,84 @@ module soroti_tb;
     finish_run();
   endtask
 
-  task automatic pulse_at(int station_index, longint target, int expectation = 0, int high_cycles = 24);
-    while (cycle < target - 1)
-      @(posedge clk);
+  // beam detect edge whose first synchronizer sample is at CLK edge s
+  task automatic pulse_s(int station_index, longint s, int expectation = 0, int high_cycles = 24);
+    while (cycle < s - 2)
+      @(negedge clk);
     pulse(station_index, expectation, high_cycles);
   endtask
 
-  task automatic test_beamdetect();
-    station_setup setup;
+  // edges around the line, the start delay and both ends of the holdoff, one facet each
+  task automatic probe_beam_detect(int station_index, int period);
     longint s0;
-    setup = new_setup(2, 63, 11);
-    setup.facet_delay = '{8, 40, 3, 100, 8, 8, 8, 8};
-    setup.holdoff = 1500;
-    set_curve(setup, 8.5, 1.0, 0.0, 0.0, 17.5, 1.0 / 32.0, 0.0, 1.0);
-    load_station(2, setup);
-    setup = new_setup(3, 31, 11);
-    setup.facets = 7;
-    setup.facet_delay = '{8, 15, 22, 29, 36, 43, 50, 57};
-    setup.holdoff = 0;
-    set_curve(setup, 1.5, 1.0, 0.0, 0.0, 5.5, 1.0 / 32.0, 0.0, 1.0);
-    load_station(3, setup);
+    int holdoff;
+    holdoff = setups[station_index].holdoff;
+
+    // early: before any strip can have arrived, so the FIFOs are not full
     wait_tile_idle();
-    enable_station(2);
-    enable_station(3);
-    fork
-      print_pairs(3, 17);
-      begin
-        // early: before any strip can have arrived, so the FIFOs are not full
-        wait_tile_idle();
-        wait_cycles(20);
-        pulse(2, 1);
-        while (lines_done(2) == 0 && printing_pair(2) < 0) begin
-          pulse(2);
-          wait_cycles(376);
-        end
-        s0 = accepted_s(2);
+    wait_cycles(20);
+    pulse(station_index, 1);
+    while (lines_done(station_index) == 0 && printing_pair(station_index) < 0) begin
+      pulse(station_index);
+      wait_cycles(376);
+    end
+    s0 = accepted_s(station_index);
 
-        // facet 0: an edge inside the line, then one inside the holdoff after the line
-        pulse_at(2, s0 + 600);
-        pulse_at(2, s0 + 1300);
+    // facet 0: an edge inside the line, then one a cycle inside the holdoff
+    pulse_s(station_index, s0 + 300, 0, 3);
+    pulse_s(station_index, s0 + holdoff - 1, 0, 1);
 
-        // facet 1 after the holdoff, with a bounce on the accepted edge
-        pulse_at(2, s0 + 1600, 0, 3);
-        wait_cycles(3);
-        pulse(2);
-        wait_cycles(100);
-        s0 = accepted_s(2);
+    // facet 1 on the first edge past the holdoff
+    pulse_s(station_index, s0 + holdoff + 1, 0, 3);
+    wait_cycles(100);
+    s0 = accepted_s(station_index);
 
-        // facet 2 programmed below the least delay
-        pulse_at(2, s0 + 1600);
-        wait_cycles(100);
-        s0 = accepted_s(2);
+    // facet 2 programmed below the least delay, after an edge on the last cycle of the holdoff
+    pulse_s(station_index, s0 + holdoff, 0, 1);
+    pulse_s(station_index, s0 + holdoff + 2, 0, 3);
+    wait_cycles(100);
+    s0 = accepted_s(station_index);
 
-        // facet 3 with an edge in its start delay
-        pulse_at(2, s0 + 1600);
-        pulse_at(2, s0 + 1650);
-        wait_cycles(200);
-        s0 = accepted_s(2);
+    // facet 3 with a bounce in its start delay
+    pulse_s(station_index, s0 + holdoff + 40, 0, 3);
+    pulse_s(station_index, s0 + holdoff + 46, 0, 3);
+    wait_cycles(200);
+    s0 = accepted_s(station_index);
 
-        // a late edge after a long idle time, then regular lines
-        pulse_at(2, s0 + 8000);
-        wait_cycles(100);
-        s0 = accepted_s(2);
-        while (cycle < s0 + 1600)
-          @(posedge clk);
-        print_pairs(2, 4, 1600);
+    // a late edge after a long idle time, then regular lines
+    pulse_s(station_index, s0 + 8000);
+    wait_cycles(100);
+    s0 = accepted_s(station_index);
+    while (cycle < s0 + period)
+      @(posedge clk);
+    print_pairs(station_index, station_index == 3 ? 10 : 4, period);
+  endtask
+
+  task automatic test_beamdetect();
+    int line_last[4] = '{31, 47, 63, 31};
+    // holdoffs past 1,024 cycles, odd or with bit 1 set, where a count that skips or repeats a value shows
+    int holdoff[4] = '{1030, 1200, 1500, 1101};
+    int period[4] = '{1100, 1300, 1600, 1200};
+    for (int s = 0; s < 4; s++) begin
+      station_setup setup;
+      setup = new_setup(s, line_last[s], 11);
+      setup.facet_delay = '{8 + 4 * s, 40, 3 + s, 100 - 20 * s, 8, 8, 8, 8};
+      setup.holdoff = holdoff[s];
+      set_curve(setup, 8.5 + 2.0 * s, 1.0, 0.0, 0.0, 17.5 - 3.0 * s, 1.0 / 32.0, 0.0, 1.0);
+      if (s == 3) begin
+        setup.facets = 7;
+        setup.facet_delay = '{8, 15, 2, 29, 36, 43, 50, 57};
       end
+      load_station(s, setup);
+    end
+    wait_tile_idle();
+    for (int s = 0; s < 4; s++)
+      enable_station(s);
+    fork
+      probe_beam_detect(0, period[0]);
+      probe_beam_detect(1, period[1]);
+      probe_beam_detect(2, period[2]);
+      probe_beam_detect(3, period[3]);
     join
     finish_run();
   endtask
