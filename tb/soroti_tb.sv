@@ -1164,10 +1164,10 @@ module soroti_tb;
     finish_run();
   endtask
 
-  // forced underrun: the sender stops for 20 us, every FIFO drains, later lines are exact
+  // forced underrun: the sender stops for 30 us, every FIFO drains, later lines are exact
   task automatic test_underrun();
     int stall_ns;
-    stall_ns = 20000;
+    stall_ns = 30000;
     void'($value$plusargs("stall_ns=%d", stall_ns));
     for (int s = 0; s < 4; s++) begin
       station_setup setup;
