@@ -3,8 +3,9 @@ Soroti-RCU runs
 
 Each row is one run of the flow or of the bench that decided something. Slack figures are at the
 slow corner (1.08 V, 125 C) with 5% derates on cells and nets and 260 ps of setup uncertainty, from
-estimated parasitics after placement. Cell counts are Yosys's, with buffers, ties, pads and memories
-left out (logic cells). Area is standard-cell area with utilization over the core.
+estimated parasitics after placement, or from global routes where the stage is routing. Hold is at
+the fast corner (1.32 V, −40 C) unless marked. Cell counts are Yosys's, with buffers, ties, pads
+and memories left out (logic cells). Area is standard-cell area with utilization over the core.
 
 .. list-table::
    :header-rows: 1
@@ -81,4 +82,48 @@ left out (logic cells). Area is standard-cell area with utilization over the cor
      - not run
      - 2.61 mm², 65%
      - `bench-1 <bench-1.rst>`_
-
+   * - cts-1
+     - clock tree, before repair
+     - −0.198
+     - −7.3
+     - −0.604 (fast)
+     - not run
+     - not run
+     - 69%
+     - `cts-1 <cts-1.rst>`_
+   * - cts-2
+     - clock tree and repair
+     - +0.010
+     - 0.000
+     - +0.004 (fast), +0.037 (slow)
+     - not run
+     - not run
+     - 2.76 mm², 70%
+     - `cts-2 <cts-2.rst>`_
+   * - cts-3
+     - clock tree and repair
+     - +0.018
+     - 0.000
+     - +0.021 (fast), +0.047 (slow)
+     - not run
+     - not run
+     - 2.77 mm², 70%
+     - `cts-3 <cts-3.rst>`_
+   * - spares-1
+     - spare groups and decap
+     -
+     -
+     -
+     - not run
+     - not run
+     - 123 of 1,287 windows under 8% decap
+     - `spares-1 <spares-1.rst>`_
+   * - route-1
+     - detailed routing, filler
+     - −0.255 (global routes)
+     - −0.78 (global routes)
+     - +0.027 (fast), +0.111 (slow)
+     - 0
+     - 0, no antenna net
+     - 2.82 mm², 71%
+     - `route-1 <route-1.rst>`_

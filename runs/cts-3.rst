@@ -16,7 +16,7 @@ missed its window at the slow corner::
       0.22   21.13 ^ gain10254/X (sg13g2_buf_8)
       3.67   24.80 ^ pad_REQ_CLK/pad (sg13g2_IOPadOut16mA)
 
-Both registers hang on neighbouring leaves of the register tree, so the clock was not the cause.
+Both registers hang on neighboring leaves of the register tree, so the clock was not the cause.
 The pad lines carry the wire delay: placement had left the request port's output registers and
 their buffers at about (1378, 1270) um, in the middle of the die, while the pads lie at y = 230
 um between x = 1489 and 2326 um. REQ_VALID had about 2 mm of wire to its pad and REQ_CLK about
@@ -52,7 +52,13 @@ it at the first flip-flop of each chain (SCD from TILE_DATA) and at the SCE pins
 These inputs are constrained with a minimum delay of 0 against the ideal clock edge, while the
 tree delivers CLK 1.3 to 2.1 ns later at the fast corner. The constraints count port budgets from
 the clock pin; the sign-off reads them from the mean clock arrival at the registers
-(at_mean_arrival), which the constraints do not use yet, so this was not repaired. In the same
-run the tile port's flip-flops, which shift on CLK through the clock mux, were measured 0.46 ns
-after the mean of the other CLK flip-flops at the slow corner, so no delay is needed after the
-mux. Hold in scan mode is not repaired by the flow yet.
+(at_mean_arrival), which the constraints do not use yet, so this was not repaired. In one clock
+stage run the tile port's flip-flops, which shift on CLK through the clock mux, were timed with
+TEST_MODE held at 1: they come 0.46 ns after the mean of the other CLK flip-flops at the slow
+corner, so no delay is needed after the mux, and the shift paths into them need hold repair in
+scan mode. Hold in scan mode is not repaired by the flow yet.
+
+check_setup also reports the 564 TILE_CLK flip-flops as "register/latch pins with multiple
+clocks" in the functional mode, although the clock mux's output carries TILE_CLK alone there
+(the case on TEST_MODE reaches its select through the pad). The cause was not found, and the
+sign-off's constrained check will see the same warning unless it applies the case first.

@@ -1,0 +1,18 @@
+source flow/soroti/setup.tcl
+source flow/lib/common.tcl
+set_thread_count $threads
+
+load_libraries slow
+read_db $build/5_route.odb
+
+# filler in every gap left by cells, decap and spares
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# the netlist for simulation and sign-off leaves out the cells without function
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} \
+    $build/6_final.v

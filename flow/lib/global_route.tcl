@@ -1,0 +1,70 @@
+source flow/soroti/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+set_thread_count $threads
+
+load_corners {slow fast}
+read_db $build/4_spares.odb
+read_built_constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# Metal2 and Metal3 keep most of their room for the detailed router's pin access; Metal5 has
+# already lost its straps and the memories' blockages
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+proc route_or_stop {report} {
+    global build reports
+    if {[catch {global_route -congestion_iterations 50 -congestion_report_file $report -verbose} message]} {
+        write_db $build/5_1_grt-failed.odb
+        save_congestion_image $reports/congestion.png
+        error $message
+    }
+}
+
+proc save_congestion_image {file} {
+    save_image -resolution 3.0 -display_option {{Heat Maps/Routing Congestion} true} $file
+}
+
+# every pad terminal has two pins, its bond pad and a 3 um strip where that meets the pad; the
+# router accepts one pin a terminal, so the strip goes
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set pins {}
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend pins [list [expr {double([$box dx]) * [$box dy]}] $pin]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $pins] 1 end] {
+        odb::dbBPin_destroy [lindex $entry 1]
+    }
+}
+
+pin_access
+route_or_stop $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+# repair on routed wires; only moved cells are routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# antennas: diodes where the ratio runs over, then the touched nets again
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.txt
+
+estimate_parasitics -global_routing
+report_stage grt
+save_congestion_image $reports/congestion.png
+write_db $build/5_1_grt.odb

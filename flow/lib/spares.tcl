@@ -1,0 +1,344 @@
+source flow/soroti/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+set_thread_count $threads
+
+load_libraries slow
+read_db $build/4_cts.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+proc is_physical {master} {
+    return [expr {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}}]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc put {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+set flops {}
+set logic 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_physical $master]} {
+        continue
+    }
+    incr logic
+    if {[string match sg13g2_*df* [$master getName]]} {
+        lappend flops [center $inst]
+    }
+}
+
+# spare groups: one on a square grid whose pitch keeps every flop of a tile within 150 um of its
+# center, placed on the flop nearest that center so that no group lands in the keep-out or on a
+# memory; flops that are still further than 150 um from a group get a group of their own
+set reach [dbu 150.0]
+set columns [expr {int(ceil(double([$core dx]) / ($reach * sqrt(2.0))))}]
+set rows [expr {int(ceil(double([$core dy]) / ($reach * sqrt(2.0))))}]
+set pitch_x [expr {double([$core dx]) / $columns}]
+set pitch_y [expr {double([$core dy]) / $rows}]
+set sites {}
+for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+        set cx [expr {[$core xMin] + ($i + 0.5) * $pitch_x}]
+        set cy [expr {[$core yMin] + ($j + 0.5) * $pitch_y}]
+        set best {}
+        set nearest Inf
+        foreach flop $flops {
+            lassign $flop x y
+            if {abs($x - $cx) > $pitch_x / 2 || abs($y - $cy) > $pitch_y / 2} {
+                continue
+            }
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $flop
+            }
+        }
+        if {[llength $best]} {
+            lappend sites $best
+        }
+    }
+}
+proc uncovered {flops sites reach} {
+    set left {}
+    foreach flop $flops {
+        lassign $flop x y
+        set covered 0
+        foreach site $sites {
+            lassign $site sx sy
+            if {hypot($x - $sx, $y - $sy) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend left $flop
+        }
+    }
+    return $left
+}
+# placement moves a group by a few um, so coverage is planned 10 um short
+set plan_reach [expr {$reach - [dbu 10.0]}]
+while {[llength [set left [uncovered $flops $sites $plan_reach]]]} {
+    lappend sites [lindex $left 0]
+}
+
+# a group holds units of one flop, NAND, NOR, inverter, mux and buffer, as many as make spares
+# 2.2% of the instances, which leaves room for the cells that routing repair adds
+set unit {sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_1}
+set units [expr {int(ceil(0.022 * $logic / ([llength $sites] * [llength $unit])))}]
+set tie_master [$db findMaster [lindex $tie_low 0]]
+
+# spare flip-flops take their clock from the nearest leaf of CLK's register tree that drives fewer
+# than eight pins, so that no register is unclocked and an ECO needs no clock wire
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+        set net [pin_net $inst X]
+        lappend leaves [list $net [center $inst] [expr {8 - [llength [$net getITerms]] + 1}]]
+    }
+}
+proc nearest_leaf {x y} {
+    global leaves
+    set best -1
+    set nearest Inf
+    for {set k 0} {$k < [llength $leaves]} {incr k} {
+        lassign [lindex $leaves $k] net location room
+        lassign $location lx ly
+        if {$room > 0 && hypot($lx - $x, $ly - $y) < $nearest} {
+            set nearest [expr {hypot($lx - $x, $ly - $y)}]
+            set best $k
+        }
+    }
+    lassign [lindex $leaves $best] net location room
+    lset leaves $best [list $net $location [expr {$room - 1}]]
+    return $net
+}
+
+set spares 0
+set ties 0
+set kept {}
+foreach site $sites {
+    lassign $site x y
+    set group [incr group_index]
+    set tie_net NULL
+    set tied 0
+    for {set u 0} {$u < $units} {incr u} {
+        foreach cell $unit {
+            set inst [odb::dbInst_create $block [$db findMaster $cell] "spare_${group}_${u}_[string range $cell 7 end]"]
+            put $inst $x $y
+            lappend kept $inst
+            incr spares
+            if {[$inst findITerm CLK] ne "NULL"} {
+                [$inst findITerm CLK] connect [nearest_leaf $x $y]
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} {
+                    continue
+                }
+                # one tie cell for every eight inputs, to keep the kit's fanout limit
+                if {$tie_net eq "NULL" || $tied == 8} {
+                    set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie[incr ties]"]
+                    put $tie $x $y
+                    lappend kept $tie
+                    set tie_net [odb::dbNet_create $block "spare_${group}_tie${ties}"]
+                    [$tie findITerm [lindex $tie_low 1]] connect $tie_net
+                    lappend kept $tie_net
+                    set tied 0
+                }
+                $iterm connect $tie_net
+                incr tied
+            }
+        }
+    }
+}
+# supplies first, since global_connect skips cells marked do not touch; repair must neither size
+# nor remove them
+global_connect
+foreach object $kept {
+    $object setDoNotTouch 1
+}
+puts [format "spares: %d groups of %d cells, %d spare cells and %d tie cells, %.2f%% of %d instances" \
+    [llength $sites] [expr {$units * [llength $unit]}] $spares $ties [expr {100.0 * $spares / $logic}] $logic]
+
+detailed_placement
+
+# decap: the gaps are filled with decap cells (the narrowest with filler, which goes again), and
+# the decap cells are then thinned, bin by bin of 50 um, to 12% of the bin's cell area, which
+# leaves room for the buffers of routing repair; a bin keeps more where a 200 um window around it
+# would fall under 9%, because some of its bins are too full for decap
+filler_placement -prefix decap_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set bin [dbu 50.0]
+set bins_x [expr {int(ceil(double([$core dx]) / $bin))}]
+set bins_y [expr {int(ceil(double([$core dy]) / $bin))}]
+array unset area
+array unset decaps_in
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+        continue
+    }
+    lassign [center $inst] x y
+    set key [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
+    set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match decap_* [$inst getName]]} {
+        if {[string match sg13g2_fill_* [$master getName]]} {
+            odb::dbInst_destroy $inst
+        } else {
+            lappend decaps_in($key) [list $inst $cell]
+        }
+    } elseif {![is_physical $master]} {
+        set area($key) [expr {[info exists area($key)] ? $area($key) + $cell : $cell}]
+    }
+}
+
+proc windows_of {key} {
+    global bins_x bins_y
+    lassign [split $key ,] i j
+    set found {}
+    for {set wi [expr {max(0, $i - 3)}]} {$wi <= min($i, $bins_x - 4)} {incr wi} {
+        for {set wj [expr {max(0, $j - 3)}]} {$wj <= min($j, $bins_y - 4)} {incr wj} {
+            lappend found $wi,$wj
+        }
+    }
+    return $found
+}
+
+array unset window_cells
+array unset window_decap
+foreach key [array names decaps_in] {
+    foreach entry $decaps_in($key) {
+        foreach window [windows_of $key] {
+            set window_decap($window) [expr {[info exists window_decap($window)] ? $window_decap($window) + [lindex $entry 1] : [lindex $entry 1]}]
+        }
+    }
+}
+foreach key [array names area] {
+    foreach window [windows_of $key] {
+        set window_cells($window) [expr {[info exists window_cells($window)] ? $window_cells($window) + $area($key) : $area($key)}]
+    }
+}
+
+set decaps 0
+set removed 0
+foreach key [lsort -dictionary [array names decaps_in]] {
+    set available 0.0
+    foreach entry $decaps_in($key) {
+        set available [expr {$available + [lindex $entry 1]}]
+    }
+    set spare [expr {$available - ([info exists area($key)] ? 0.12 * $area($key) : 0.0)}]
+    foreach window [windows_of $key] {
+        set cells [expr {[info exists window_cells($window)] ? $window_cells($window) : 0.0}]
+        set spare [expr {min($spare, $window_decap($window) - 0.09 * $cells)}]
+    }
+
+    # the cells kept are spread evenly along the bin's rows
+    set share [expr {$available > 0 ? 1.0 - max(0.0, $spare) / $available : 1.0}]
+    set owed 0.0
+    set dropped 0.0
+    foreach entry $decaps_in($key) {
+        lassign $entry inst cell
+        set owed [expr {$owed + $share * $cell}]
+        if {$owed > 0} {
+            set owed [expr {$owed - $cell}]
+            incr decaps
+        } else {
+            odb::dbInst_destroy $inst
+            set dropped [expr {$dropped + $cell}]
+            incr removed
+        }
+    }
+    foreach window [windows_of $key] {
+        set window_decap($window) [expr {$window_decap($window) - $dropped}]
+    }
+}
+puts "decap: $decaps cells kept, $removed removed"
+global_connect
+check_placement -verbose
+
+# decap share in every 200 um window inside the core, in steps of 50 um, and the spares' share
+# and reach
+array unset logic_area
+array unset decap_in
+set placed_flops {}
+set spare_sites {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+        continue
+    }
+    lassign [center $inst] x y
+    set key [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
+    set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match decap_* [$inst getName]]} {
+        set decap_in($key) [expr {[info exists decap_in($key)] ? $decap_in($key) + $cell : $cell}]
+    } elseif {![is_physical $master]} {
+        set logic_area($key) [expr {[info exists logic_area($key)] ? $logic_area($key) + $cell : $cell}]
+    }
+    if {[string match spare_*_dfrbpq_1 [$inst getName]]} {
+        lappend spare_sites [list $x $y]
+    } elseif {[string match sg13g2_*df* [$master getName]]} {
+        lappend placed_flops [list $x $y]
+    }
+}
+set worst Inf
+set worst_window {}
+set windows 0
+set short {}
+for {set i 0} {$i + 4 <= $bins_x} {incr i} {
+    for {set j 0} {$j + 4 <= $bins_y} {incr j} {
+        set cells 0.0
+        set decap 0.0
+        for {set di 0} {$di < 4} {incr di} {
+            for {set dj 0} {$dj < 4} {incr dj} {
+                set key [expr {$i + $di}],[expr {$j + $dj}]
+                if {[info exists logic_area($key)]} {
+                    set cells [expr {$cells + $logic_area($key)}]
+                }
+                if {[info exists decap_in($key)]} {
+                    set decap [expr {$decap + $decap_in($key)}]
+                }
+            }
+        }
+        if {$cells == 0} {
+            continue
+        }
+        incr windows
+        set corner [list [expr {[um [$core xMin]] + 50.0 * $i}] [expr {[um [$core yMin]] + 50.0 * $j}]]
+        if {$decap / $cells < 0.08} {
+            lappend short [format "(%.0f, %.0f) %.1f%%" {*}$corner [expr {100 * $decap / $cells}]]
+        }
+        if {$decap / $cells < $worst} {
+            set worst [expr {$decap / $cells}]
+            set worst_window $corner
+        }
+    }
+}
+set far 0.0
+foreach flop $placed_flops {
+    lassign $flop x y
+    set nearest Inf
+    foreach site $spare_sites {
+        lassign $site sx sy
+        set nearest [expr {min($nearest, hypot($x - $sx, $y - $sy))}]
+    }
+    set far [expr {max($far, $nearest)}]
+}
+set far [um $far]
+set share [expr {100.0 * $spares / $logic}]
+# a miss is reported and the database still written, so that the miss can be seen in routing
+puts [format "decap: least share %.1f%% of cell area in a 200 um window, at (%.0f, %.0f) um" [expr {100 * $worst}] {*}$worst_window]
+puts [format "decap: %s, %d of %d windows under 8%% %s" [expr {[llength $short] ? "MISS" : "met"}] \
+    [llength $short] $windows [lrange $short 0 5]]
+puts [format "spares: %s, %.2f%% of instances, every flop within %.1f um of a group" \
+    [expr {$share >= 2.0 && $far <= 150.0 ? "met" : "MISS"}] $share $far]
+
+write_db $build/4_spares.odb
