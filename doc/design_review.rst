@@ -130,7 +130,7 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        ratio of 1.5 a netlist of up to 93,000 cells would pass.
      - medium, not adopted
      - The limit is a ceiling, because synthesis settings alone move the count by about half. The
-       count is recorded at every synthesis. It came out near 80,000, because the displacement
+       count is recorded at every synthesis. It came out at 88,474 (run synth-4), because the displacement
        widths of R2-2 cost about 2,500 flip-flops a station, so the planned 31,000 is not met
        and stands open; the size check passes.
      - The cell count and BEAM_FIFO_DEPTH in the runs table (runs/README.rst) at every synthesis.

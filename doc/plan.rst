@@ -637,6 +637,10 @@ pad ring, the bond pads and the seal ring, or sqrt((A + 0.560 mm²) / 0.53 + 0.0
 a standard-cell area A. The final die size is set at RTL freeze from the utilization measured on
 the placed design.
 
+The synthesized netlist of run synth-4 holds 1.578 mm² of standard cells, so the 53% rule sets the
+side: a core of 2,009 um and a die of 2,739 um, larger than the pad ring's 2,430 um. The pads then
+spread along the longer sides, and the RTL freeze fixes the final figure.
+
 SRAM read
 ~~~~~~~~~
 
@@ -709,11 +713,13 @@ A beam takes one code every 18 CLK cycles, so a full FIFO of 64 codes covers 64 
 after its request before the beam underruns, against the 10.0 us worst case above. The least
 accepted depth of 32 still gives 5.0 + 10.0 = 15.0 us.
 
-BEAM_FIFO_DEPTH is 64. The rule was to set it within 32 to 128 to bring the chip nearest 31,000
+BEAM_FIFO_DEPTH is 80. The rule was to set it within 32 to 128 to bring the chip nearest 31,000
 cells, which would give 32, but the peak workload underruns at 32, 40 and 48 entries (15 or 16
-codes, all in the first line pair of a page, where no earlier line could prefetch) and not at 64.
-The underrun target binds, so the depth is the least tested one without underruns. Each entry holds
-four flip-flops (code, line-start bit, commit mark) with a load enable.
+codes, all in the first line pair of a page, where no earlier line could prefetch), and at 64 with
+one of five random seeds (3 codes). At 80 all five run without an underrun (run bench-1), and a
+full FIFO covers 80 x 18 x 8.695 ns = 12.5 us. The underrun target binds, so the depth is the
+least tested one without underruns. Each entry holds four flip-flops (code, line-start bit, commit
+mark) with a load enable.
 
 Beam-detect latency
 ~~~~~~~~~~~~~~~~~~~
@@ -868,7 +874,7 @@ Cell count
 ~~~~~~~~~~
 
 The plan expected about 31,000 cells as Yosys counts them, buffers and ties aside, with about 6,500
-a station. The synthesized chip holds about 80,000 (runs synth-1 to synth-3). The displacement
+a station. The synthesized chip holds 88,474 at BEAM_FIFO_DEPTH 80 (run synth-4). The displacement
 registers, whose widths follow from the precision bound above, take 1,672 flip-flops a station with
 848 staged flip-flops beside them, and the engine with its adders is about 7,000 cells a station.
 The size check of the sign-off limits allows 1.5 times the locked 62,000, so the count passes it,

@@ -1,7 +1,8 @@
 Soroti-RCU runs
 ===============
 
-Each row is one run of the flow or of the bench that decided something. Slack figures are at the
+Each row is one run of the flow or of the bench that decided something. The clock tree and
+routing runs (cts-1 to route-1) used the database of place-3, whose beam FIFOs held 64 entries. Slack figures are at the
 slow corner (1.08 V, 125 C) with 5% derates on cells and nets and 260 ps of setup uncertainty, from
 estimated parasitics after placement, or from global routes where the stage is routing. Hold is at
 the fast corner (1.32 V, −40 C) unless marked. Cell counts are Yosys's, with buffers, ties, pads
@@ -127,3 +128,40 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 0, no antenna net
      - 2.82 mm², 71%
      - `route-1 <route-1.rst>`_
+   * - mutants-1
+     - mutation run
+     -
+     -
+     -
+     -
+     -
+     - 23 of 30 and 9 of 20 caught
+     - `mutants-1 <mutants-1.rst>`_
+   * - synth-4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 88,474 logic cells, BEAM_FIFO_DEPTH 80
+     - `bench-1 <bench-1.rst>`_
+   * - mutants-2
+     - mutation run
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 and 15 of 20 caught
+     - `mutants-1 <mutants-1.rst>`_
+   * - place-4
+     - detailed placement
+     - −0.028
+     - −0.067
+     - not run
+     - not run
+     - not run
+     - 2.66 mm², 66%
+     - `bench-1 <bench-1.rst>`_
+

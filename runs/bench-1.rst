@@ -46,3 +46,9 @@ The remaining underruns at 32 to 48 entries all fall in the first line pair of a
 earlier line could prefetch. BEAM_FIFO_DEPTH stays at 64, the least tested depth without
 underruns. The count after the change is 86,125 logic cells (synth-3), and placement still meets
 the period (place-3: worst slack +0.010 ns).
+
+A later bench with new random patterns found 3 underruns at 64 entries with seed 3 (station C,
+line 3, at the start of column block 2), while seeds 1, 7, 11 and a ten-pair run stayed clean. At
+80 entries all five ran without an underrun, and BEAM_FIFO_DEPTH is now 80 (synth-4: 88,474 logic
+cells; place-4: worst slack −0.028 ns, total −0.067 ns, within the 0.43 ns allowed before
+routing).

@@ -71,4 +71,3 @@ set sync_first_stage {*sync_stage1*}
 
 # placement
 set place_density 0.70
-set max_utilization 0.65
