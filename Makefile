@@ -17,7 +17,8 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SETUP) $(SDC) flow/lib/floorplan.tcl fl
 	flow/soroti/floorplan.tcl flow/soroti/power.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/cts.tcl flow/soroti/clock.tcl
-SPARES_INPUTS := $(BUILD)/4_cts.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.tcl
+SCAN_HOLD_INPUTS := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/scan_hold.tcl
+SPARES_INPUTS := $(BUILD)/4_scan.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.tcl
 GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb $(SETUP) flow/lib/final.tcl
@@ -41,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts spares grt route final forwarded early check-floorplan check-floorplan-faults clean unit bench ci
+.PHONY: synth floorplan place cts scan-hold spares grt route final forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
 
 synth:
 	@test -n "$(RTL)" || { echo "design.json names no RTL files"; exit 1; }
@@ -59,7 +60,11 @@ cts: place
 	$(call stage,$(BUILD)/4_cts.odb,$(CTS_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/cts.tcl)
 	@grep "^cts:" $(BUILD)/4_cts.log
 
-spares: cts
+scan-hold: cts
+	$(call stage,$(BUILD)/4_scan.odb,$(SCAN_HOLD_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/scan_hold.tcl)
+	@grep "^scan_hold:" $(BUILD)/4_scan.log
+
+spares: scan-hold
 	$(call stage,$(BUILD)/4_spares.odb,$(SPARES_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/spares.tcl)
 	@grep "^spares:\|^decap:" $(BUILD)/4_spares.log
 
@@ -83,6 +88,14 @@ forwarded:
 		grep "^forwarded" $(BUILD)/forwarded_$$corner.log; \
 	done
 
+# insertion delay and skew of every register and memory clock pin, one corner a session
+clock-report:
+	@for corner in slow fast; do \
+		CORNER=$$corner DATABASE=$(DATABASE) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/clock_report.tcl \
+			> $(BUILD)/clock_report_$$corner.log 2>&1 || { tail -20 $(BUILD)/clock_report_$$corner.log; exit 1; }; \
+		grep "^clock_report" $(BUILD)/clock_report_$$corner.log; \
+	done
+
 early: place
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(BUILD)/3_place.odb --out build/signoff-early
 
@@ -100,6 +113,22 @@ check-floorplan-faults: place
 	done
 	@echo "the floorplan check fails on every planted fault"
 
+# decap, spares, keep-out and die size, on the database named by DATABASE
+.PHONY: check-layout check-layout-faults
+check-layout check-layout-faults: DATABASE = $(BUILD)/4_spares.odb
+check-layout: spares
+	DATABASE=$(DATABASE) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit scripts/check_layout.tcl
+
+check-layout-faults: spares
+	@if CHECK_CASE=tests/cases/layout_faults.tcl DATABASE=$(DATABASE) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit \
+		scripts/check_layout.tcl > $(BUILD)/check_layout_faults.log 2>&1; then \
+		echo "the layout check passed a faulty database"; exit 1; \
+	fi
+	@for item in decap_share decap_windows spare_share spare_reach keep_out_cells keep_out_wires die_size; do \
+		grep -q "^FAIL $$item " $(BUILD)/check_layout_faults.log || { echo "fault not found: $$item"; exit 1; }; \
+	done
+	@echo "the layout check fails on every planted fault"
+
 clean:
 	rm -rf $(BUILD) build/signoff-early
 
@@ -110,10 +139,81 @@ unit:
 
 # sign-off of the sources: lock, design, bench and mutants
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # the test command: sources, unit tests, the flow through placement and the early sign-off
 ci: bench unit place early check-floorplan check-floorplan-faults
 
 include model/murphi/model.mk
 
+# beam detect to the first pixel clock edge at the pads: the bench's cycles and the timed pad delays,
+# at each corner, on the database named by DATABASE
+BD_LATENCY := build/bd-latency
+.PHONY: check-bd-latency check-bd-latency-faults
+check-bd-latency check-bd-latency-faults: DATABASE = $(BUILD)/6_final.odb
+check-bd-latency:
+	@mkdir -p $(BD_LATENCY)
+	@status=0; for corner in slow fast; do \
+		log=$(BD_LATENCY)/check_$$corner.log; \
+		CORNER=$$corner DATABASE=$(DATABASE) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit \
+			scripts/check_bd_latency.tcl > $$log 2>&1 || status=1; \
+		grep "^timing:\|^FIGURE\|^FAIL" $$log; tail -1 $$log; \
+	done; exit $$status
+
+# a run of the check that must fail, and the items that must fail in it
+define bd_latency_fault
+	@if env CORNER=slow DATABASE=$(DATABASE) $(2) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit \
+		scripts/check_bd_latency.tcl > $(BD_LATENCY)/faults_$(1).log 2>&1; then \
+		echo "the latency check passed fault $(1)"; exit 1; \
+	fi
+	@for item in $(3); do \
+		grep -q "^FAIL $$item " $(BD_LATENCY)/faults_$(1).log || { echo "fault $(1): no FAIL $$item"; exit 1; }; \
+	done
+endef
+
+# a bench figure at the bench's own limit, an unreadable figure, a missing database, and a slow
+# pixel clock pad beside a cut beam-detect path
+check-bd-latency-faults:
+	@mkdir -p $(BD_LATENCY)
+	$(call bd_latency_fault,limit,BENCH_CYCLES=7,bd_latency_ns_C_slow bd_latency_ns_M_slow bd_latency_ns_Y_slow bd_latency_ns_K_slow)
+	$(call bd_latency_fault,unread,BENCH_CYCLES=six,bench_cycles)
+	$(call bd_latency_fault,missing,BENCH_CYCLES=6 DATABASE=$(BD_LATENCY)/missing.odb,inputs)
+	$(call bd_latency_fault,planted,BENCH_CYCLES=6 CHECK_CASE=tests/cases/bd_latency_faults.tcl,bd_latency_ns_C_slow bd_latency_ns_M_slow)
+	@grep -q "^PASS bd_latency_ns_Y_slow " $(BD_LATENCY)/faults_planted.log || { echo "fault planted: station Y failed too"; exit 1; }
+	@echo "the latency check fails on every fault"
+
+# gate-level simulations of the netlist named by NETLIST: scan shift through every chain, control
+# outputs known after reset, memory BIST
+NETLIST ?= $(BUILD)/6_final.v
+CHAINS ?= $(BUILD)/reports/scan_chains.txt
+
+.PHONY: sim-scan sim-reset sim-bist sim-faults
+
+sim-scan:
+	NETLIST=$(NETLIST) CHAINS=$(CHAINS) sh scripts/sim_scan.sh
+
+sim-reset:
+	NETLIST=$(NETLIST) sh scripts/sim_reset.sh
+
+sim-bist:
+	NETLIST=$(NETLIST) sh scripts/sim_bist.sh
+
+# $(call gate_fault,script,case,line that names the fault)
+define gate_fault
+	@mkdir -p build/gatesim/faults
+	@log=build/gatesim/faults/$(2).log; \
+	if NETLIST=$(NETLIST) CHAINS=$(CHAINS) GATESIM=build/gatesim/faults FAULT=tests/cases/$(2).tcl \
+		sh scripts/$(1).sh > $$log 2>&1; then \
+		echo "$(1) passed the fault case $(2)"; echo FAIL; exit 1; \
+	fi; \
+	tail -n 1 $$log | grep -qx FAIL || { tail -5 $$log; echo "$(1) did not end in FAIL on $(2)"; echo FAIL; exit 1; }; \
+	grep -q '$(3)' $$log || { tail -5 $$log; echo "$(1) failed on $(2), but not on its fault"; echo FAIL; exit 1; }; \
+	echo "$(1) fails on $(2): $$(grep -m 1 '$(3)' $$log)"
+endef
+
+# every gate-level simulation must fail on a netlist with a planted fault
+sim-faults:
+	$(call gate_fault,sim_scan,gate_scan_bypass,^chain 1: [0-9]* flops. stitched)
+	$(call gate_fault,sim_reset,gate_reset_irq,^IRQ unknown in [1-9])
+	$(call gate_fault,sim_bist,gate_bist_stuck_bit,^SRAM 3 .*: fail)
+	@echo PASS

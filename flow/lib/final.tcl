@@ -10,6 +10,14 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# the spare groups' tie nets were named like their tie cells, which Verilog does not allow
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[regexp {^spare_[0-9]+_tie[0-9]+$} $name]} {
+        $net rename ${name}_net
+    }
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 

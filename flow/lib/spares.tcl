@@ -4,7 +4,7 @@ source flow/lib/scan.tcl
 set_thread_count $threads
 
 load_libraries slow
-read_db $build/4_cts.odb
+read_db $build/4_scan.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
