@@ -157,7 +157,10 @@ boundary with no request outstanding. A request cut short by reset is discarded 
 No port accepts a transfer while the logic behind it is in reset. The tile port accepts a word in
 the first TILE_CLK cycle in which TILE_AFULL is 0 after reset. The request port can start a request
 in the first REQ_CLK cycle after reset. The TAP accepts TMS in the first TCK cycle after TRST_N
-rises. An MBIST start shifted in while the CLK domain is in reset is refused, and a STATUS read at
+rises. TRST_N is released without a synchronizer, so its rising edge must either come while TMS is
+high, as IEEE 1149.1 recommends, or lie at least 10 ns from a rising TCK edge. Otherwise the
+controller, whose state synthesis may encode one-hot, can leave Test-Logic-Reset in an undefined
+state. An MBIST start shifted in while the CLK domain is in reset is refused, and a STATUS read at
 that time returns VALID = 0. A start still crossing into the CLK domain when RST_N falls is
 discarded.
 

@@ -87,6 +87,12 @@ module async_fifo #(
 
   assign write_level = write_binary - read_binary_seen;
 
+  // each pointer moves one Gray step at a time, so its synchronizers see one changing bit
+  assert property (@(posedge write_clk) disable iff (!write_rst_n) $onehot0(write_gray ^ $past(write_gray)))
+    else $error("tile fifo write pointer changed more than one bit");
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) $onehot0(read_gray ^ $past(read_gray)))
+    else $error("tile fifo read pointer changed more than one bit");
+
   // read side with an output register
   assign empty = read_gray == write_gray_synced;
   assign read_load = !empty && (!read_valid || read_ready);

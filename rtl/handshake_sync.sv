@@ -93,6 +93,11 @@ module handshake_sync #(
     end
   end
 
+  // the request's data crosses unsynchronized, so it must hold while the request is raised
+  assert property (@(posedge request_clk) disable iff (!request_rst_n)
+    handshake_request && $past(handshake_request) |-> request_data == $past(request_data))
+    else $error("handshake data changed during a request");
+
   // responding side
   synchronizer u_request_sync (
     .clk  (respond_clk),
@@ -129,5 +134,10 @@ module handshake_sync #(
       response_data <= response_source;
     end
   end
+
+  // the response crosses unsynchronized, so it must hold while the acknowledge is raised
+  assert property (@(posedge respond_clk) disable iff (!respond_rst_n)
+    acknowledge && $past(acknowledge) |-> response_data == $past(response_data))
+    else $error("handshake response changed during an acknowledge");
 
 endmodule
