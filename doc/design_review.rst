@@ -46,9 +46,9 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
      - high
      - The beams take turns, the beam in front is held at most one block ahead, a lookup that finds
        no free slot lets the other beam's lookups pass, and a prefetch without a slot is retried.
-     - ``+test=underrun``, with odd starting rows and a stall of all four stations of 20 us that
-       drains every FIFO, then exact lines; the Murphi model of the lookup pipeline (deadlock
-       freedom).
+     - ``+test=underrun``, with odd starting rows and a stall of all four stations of at least
+       30 us that drains every FIFO, then exact lines; the Murphi model of the lookup pipeline
+       (deadlock freedom).
    * - DR-4
      - After RST_N in mid-traffic the sender resumed mid-packet and the parser read pixel words as
        headers. A request cut after two beats left the store two beats out of step, and a fill
@@ -76,7 +76,8 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        next line start. Beam detect is ignored for BD_HOLDOFF cycles after an accepted edge.
        Staged registers take effect only at a page start or through a commit (R2-3).
      - ``+test=beamdetect`` (a bounced edge, edges during the start delay and the line),
-       ``+test=underrun`` (an underrun forced by stalling the sender, then exact lines),
+       ``+test=underrun`` (an underrun forced by stalling the sender, then exact lines, and a
+       commit whose marked entry misses its slot in the stall and applies one line pair later),
        ``+test=config`` (writes in mid-line) and tests/unit/facet_modulator_tb.sv.
    * - DR-7
      - Memory BIST was started while printing. A fill write met the change of A_BIST_EN, which the

@@ -164,4 +164,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - not run
      - 2.66 mm², 66%
      - `bench-1 <bench-1.rst>`_
-
+   * - coverage-1
+     - coverage and mutation run
+     -
+     -
+     -
+     -
+     -
+     - lines and branches 100%; 27 of 30 and 16 of 20 caught
+     - `coverage-1 <coverage-1.rst>`_

@@ -89,6 +89,72 @@ module jtag_driver (
     step(0);
   endtask
 
+  // two cycles in Pause-IR or Pause-DR and back to the shift state, with TDO at 0 throughout
+  task automatic pause_and_return(string where);
+    step(0);
+    if (tdo !== 1'b0)
+      fail($sformatf("TDO %b in Exit1-%s", tdo, where));
+    step(0);
+    if (tdo !== 1'b0)
+      fail($sformatf("TDO %b in Pause-%s", tdo, where));
+    step(1);
+    step(0);
+  endtask
+
+  // scans that leave Capture straight for Exit1 and a pause, and pause again after bit pause_at
+  task automatic scan_ir_paused(logic [3:0] instruction, int pause_at, output logic [3:0] captured);
+    step(1);
+    step(1);
+    step(0);
+    step(1);
+    pause_and_return("IR");
+    for (int i = 0; i < 4; i++) begin
+      @(negedge tck);
+      tdi = instruction[i];
+      tms = (i == pause_at || i == 3);
+      @(posedge tck);
+      captured[i] = tdo;
+      if (i == pause_at)
+        pause_and_return("IR");
+    end
+    step(1);
+    step(0);
+  endtask
+
+  task automatic scan_dr_paused(int length, int pause_at, logic [255:0] data_in, output logic [255:0] data_out);
+    data_out = '0;
+    step(1);
+    step(0);
+    step(1);
+    pause_and_return("DR");
+    for (int i = 0; i < length; i++) begin
+      @(negedge tck);
+      tdi = data_in[i];
+      tms = (i == pause_at || i == length - 1);
+      @(posedge tck);
+      data_out[i] = tdo;
+      if (i == pause_at)
+        pause_and_return("DR");
+    end
+    step(1);
+    step(0);
+  endtask
+
+  task automatic check_pauses();
+    logic [255:0] data;
+    logic [3:0] captured;
+    scan_ir_paused(INSTRUCTION_IDCODE, 1, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("Capture-IR gave %b through Pause-IR", captured));
+    scan_dr_paused(32, 13, '0, data);
+    if (data[31:0] !== IDCODE)
+      fail($sformatf("IDCODE %h through Pause-DR", data[31:0]));
+    scan_ir_paused(INSTRUCTION_BYPASS, 2, captured);
+    scan_dr_paused(9, 4, 256'h0A9, data);
+    if (data[8:0] !== {8'hA9, 1'b0})
+      fail($sformatf("BYPASS returned %h through Pause-DR", data[8:0]));
+  endtask
+
   task automatic select(logic [3:0] instruction);
     logic [3:0] captured;
     scan_ir(instruction, captured);

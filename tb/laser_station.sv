@@ -371,8 +371,9 @@ module laser_station #(
       changes_between_lines = 0;
     end
 
+    // a commit is recognized by the line's length and its start delay
     if (commit_possible(line_pair)) begin
-      if (count == commit_setups[0].line_last + 1) begin
+      if (count == commit_setups[0].line_last + 1 && line_delay == commit_setups[0].delay(line_facet)) begin
         segment_setup.push_back(commit_setups[0]);
         segment_pair.push_back(line_pair);
         note($sformatf("%s: commit applied at line pair %0d", NAME, line_pair));

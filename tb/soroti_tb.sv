@@ -600,6 +600,7 @@ module soroti_tb;
         u_jtag.read_idcode(code);
         if (code !== IDCODE)
           fail($sformatf("IDCODE %h in the first TCK cycles after TRST_N", code));
+        u_jtag.check_pauses();
       end
     join
 
@@ -1145,7 +1146,9 @@ module soroti_tb;
       setup = new_setup(s, line_last[s], 11);
       setup.facet_delay = '{8 + 4 * s, 40, 3 + s, 100 - 20 * s, 8, 8, 8, 8};
       setup.holdoff = holdoff[s];
-      set_curve(setup, 8.5 + 2.0 * s, 1.0, 0.0, 0.0, 17.5 - 3.0 * s, 1.0 / 32.0, 0.0, 1.0);
+      // Y at twice the specified skew, where the first block of a line spans four row pairs and
+      // its prefetch takes three
+      set_curve(setup, 8.5 + 2.0 * s, 1.0, 0.0, 0.0, 17.5 - 3.0 * s, s == 2 ? 1.0 / 16.0 : 1.0 / 32.0, 0.0, 1.0);
       if (s == 3) begin
         setup.facets = 7;
         setup.facet_delay = '{8, 15, 2, 29, 36, 43, 50, 57};
@@ -1164,18 +1167,26 @@ module soroti_tb;
     finish_run();
   endtask
 
-  // forced underrun: the sender stops for 30 us, every FIFO drains, later lines are exact
+  // forced underrun: the sender stops for at least 30 us, every FIFO drains, later lines are exact
   task automatic test_underrun();
     int stall_ns;
+    station_setup changed;
+    int k;
+    int commit_packet;
     stall_ns = 30000;
     void'($value$plusargs("stall_ns=%d", stall_ns));
     for (int s = 0; s < 4; s++) begin
       station_setup setup;
       setup = new_setup(s, 255, 12);
-      set_curve(setup, 0.25 + 0.125 * s, 1.0, 0.0, 0.0, 41.0 + 2.0 * s, 1.0 / 32.0, 0.0, 1.0);
+      set_curve(setup, 0.25 + 0.125 * s, 1.0, 0.0, 0.0, 41.0 + 2.0 * s, 1.0 / 32.0, 0.0, s == 3 ? 0.0 : 1.0);
       allow_underrun[s] = 1;
       load_station(s, setup);
     end
+
+    // K prints the same rows on every line, so its image does not depend on the line pair that
+    // takes the commit below, and its four blocks need more strips than the cache holds
+    changed = setups[3].copy();
+    changed.facet_delay = '{30, 22, 44, 16, 8, 8, 8, 8};
     for (int s = 0; s < 4; s++)
       enable_station(s);
     fork
@@ -1187,9 +1198,25 @@ module soroti_tb;
         while (lines_done(0) < 1 || lines_done(1) < 1 || lines_done(2) < 1 || lines_done(3) < 1)
           @(posedge clk);
         wait_cycles(2000);
-        note("sender held");
+
+        // K: new start delays committed while it prints a line pair. The engine takes them at the
+        // next pair, whose first entry misses its slot in the stall, so the modulator applies them
+        // one line pair later. The stall lasts at least until that slot has passed.
+        while (printing_pair(3) < 0)
+          @(posedge clk);
+        k = printing_pair(3);
+        for (int f = 0; f < 4; f++)
+          write_register(3, ADDRESS_FACET_DELAY + f, changed.facet_delay[f]);
+        write_register(3, ADDRESS_COMMIT, 0);
+        commit_packet = next_packet - 1;
+        while (last_packet_sent < commit_packet)
+          @(posedge tile_clk);
+        `ON_STATION(3, expect_commit(changed, k + 2, k + 2))
+        note($sformatf("sender held, K at cycle %0d of line pair %0d", cycle - accepted_s(3), k));
         sender_hold = 1;
         #(stall_ns);
+        while (lines_done(3) <= k || printing_pair(3) < 0)
+          @(posedge clk);
         sender_hold = 0;
         note("sender released");
       end
