@@ -129,6 +129,19 @@ check-layout-faults: spares
 	done
 	@echo "the layout check fails on every planted fault"
 
+# the whole sign-off from a clean checkout: every stage, the command, and the own checks with their
+# fault runs; every part runs, and the target fails if any of them did
+OWN_CHECKS := check-floorplan check-layout clock-report check-bd-latency sim-scan sim-reset sim-bist
+OWN_FAULTS := check-floorplan-faults check-layout-faults check-bd-latency-faults sim-faults
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
+	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \
+		$(MAKE) --no-print-directory $$check DATABASE=$(BUILD)/6_final.odb || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD) build/signoff-early
 

@@ -637,9 +637,19 @@ pad ring, the bond pads and the seal ring, or sqrt((A + 0.560 mm²) / 0.53 + 0.0
 a standard-cell area A. The final die size is set at RTL freeze from the utilization measured on
 the placed design.
 
-The synthesized netlist of run synth-4 holds 1.578 mm² of standard cells, so the 53% rule sets the
-side: a core of 2,009 um and a die of 2,739 um, larger than the pad ring's 2,430 um. The pads then
-spread along the longer sides, and the RTL freeze fixes the final figure.
+The first floorplans were sized from the synthesized netlist of run synth-4, which holds 1.578 mm²
+of standard cells: a core of 2,009 um and a die of 2,739 um. The runs up to route-2 use that die.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the netlist of run synth-4 (BEAM_FIFO_DEPTH 80). Placed with scan flip-flops,
+clock gates and timing repair (run place-5), it holds 2.102 mm² of standard cells, as the layout
+check (make check-layout) measures on the placed database. With the SRAMs' 0.560 mm² the 53% rule
+gives a core of 2,261 um and a die of 2,991 um, larger than the pad ring's. The die size at freeze
+is therefore 2,991 um square. The placed utilization in the 2,739 um die is 67.6%, so the
+floorplans of the runs up to route-2 are smaller than the frozen size, and the next floorplan takes
+2,991 um. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 SRAM read
 ~~~~~~~~~

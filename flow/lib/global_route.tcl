@@ -6,6 +6,11 @@ set_thread_count $threads
 load_corners {slow fast}
 read_db $build/4_spares.odb
 read_built_constraints
+
+# with SCAN_EN free, the scan inputs' delay cells from the scan-hold stage show as a TILE_CLK to
+# CLK crossing into the first flop of each chain; that pin is used only in scan mode, where it is
+# timed, so repair must leave the delay cells alone
+set_false_path -from [get_ports {TILE_DATA[*]}] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SCD"]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
