@@ -173,3 +173,30 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - lines and branches 100%; 27 of 30 and 16 of 20 caught
      - `coverage-1 <coverage-1.rst>`_
+   * - place-5
+     - detailed placement (make, eight threads; repeats place-4)
+     - −0.028
+     - −0.067
+     - not run
+     - not run
+     - not run
+     - 2.66 mm², 66%
+     - `cts-4 <cts-4.rst>`_
+   * - cts-4
+     - clock trees and scan-mode hold (make)
+     - −0.009
+     - −0.009
+     - +0.014 (fast), +0.102 (slow); scan mode +0.024 (fast), +0.119 (slow)
+     - not run
+     - not run
+     - 2.83 mm², 70%
+     - `cts-4 <cts-4.rst>`_
+   * - spares-2
+     - spares and decap (make)
+     -
+     -
+     -
+     -
+     -
+     - decap 10.82%, 96 of 1,366 windows under 8%; spares 2.31%, 143.8 um reach
+     - `route-2 <route-2.rst>`_

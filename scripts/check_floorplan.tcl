@@ -242,8 +242,25 @@ foreach inst [$block getInsts] {
 }
 verdict supply_pins [expr {![llength $unconnected]}] "[llength $unconnected] supply pins off their net [lrange $unconnected 0 2]"
 foreach net {VDD VSS} {
-    set connected [expr {![catch {check_power_grid -net $net -dont_require_terminals} result] && $result == 1}]
-    verdict supply_$net $connected "shapes of $net connected"
+    set connected [expr {![catch {check_power_grid -net $net} result] && $result == 1}]
+    verdict supply_$net $connected "shapes of $net connected and fed from its terminals"
+}
+
+# the core supplies come from six VDD and six VSS pads, whose pins must be on the core's nets
+foreach {net master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss vss} {
+    set feeding 0
+    set pads 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        incr pads
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net} {
+            incr feeding
+        }
+    }
+    verdict supply_pads_$net [expr {$pads == 6 && $feeding == 6}] "$feeding of $pads $master pads on $net"
 }
 
 # scan chains, traced from each scan-in pad through buffers to its scan-out pad

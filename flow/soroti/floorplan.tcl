@@ -6,24 +6,13 @@ set ring_inside [expr {$io_offset + $pad_height + $core_margin}]
 set ring_row [expr {$pads_per_side * $pad_width + ($pads_per_side + 1) * $pad_gap}]
 set ring_core [expr {2 * ($io_offset + $pad_height) + $ring_row - 2 * $ring_inside}]
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
+# the die side was fixed at RTL freeze from the placed cells and memories at 53% utilization
+set core_side [expr {$die_side - 2 * $ring_inside}]
+if {$core_side < $ring_core} {
+    error "floorplan: a core of $core_side um is smaller than the pad ring's $ring_core um"
 }
-set utilization_core [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set core_side [expr {ceil(max($ring_core, $utilization_core))}]
-set die_side [expr {$core_side + 2 * $ring_inside}]
 set core_high [expr {$ring_inside + $core_side}]
-puts [format "core side %.1f um from the pad ring, %.1f um at %.0f%% utilization (%.0f um2 of cells, %.0f um2 of macros)" \
-    $ring_core $utilization_core [expr {100 * $core_utilization}] $cell_area $macro_area]
-puts [format "die %.2f um square, core %.2f um square" $die_side $core_side]
+puts [format "die %.2f um square, core %.2f um square, %.1f um from the pad ring" $die_side $core_side $ring_core]
 
 initialize_floorplan -die_area "0 0 $die_side $die_side" \
     -core_area "$ring_inside $ring_inside $core_high $core_high" -site $site
@@ -74,6 +63,19 @@ place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     place_io_fill -row $row {*}$io_fillers
 }
+# supplies before the ring: connect_by_abutment names a ring net after the first pin that it finds
+# unconnected and global_connect leaves connected pins alone, so without this the pads' supplies end
+# on ring nets of their own, and the core ring finds no VDD or VSS pad to strap to
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
 connect_by_abutment
 place_bondpad -bond $bond_pad [concat $pads(north) $pads(east) $pads(south) $pads(west)] -offset "5.0 -$bond_pad_size"
 place_io_terminals */pad

@@ -1,13 +1,5 @@
-# supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
-add_global_connection -net VDD -pin_pattern {^vdd$} -power
-add_global_connection -net VSS -pin_pattern {^vss$} -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+# supply nets: the connections are made ahead of the pad ring (floorplan.tcl), and again here for
+# the cells that scan replacement changed
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

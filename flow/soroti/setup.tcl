@@ -54,7 +54,8 @@ set bond_pad_size 70.0
 set seal_ring_offset 70.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set core_margin 45.0
-set core_utilization 0.53
+# die at RTL freeze: the placed cells and memories of run place-5 at 53% utilization
+set die_side 2992.0
 
 # floorplan: core
 set site CoreSite
