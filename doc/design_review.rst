@@ -102,7 +102,7 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        pair and sixteen on one side of the south pair.
      - medium
      - On north, south and west the pair sits in slots 11 and 12, with ten pads on each side.
-     - scripts/check_floorplan.py, which holds the pad sides and order.
+     - ``make check-floorplan``, which holds the pad sides and order.
    * - DR-10
      - The beam-detect target was measured at the RTL ports. The pads add about 0.6 to 0.8 cycle,
        so a bench figure of 7 could be 7.8 cycles at the pads.
