@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts scan-hold spares grt route final forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
+.PHONY: synth floorplan place cts scan-hold spares grt route final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
 
 synth:
 	@test -n "$(RTL)" || { echo "design.json names no RTL files"; exit 1; }
@@ -78,6 +78,10 @@ route: grt
 final: route
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,$(GDS_INPUTS),sh flow/lib/stream.sh)
+
+# the small layout picture of the records, from the finishing stage's picture
+picture:
+	convert $(BUILD)/reports/final.png -resize 560x560 -colors 64 PNG8:runs/final.png
 
 # forwarded clocks against their data at each corner, on the database named by DATABASE
 DATABASE ?= $(BUILD)/5_1_grt.odb

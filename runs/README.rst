@@ -200,3 +200,21 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - decap 10.82%, 96 of 1,366 windows under 8%; spares 2.31%, 143.8 um reach
      - `route-2 <route-2.rst>`_
+   * - route-2
+     - global and detailed routing (make)
+     - −0.636 (global routes)
+     - −5.93 (global routes)
+     - +0.010 (fast), +0.151 (slow)
+     - 0
+     - 0 after the first routing, 31 antenna nets, then 4 after the second round
+     - 2.89 mm², 72%
+     - `route-2 <route-2.rst>`_
+   * - signoff-1
+     - full sign-off run on route-2's database after its first routing
+     - −1.915 (extracted)
+     - −408.1 (extracted)
+     - met in every mode and corner
+     - 0
+     - DRC_ROW
+     - 2.74 mm die, 71.4%
+     - `signoff-1 <signoff-1.rst>`_

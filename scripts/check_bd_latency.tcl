@@ -146,9 +146,11 @@ if {[info exists ::env(CHECK_CASE)]} {
     source $::env(CHECK_CASE)
 }
 
-# edge of CLK at its pad
-set clock_early [clock_arrival pad_CLK/pad min]
-set clock_late [clock_arrival pad_CLK/pad max]
+# edge of CLK at its pad: the clock is defined on port CLK, whose net is the pad's outside pin, so
+# the edge is at 0 there; asking the timer for that pin's arrival crashes OpenROAD on a routed
+# database
+set clock_early 0.0
+set clock_late 0.0
 
 foreach station {C M Y K} {
     set name bd_latency_ns_${station}_$corner

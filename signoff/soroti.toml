@@ -2,10 +2,13 @@ include = "signoff/soroti.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/soroti"
+
 [files]
-synth = "build/soroti/1_synth.v"
-odb = "build/soroti/6_final.odb"
-gds = "build/soroti/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -24,3 +24,6 @@ write_def $build/6_final.def
 # the netlist for simulation and sign-off leaves out the cells without function
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} \
     $build/6_final.v
+
+# layout picture for the records
+save_image -resolution 4.3 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
