@@ -128,7 +128,7 @@ check-layout-faults: spares
 		scripts/check_layout.tcl > $(BUILD)/check_layout_faults.log 2>&1; then \
 		echo "the layout check passed a faulty database"; exit 1; \
 	fi
-	@for item in decap_share decap_windows spare_share spare_reach keep_out_cells keep_out_wires die_size; do \
+	@for item in decap_share decap_windows spare_share spare_reach keep_out_cells keep_out_wires signal_wires die_size; do \
 		grep -q "^FAIL $$item " $(BUILD)/check_layout_faults.log || { echo "fault not found: $$item"; exit 1; }; \
 	done
 	@echo "the layout check fails on every planted fault"

@@ -311,6 +311,35 @@ set shapes [lsort -unique $shapes]
 verdict keep_out_wires [expr {![llength $shapes]}] \
     "[llength $shapes] nets and layers with shapes below TopMetal1 inside the keep-out [lrange $shapes 0 3]"
 
+# signal wires on Metal1 to Metal5 only; the ports' pins on the bond pads are not wires
+set signal_top [[$tech findLayer Metal5] getNumber]
+set high {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set layer [$path_shape cget -layer]
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getTopLayer]
+            }
+            if {[$layer getNumber] > $signal_top} {
+                lappend high "[$net getName]/[$layer getName]"
+            }
+        }
+    }
+}
+set high [lsort -unique $high]
+verdict signal_wires [expr {![llength $high]}] "[llength $high] signal nets with wires above Metal5 [lrange $high 0 3]"
+
 # utilization: standard cells and macros over the core less the keep-out, as the Soroti-RCU plan
 # defines it (Sizes and margins)
 set free_core [expr {[um [$core dx]] * [um [$core dy]] - $keep_out_size ** 2}]

@@ -96,6 +96,13 @@ $encoder newPath [$tech findLayer Metal2] ROUTED
 $encoder addPoint $inside_x $inside_y
 $encoder addPoint $inside_x [expr {$inside_y + [dbu 20.0]}]
 $encoder end
+set net [odb::dbNet_create $block signal_layer_fault]
+set wire [odb::dbWire_create $net]
+$encoder begin $wire
+$encoder newPath [$tech findLayer TopMetal1] ROUTED
+$encoder addPoint [expr {[$core xMin] + [dbu 1000.0]}] [expr {[$core yMin] + [dbu 1000.0]}]
+$encoder addPoint [expr {[$core xMin] + [dbu 1000.0]}] [expr {[$core yMin] + [dbu 1040.0]}]
+$encoder end
 set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap [$tech findLayer Metal3] $inside_x $inside_y [expr {$inside_x + [dbu 2.0]}] [expr {$inside_y + [dbu 40.0]}] STRIPE
 odb::dbFill_create $block 0 0 [$tech findLayer Metal4] $inside_x $inside_y [expr {$inside_x + [dbu 5.0]}] [expr {$inside_y + [dbu 5.0]}]
