@@ -110,7 +110,8 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
      - The bench limit stays at 7 and the design gives at most D + 6 at the ports (Soroti-RCU
        plan, Beam-detect latency). A script adds the timed input and output pad delays to the
        bench figure.
-     - Open until the chip is routed. The pad-delay script then runs in ``make signoff``.
+     - ``make check-bd-latency`` (in ``make signoff``): 6.71 cycles at the pads for the worst
+       station, M at the slow corner, on the routed database of run signoff-1.
    * - DR-11
      - A tile FIFO of 16 words left about five words beyond the almost-full threshold for the
        sender's reaction.
@@ -124,8 +125,10 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
      - low
      - Figure corrected (Soroti-RCU plan, SRAM read). The capture flip-flops sit beside the macro
        pins.
-     - Open until the chip is routed. Routed timing of the SRAM read paths at the slow corner then
-       covers it, and placed timing checks them before.
+     - Sign-off's timing on extracted parasitics (run signoff-1). The read paths from the band
+       SRAMs to their capture flip-flops meet, the worst with 1.11 ns to spare (station C, bank 1);
+       the paths after the capture registers, through the
+       interpolators, miss by up to 1.37 ns and stand open with the other setup misses.
    * - DR-13
      - The locked cell ceiling of 62,000 is twice the planned 31,000, and with the size check's
        ratio of 1.5 a netlist of up to 93,000 cells would pass.

@@ -215,6 +215,6 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - −408.1 (extracted)
      - met in every mode and corner
      - 0
-     - DRC_ROW
+     - router 0, antenna 31 nets; the kit's DRC and LVS not finished
      - 2.74 mm die, 71.4%
      - `signoff-1 <signoff-1.rst>`_

@@ -41,7 +41,18 @@ Results
    * - electrical
      - fail
      - 173 slew, up to 44 capacitance and 11 fanout violations a mode and corner
-RESULTS_TAIL
+   * - mutants
+     - pass
+     - 27 of 30 and 16 of 20 caught
+   * - routing
+     - fail
+     - the router's rules, opens, shorts and die items pass; ``top_layer`` counts the 64 signal
+       ports' pins on the bond pads (TopMetal2) as wiring above Metal5, which a padded chip cannot
+       avoid (a 'tool:' row; the layout check's ``signal_wires`` finds no signal wire above Metal5)
+   * - drc, lvs, rtl, goals, record
+     - not finished
+     - still running (the kit's DRC with its extra rules, Magic's extraction for LVS) when this
+       record was written; their verdicts are not known here
 
 Unfed grid
 ----------
