@@ -206,7 +206,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - −5.93 (global routes)
      - +0.010 (fast), +0.151 (slow)
      - 0
-     - 0 after the first routing, 31 antenna nets, then 4 after the second round
+     - 0 after each routing; antenna nets 31, 4 and 2 after the first three routings
      - 2.89 mm², 72%
      - `route-2 <route-2.rst>`_
    * - signoff-1

@@ -82,3 +82,24 @@ detailed routing was started on this database.
    * - Design area
      - 2.82 mm², 71%
      - 2.89 mm², 72%
+
+Detailed routing
+----------------
+
+Pin access took 17.5 minutes on eight threads, and the first routing converged in seven iterations
+to no violation::
+
+   [INFO DRT-0199]   Number of violations = 35987.
+   [INFO DRT-0199]   Number of violations = 8610.
+   [INFO DRT-0199]   Number of violations = 7737.
+   [INFO DRT-0199]   Number of violations = 191.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 31 net violations.
+
+The antenna rounds left 4 nets after the second routing and 2 after the third, each round with a
+full pin access again. The stage's last round was still running when this record was written, so
+make had not yet written 5_route.odb's stamp, 6_final.odb or the GDS of this pass. The database
+after the first routing was finished and streamed by the flow's own scripts in a side folder for
+the sign-off run (signoff-1). The committed flow has since changed its floorplan (supply pads on
+the core nets, the frozen die), so the next make rebuilds from the floorplan.
