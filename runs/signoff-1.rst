@@ -49,7 +49,11 @@ Results
      - the router's rules, opens, shorts and die items pass; ``top_layer`` counts the 64 signal
        ports' pins on the bond pads (TopMetal2) as wiring above Metal5, which a padded chip cannot
        avoid (a 'tool:' row; the layout check's ``signal_wires`` finds no signal wire above Metal5)
-   * - drc, lvs, rtl, goals, record
+   * - rtl
+     - pass
+     - 7 of 7; three of 59,423 compare points (u_core.snapshot[16], [22], [23]) rest on random
+       cycles rather than a proof
+   * - drc, lvs, goals, record
      - not finished
      - still running (the kit's DRC with its extra rules, Magic's extraction for LVS) when this
        record was written; their verdicts are not known here
