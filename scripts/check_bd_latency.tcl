@@ -135,7 +135,7 @@ if {[info exists ::env(SPEF)]} {
     read_spef $spef
     set parasitics "extracted from detailed routes"
 } else {
-    source $platform/setRC.tcl
+    source flow/lib/rc.tcl
     set estimate [expr {[grt::have_routes] ? "global_routing" : "placement"}]
     estimate_parasitics -$estimate
     set parasitics "estimated from $estimate"

@@ -7,7 +7,8 @@ set_thread_count $threads
 load_corners {slow fast}
 read_db $build/3_place.odb
 read_sdc $sdc(func)
-source $platform/setRC.tcl
+source flow/lib/rc.tcl
+source flow/soroti/repair.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
 
@@ -19,14 +20,14 @@ write_db $build/4_1_tree.odb
 
 # setup at slow, then hold at fast; a setup round stops after about 1,200 moves here
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement
 
 # legalizing the hold buffers moves cells in crowded rows, so setup is repaired once more
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

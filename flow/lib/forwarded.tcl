@@ -11,7 +11,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/lib/rc.tcl
 estimate_parasitics [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
 
 set file $reports/forwarded_$corner.txt

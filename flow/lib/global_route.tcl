@@ -7,11 +7,8 @@ load_corners {slow fast}
 read_db $build/4_spares.odb
 read_built_constraints
 
-# with SCAN_EN free, the scan inputs' delay cells from the scan-hold stage show as a TILE_CLK to
-# CLK crossing into the first flop of each chain; that pin is used only in scan mode, where it is
-# timed, so repair must leave the delay cells alone
-set_false_path -from [get_ports {TILE_DATA[*]}] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SCD"]
-source $platform/setRC.tcl
+source flow/lib/rc.tcl
+source flow/soroti/repair.tcl
 set_dont_use $dont_use
 
 # Metal2 and Metal3 keep most of their room for the detailed router's pin access; Metal5 has
@@ -48,14 +45,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# electrical repair on placement estimates before routing: done on global routes, every repeater
+# routed its nets again, and the stage had not finished repair_design after 50 minutes
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length -slew_margin $electrical_margin -cap_margin $electrical_margin
+detailed_placement
+
 pin_access
 route_or_stop $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
-# repair on routed wires; only moved cells are routed again
+# timing repair on routed wires, where only moved cells are routed again; route repair closes the
+# rest on extracted parasitics, so no margin is taken here
 global_route -start_incremental
-repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement

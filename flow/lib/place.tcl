@@ -6,7 +6,8 @@ set_thread_count $threads
 load_libraries slow
 read_db $build/2_floorplan.odb
 read_sdc $sdc(func)
-source $platform/setRC.tcl
+source flow/lib/rc.tcl
+source flow/soroti/repair.tcl
 
 # the test pins stay free while nets are buffered, since case analysis would leave their nets
 # unrepaired; SCAN_EN stays free after that too, so that shift paths are seen
@@ -24,13 +25,14 @@ foreach tie [list $tie_low $tie_high] {
 repair_design -pre_placement
 
 # global placement, then chains stitched by location
-global_placement -density $place_density -skip_io
+global_placement -density $place_density -skip_io -timing_driven
 scan_stitch [lmap k {0 1 2 3} {set _ pad_TILE_DATA_$k}] \
     {pad_PIX_DATA_C_0 pad_PIX_DATA_M_0 pad_PIX_DATA_Y_0 pad_PIX_DATA_K_0}
 
-# electrical repair, legal placement, then setup repair
+# electrical repair, legal placement, then setup repair; the margins and the wire length cover
+# what the estimate misses against extraction (sign-off found 250 fF on a 545 um net of an o21ai_1)
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 set_case_analysis 0 [get_ports TEST_MODE]
 
@@ -46,8 +48,8 @@ foreach clock {REQ_CLK PIX_CLK_C PIX_CLK_M PIX_CLK_Y PIX_CLK_K} {
 
 # a round of setup repair stops after about 1,200 moves on this design, so it gets a second one
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

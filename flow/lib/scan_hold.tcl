@@ -6,7 +6,8 @@ set_thread_count $threads
 
 load_corners {slow fast}
 read_db $build/4_cts.odb
-source $platform/setRC.tcl
+source flow/lib/rc.tcl
+source flow/soroti/repair.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
 

@@ -67,6 +67,40 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8
     -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
 report_cts -out_file $reports/cts.txt
 
+# the builder gives the root buffer of a small gated branch all 16 of its flip-flops, twice the
+# kit's fanout limit; such loads go behind buffers of eight at their centre
+set split 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [pin_net $inst X]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            lassign [location [$iterm getInst]] load_x load_y
+            set x [expr {$x + $load_x / [llength $group]}]
+            set y [expr {$y + $load_y / [llength $group]}]
+        }
+        set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_split_$split -net_name clock_split_$split
+        incr split
+    }
+}
+puts "clock: $split buffers under clock nets of more than eight loads"
+
 read_built_constraints
 
 # the builder does not count the branches below the clock gates, so the flip-flops behind gates
