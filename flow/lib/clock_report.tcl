@@ -11,7 +11,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/lib/rc.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics spef
@@ -27,6 +27,9 @@ set file [open $reports/clock_tree_$corner.txt w]
 puts $file [format "clock trees at the %s corner, parasitics from %s" $corner $parasitics]
 puts $file [format "%-10s %-10s %7s %8s %8s %8s %8s" clock sinks count min_ns mean_ns max_ns skew_ns]
 set missing 0
+
+# spare flip-flops have no timing paths and hang on buffers of their own, so they are counted apart
+set spares 0
 
 # the tile port's registers also show CLK through the test clock mux, so they count with TILE_CLK
 set tile_pins {}
@@ -44,6 +47,8 @@ foreach clock {CLK TILE_CLK TCK} {
         set cell [get_cells -of_objects $pin]
         if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
             lappend pins(memories) $pin
+        } elseif {[string match spare_* [get_full_name $cell]]} {
+            incr spares
         } else {
             lappend pins(flops) $pin
         }
@@ -80,6 +85,8 @@ foreach clock {CLK TILE_CLK TCK} {
         puts "clock_report: $line"
     }
 }
+puts $file "spare flip-flops left out: $spares"
+puts "clock_report: spare flip-flops left out: $spares"
 close $file
 if {$missing} {
     error "clock_report: $missing clock pins or trees not found"

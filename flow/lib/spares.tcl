@@ -97,31 +97,54 @@ set unit {sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_
 set units [expr {int(ceil(0.022 * $logic / ([llength $sites] * [llength $unit])))}]
 set tie_master [$db findMaster [lindex $tie_low 0]]
 
-# spare flip-flops take their clock from the nearest leaf of CLK's register tree that drives fewer
-# than eight pins, so that no register is unclocked and an ECO needs no clock wire
-set leaves {}
+# spare flip-flops are clocked by a buffer in their group, one for every eight, so that an ECO
+# needs no clock wire. The buffer taps the leaf net of CLK's register tree that passes nearest
+# with a load to spare, since spare flip-flops on a long branch of a leaf had over twice the kit's
+# clock slew; nets between tree buffers are left alone, as some of them are near that limit already.
+set taps {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
         set net [pin_net $inst X]
-        lappend leaves [list $net [center $inst] [expr {8 - [llength [$net getITerms]] + 1}]]
+        set points {}
+        foreach iterm [$net getITerms] {
+            lappend points [center [$iterm getInst]]
+        }
+        lappend taps [list $net $points [expr {8 - [llength [$net getITerms]] + 1}]]
     }
 }
-proc nearest_leaf {x y} {
-    global leaves
+proc nearest_tap {x y} {
+    global taps
     set best -1
     set nearest Inf
-    for {set k 0} {$k < [llength $leaves]} {incr k} {
-        lassign [lindex $leaves $k] net location room
-        lassign $location lx ly
-        if {$room > 0 && hypot($lx - $x, $ly - $y) < $nearest} {
-            set nearest [expr {hypot($lx - $x, $ly - $y)}]
-            set best $k
+    for {set k 0} {$k < [llength $taps]} {incr k} {
+        lassign [lindex $taps $k] net points room
+        if {$room <= 0} {
+            continue
+        }
+        foreach point $points {
+            lassign $point px py
+            set distance [expr {hypot($px - $x, $py - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $k
+                set tap_point $point
+            }
         }
     }
-    lassign [lindex $leaves $best] net location room
-    lset leaves $best [list $net $location [expr {$room - 1}]]
-    return $net
+    if {$best < 0} {
+        error "spares: no leaf net of CLK's register tree has a load to spare"
+    }
+    lassign [lindex $taps $best] net points room
+    lset taps $best [list $net $points [expr {$room - 1}]]
+    return [list $net $nearest {*}$tap_point]
 }
+set clock_master [$db findMaster sg13g2_buf_4]
+set feed_master [$db findMaster sg13g2_buf_8]
+set stub [dbu 40.0]
+set hop [dbu 250.0]
+set clock_buffers 0
+set feeders 0
+set longest_tap 0.0
 
 set spares 0
 set ties 0
@@ -131,6 +154,8 @@ foreach site $sites {
     set group [incr group_index]
     set tie_net NULL
     set tied 0
+    set clock_net NULL
+    set clocked 0
     for {set u 0} {$u < $units} {incr u} {
         foreach cell $unit {
             set inst [odb::dbInst_create $block [$db findMaster $cell] "spare_${group}_${u}_[string range $cell 7 end]"]
@@ -138,7 +163,38 @@ foreach site $sites {
             lappend kept $inst
             incr spares
             if {[$inst findITerm CLK] ne "NULL"} {
-                [$inst findITerm CLK] connect [nearest_leaf $x $y]
+                if {$clock_net eq "NULL" || $clocked == 8} {
+                    set buffer [odb::dbInst_create $block $clock_master "spare_${group}_clkbuf[incr clock_buffers]"]
+                    put $buffer $x $y
+                    lappend kept $buffer
+                    lassign [nearest_tap $x $y] tap distance tap_x tap_y
+                    set longest_tap [expr {max($longest_tap, $distance)}]
+
+                    # a far tap gets a buffer beside the tree, so the tree net only gains a stub,
+                    # and a repeater every 250 um on the way to the group
+                    if {$distance > $stub} {
+                        set hops [expr {int(ceil($distance / $hop))}]
+                        for {set k 0} {$k < $hops} {incr k} {
+                            set feeder [odb::dbInst_create $block $feed_master "spare_${group}_clktap${clock_buffers}_$k"]
+                            put $feeder [expr {$tap_x + ($x - $tap_x) * $k / $hops}] [expr {$tap_y + ($y - $tap_y) * $k / $hops}]
+                            lappend kept $feeder
+                            [$feeder findITerm A] connect $tap
+                            set tap [odb::dbNet_create $block "spare_${group}_clock_tap${clock_buffers}_$k"]
+                            $tap setSigType CLOCK
+                            [$feeder findITerm X] connect $tap
+                            lappend kept $tap
+                            incr feeders
+                        }
+                    }
+                    [$buffer findITerm A] connect $tap
+                    set clock_net [odb::dbNet_create $block "spare_${group}_clock${clock_buffers}"]
+                    $clock_net setSigType CLOCK
+                    [$buffer findITerm X] connect $clock_net
+                    lappend kept $clock_net
+                    set clocked 0
+                }
+                [$inst findITerm CLK] connect $clock_net
+                incr clocked
             }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} {
@@ -168,17 +224,226 @@ foreach object $kept {
 }
 puts [format "spares: %d groups of %d cells, %d spare cells and %d tie cells, %.2f%% of %d instances" \
     [llength $sites] [expr {$units * [llength $unit]}] $spares $ties [expr {100.0 * $spares / $logic}] $logic]
+puts [format "spares: %d clock buffers and %d feeding buffers, the furthest tap %.1f um away" \
+    $clock_buffers $feeders [um $longest_tap]]
 
 detailed_placement
 
-# decap: the gaps are filled with decap cells (the narrowest with filler, which goes again), and
-# the decap cells are then thinned, bin by bin of 50 um, to 12% of the bin's cell area, which
-# leaves room for the buffers of routing repair; a bin keeps more where a 200 um window around it
-# would fall under 9%, because some of its bins are too full for decap
-filler_placement -prefix decap_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# decap is counted by cell center in bins of 50 um, and a window is 4 x 4 bins
 set bin [dbu 50.0]
 set bins_x [expr {int(ceil(double([$core dx]) / $bin))}]
 set bins_y [expr {int(ceil(double([$core dy]) / $bin))}]
+
+proc bin_of {inst} {
+    global core bin
+    lassign [center $inst] x y
+    return [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
+}
+
+# decap put into a row at wanted places: the row's cells and the decap cells keep their order and
+# are shifted along the row as little as possible (clusters as in Abacus), so that logic moves into
+# the row's own gaps and never to another row
+proc insert_decap {row wanted_x} {
+    global block decap_master reserved cells_by_row inserted
+    set box [$row getBBox]
+    set bottom [$box yMin]
+    set site [[$row getSite] getWidth]
+    set low [$box xMin]
+    set high [$box xMax]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area yMin] >= [$box yMax] || [$area yMax] <= $bottom || [$area xMax] <= $low || [$area xMin] >= $high} {
+            continue
+        }
+        if {[$area xMin] <= $low} {
+            set low [expr {$low + ([$area xMax] - $low + $site - 1) / $site * $site}]
+        } elseif {[$area xMax] >= $high} {
+            set high [expr {$low + ([$area xMin] - $low) / $site * $site}]
+        } else {
+            return 0
+        }
+    }
+
+    set width [$decap_master getWidth]
+    set items {}
+    set used 0
+    if {[info exists cells_by_row($bottom)]} {
+        foreach inst $cells_by_row($bottom) {
+            set cell [$inst getBBox]
+            if {[$cell xMin] >= $low && [$cell xMin] < $high} {
+                lappend items [list [$cell xMin] [$cell getDX] $inst]
+                incr used [$cell getDX]
+            }
+        }
+    }
+    set count [expr {min([llength $wanted_x], ($high - $low - $used) / $width)}]
+    if {$count <= 0} {
+        return 0
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        set x [lindex $wanted_x [expr {$k * [llength $wanted_x] / $count}]]
+        lappend items [list [expr {$x - $width / 2}] $width NULL]
+    }
+    set items [lsort -real -index 0 $items]
+
+    # clusters of abutting items: first item, count, sum of wanted left edges less offsets, width
+    set clusters {}
+    for {set k 0} {$k < [llength $items]} {incr k} {
+        lassign [lindex $items $k] x item_width
+        set cluster [list $k 1 [expr {double($x)}] $item_width]
+        while {1} {
+            lassign $cluster first number sum total
+            set place [expr {$low + round(($sum / $number - $low) / $site) * $site}]
+            set place [expr {max($low, min($high - $total, $place))}]
+            if {[llength $clusters]} {
+                lassign [lindex $clusters end] before_first before_number before_sum before_total before_place
+                if {$before_place + $before_total > $place} {
+                    set cluster [list $before_first [expr {$before_number + $number}] \
+                        [expr {$before_sum + $sum - $number * $before_total}] [expr {$before_total + $total}]]
+                    set clusters [lrange $clusters 0 end-1]
+                    continue
+                }
+            }
+            lappend clusters [list $first $number $sum $total $place]
+            break
+        }
+    }
+
+    foreach cluster $clusters {
+        lassign $cluster first number sum total x
+        foreach item [lrange $items $first [expr {$first + $number - 1}]] {
+            lassign $item wanted item_width inst
+            if {$inst eq "NULL"} {
+                set inst [odb::dbInst_create $block $decap_master decap_reserved_[incr reserved]]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $bottom
+                $inst setPlacementStatus PLACED
+                lappend inserted $inst
+            } elseif {[[$inst getBBox] xMin] != $x} {
+                $inst setLocation $x $bottom
+            }
+            incr x $item_width
+        }
+    }
+    return $count
+}
+
+# the gaps are filled with decap cells (the narrowest with filler, which goes again). Rows of dense
+# logic, and short rows beside the memories, leave few gaps as wide as a decap cell. Where a
+# window's decap falls under 8.5% of its cell area, decap for 9% is put into the rows of its bins in
+# proportion to their cell area, and the fill is placed again. The logic of those rows moves along
+# them by a few um and loses setup slack, so no more decap is put in than that.
+set decap_master [$db findMaster sg13g2_decap_8]
+set decap_area [expr {[um [$decap_master getWidth]] * [um [$decap_master getHeight]]}]
+set reserved 0
+set inserted {}
+for {set round 1} {1} {incr round} {
+    filler_placement -prefix decap_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    array unset cells_in
+    array unset decap_in
+    set filled {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore]} {
+            continue
+        }
+        set key [bin_of $inst]
+        set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[string match decap_* [$inst getName]]} {
+            if {![string match decap_reserved_* [$inst getName]]} {
+                lappend filled $inst
+            }
+            if {[string match sg13g2_decap_* [$master getName]]} {
+                set decap_in($key) [expr {[info exists decap_in($key)] ? $decap_in($key) + $cell : $cell}]
+            }
+        } elseif {![is_physical $master]} {
+            set cells_in($key) [expr {[info exists cells_in($key)] ? $cells_in($key) + $cell : $cell}]
+        }
+    }
+
+    array unset wanted
+    set short 0
+    for {set i 0} {$i + 4 <= $bins_x} {incr i} {
+        for {set j 0} {$j + 4 <= $bins_y} {incr j} {
+            set keys {}
+            set cells 0.0
+            set decap 0.0
+            for {set di 0} {$di < 4} {incr di} {
+                for {set dj 0} {$dj < 4} {incr dj} {
+                    set key [expr {$i + $di}],[expr {$j + $dj}]
+                    if {[info exists cells_in($key)]} {
+                        lappend keys $key
+                        set cells [expr {$cells + $cells_in($key)}]
+                    }
+                    if {[info exists decap_in($key)]} {
+                        set decap [expr {$decap + $decap_in($key)}]
+                    }
+                }
+            }
+            if {$cells == 0 || $decap >= 0.085 * $cells} {
+                continue
+            }
+            incr short
+            foreach key $keys {
+                set amount [expr {(0.09 * $cells - $decap) * $cells_in($key) / $cells}]
+                set wanted($key) [expr {[info exists wanted($key)] ? max($wanted($key), $amount) : $amount}]
+            }
+        }
+    }
+    if {!$short || $round > 3} {
+        break
+    }
+
+    foreach inst $filled {
+        odb::dbInst_destroy $inst
+    }
+    array unset cells_by_row
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isCore]} {
+            lappend cells_by_row([[$inst getBBox] yMin]) $inst
+        }
+    }
+    array unset rows_of
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set j [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
+        for {set i [expr {max(0, ([$box xMin] - [$core xMin]) / $bin)}]} {$i < $bins_x && [$core xMin] + $i * $bin < [$box xMax]} {incr i} {
+            lappend rows_of($i,$j) $row
+        }
+    }
+    array unset places
+    foreach key [array names wanted] {
+        if {![info exists rows_of($key)]} {
+            continue
+        }
+        lassign [split $key ,] i j
+        set count [expr {int(ceil($wanted($key) / $decap_area))}]
+        set rows $rows_of($key)
+        for {set k 0} {$k < $count} {incr k} {
+            lappend places([lindex $rows [expr {$k % [llength $rows]}]]) \
+                [expr {[$core xMin] + round(($i + ($k + 0.5) / $count) * $bin)}]
+        }
+    }
+    set added 0
+    foreach row [array names places] {
+        incr added [insert_decap $row [lsort -integer $places($row)]]
+    }
+    puts "decap: round $round, $short windows under 8.5%, $added decap cells put into the rows of [array size wanted] bins"
+
+    # filler placement works on the placer's last view of the rows, so the rows are legalized again
+    # with the new decap held in place; nothing moves
+    foreach inst $inserted {
+        $inst setPlacementStatus FIRM
+    }
+    detailed_placement
+    foreach inst $inserted {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# the decap cells are then thinned, bin by bin, to 12% of the bin's cell area, which leaves room
+# for the buffers of routing repair; a bin keeps more where a 200 um window around it would fall
+# under 9%
 array unset area
 array unset decaps_in
 foreach inst [$block getInsts] {
@@ -186,8 +451,7 @@ foreach inst [$block getInsts] {
     if {![$master isCore]} {
         continue
     }
-    lassign [center $inst] x y
-    set key [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
+    set key [bin_of $inst]
     set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[string match decap_* [$inst getName]]} {
         if {[string match sg13g2_fill_* [$master getName]]} {
