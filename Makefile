@@ -11,17 +11,19 @@ export BUILD NUM_THREADS RTL
 export QT_QPA_PLATFORM := offscreen
 
 SETUP := flow/soroti/setup.tcl flow/lib/common.tcl
+REPAIR := flow/lib/rc.tcl flow/soroti/repair.tcl
 SDC := constraints/func.sdc constraints/scan.sdc constraints/bist.sdc constraints/board.sdc
 SYNTH_INPUTS := $(RTL) $(SETUP) flow/lib/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SETUP) $(SDC) flow/lib/floorplan.tcl flow/lib/scan.tcl \
 	flow/soroti/floorplan.tcl flow/soroti/power.tcl
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
-CTS_INPUTS := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/cts.tcl flow/soroti/clock.tcl
-SCAN_HOLD_INPUTS := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/scan_hold.tcl
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
+CTS_INPUTS := $(BUILD)/3_place.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/cts.tcl flow/soroti/clock.tcl
+SCAN_HOLD_INPUTS := $(BUILD)/4_cts.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/scan_hold.tcl
 SPARES_INPUTS := $(BUILD)/4_scan.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.tcl
-GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl
+GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(SETUP) flow/lib/final.tcl
+REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl
+FINAL_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) flow/lib/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
@@ -42,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts scan-hold spares grt route final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
+.PHONY: synth floorplan place cts scan-hold spares grt route route-repair final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
 
 synth:
 	@test -n "$(RTL)" || { echo "design.json names no RTL files"; exit 1; }
@@ -75,7 +77,11 @@ grt: spares
 route: grt
 	$(call stage,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route.tcl)
 
-final: route
+route-repair: route
+	$(call stage,$(BUILD)/5_2_repair.odb,$(REPAIR_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route_repair.tcl)
+	@grep "^route_repair:\|^routed:" $(BUILD)/5_2_repair.log
+
+final: route-repair
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,$(GDS_INPUTS),sh flow/lib/stream.sh)
 

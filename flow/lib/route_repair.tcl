@@ -1,0 +1,121 @@
+source flow/soroti/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+source flow/lib/scan.tcl
+set_thread_count $threads
+
+load_corners {slow fast}
+read_db $build/5_route.odb
+read_built_constraints
+source flow/lib/rc.tcl
+source flow/soroti/repair.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_dont_use $dont_use
+
+# extraction as sign-off makes it: the kit's rules with its resistance per cut
+proc extract {spef} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+extract $build/5_route.spef
+report_stage routed
+
+# cells and net pins as routed, to find what repair adds, resizes, moves or reconnects
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
+
+# only new and resized cells may move while they are legalized
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set legal [expr {![catch detailed_placement]}]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# where a row has no room left, the neighbours move too, and their nets count as touched below
+if {!$legal} {
+    detailed_placement
+}
+
+# every net on a changed cell, and every net whose pins changed, is routed again
+set touched [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+        dict set touched $name $net
+    }
+}
+# the router cannot read back its own wires to the memories' off-grid pins (DRT-1010), so those
+# nets are routed again too
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route_repair: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+
+detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 1 && [check_antennas -report_file $reports/route_repair_antennas.txt]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/route_repair_antennas.txt
+global_connect
+check_placement -verbose
+
+extract $build/5_2_repair.spef
+report_stage route_repair
+write_db $build/5_2_repair.odb
