@@ -581,6 +581,29 @@ Over the 1,700 um core that is a 9 x 9 grid at 189 um, of which four positions f
 keep-out and are moved to its edge. The size of a group follows from the instance count at
 placement.
 
+Rows beside the memories and in dense logic can be too full for 8% of decap (a row more than about
+92% occupied has no room for it). The spares stage therefore counts decap in 200 um windows after
+filling the gaps, and where a window stays under 8.5% it inserts decap cells into its rows in
+proportion to their cell area, shifting the logic along its own row and never across rows.
+
+Each spare group has its own clock buffer (sg13g2_buf_4) for every eight spare flip-flops. It taps
+the nearest leaf net of CLK's register tree that has a load to spare, through a buffer beside the
+leaf and a repeater every 250 um where the leaf is further than 40 um away. Spare flip-flops hung
+directly on leaf nets had clock slews of up to 366 ps, over twice the limit. Spare flip-flops have
+no timing paths, so the clock report counts them apart.
+
+Timing closure
+--------------
+
+Sign-off extracts the routed layout with the PDK's OpenRCX rules and 20 ohms per cut on Via1 to
+Via4. The flow estimates parasitics with the platform's layer values but the same via resistance,
+repairs to a setup margin of 0.2 ns with 20% slew and capacitance margins, and buffers any net
+longer than 400 um. After detailed routing, a route repair stage extracts the layout exactly as
+sign-off does, repairs setup and hold on those parasitics, legalizes only the new and resized
+cells, routes their nets again and extracts once more for its report. Timed with sign-off's own
+SPEF of run signoff-1, the flow's session gave the same worst slack as sign-off (-1.84 ns at the
+same endpoint), so the stage repairs the figures that sign-off will report.
+
 Scan
 ----
 
