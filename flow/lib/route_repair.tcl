@@ -86,10 +86,10 @@ foreach net [[ord::get_db_block] getNets] {
         dict set touched $name $net
     }
 }
-# the router cannot read back its own wires to the memories' off-grid pins (DRT-1010), so those
-# nets are routed again too
+# the router cannot read back its own wires to the off-grid pins of memories and pads (DRT-1010),
+# so those nets are routed again too
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isCore]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
