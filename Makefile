@@ -24,7 +24,7 @@ GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tc
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
 REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl
 FINAL_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) flow/lib/final.tcl
-GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh
+GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/fill.py
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
 # A stage runs when its inputs' contents, or the tools, differ from those its output was built

@@ -28,6 +28,9 @@ klayout -zz -rd design_name=$top -rd in_def=$build/6_final.def -rd tech_file=$bu
         $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
     -rd seal_file=$build/sealring.gds -rd out_file=$build/6_merged.gds -r $FLOW_HOME/util/def2stream.py
 
-# metal fill inside the seal ring; the kit's Activ and poly fill takes far too long at this size
+# Activ, GatPoly and Metal1 to Metal5 fill in tiles, then the kit's TopMetal fill. The kit's own
+# Activ step had not ended after 27 minutes on a 3 mm die.
+klayout -zz -r $(dirname "$0")/fill.py -rd in_gds=$build/6_merged.gds -rd in_def=$build/6_final.def \
+    -rd out_gds=$build/6_filled.gds
 klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/filler.py -rd output_file=$build/6_final.gds -rd no_activ \
-    $build/6_merged.gds
+    -rd no_metal $build/6_filled.gds
