@@ -613,7 +613,7 @@ of 3.4 x 3.0 um crossed by a 4.0 x 2.2 um GatPoly bar on a 5.0 x 4.0 um pitch ou
 is filled outside the seal ring, over the pads, over the SRAMs or in the process-monitor keep-out.
 The PDK's own fill script adds TopMetal1 and TopMetal2. Its Activ step had not finished after 27
 minutes on a 3 mm die, and its metal fill left Metal2 at 31.9% of the die (35% minimum) and 54
-windows of 800 um under 25% on Metal2 to Metal5 in run signoff-1. On that database the tiled fill
+windows of 800 um under 25% on Metal2 to Metal5 in run signoff-1. On that database the tiled fill (run fill-1)
 reached Activ 40.2%, GatPoly 16.6%, Metal2 37.0% and at least 29% in every window of Metal3 to
 Metal5, and the PDK's density deck found nothing, in about two minutes.
 
