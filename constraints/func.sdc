@@ -23,9 +23,10 @@ set_input_delay -clock TILE_CLK -min 0.0 [get_ports {TILE_DATA[*] TILE_VALID}]
 set_max_delay -ignore_clock_latency 10.0 -to [get_ports TILE_AFULL]
 set_false_path -hold -to [get_ports TILE_AFULL]
 
-# TILE_DATA[3:0] also feed the scan inputs of the four chains' first flip-flops, which SCAN_EN
-# (held at 0 here) never selects in this mode; scan mode times those pins
-set_false_path -from [get_ports {TILE_DATA[*]}] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SCD"]
+# TILE_DATA[3:0] also feed the scan inputs of the four chains' first flip-flops through scan-mode
+# hold delay cells. SCAN_EN (held at 0 here) never selects those pins in this mode, and scan mode
+# times them, so the crossing keeps only a loose bound there
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {TILE_DATA[*]}] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SCD"]
 
 # request port on REQ_CLK
 set_output_delay -clock REQ_CLK -max 7.0 [get_ports {REQ_DATA[*] REQ_VALID}]
