@@ -28,7 +28,8 @@ GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/fill.py
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
 # A stage runs when its inputs' contents, or the tools, differ from those its output was built
-# from: a hash of both is kept beside the output, so file dates play no part.
+# from: a hash of both is kept beside the output, so file dates play no part. The GDS logs to
+# 6_final_gds.log, beside the finishing stage's 6_final.log.
 define stage
 	@mkdir -p $(BUILD)/reports
 	@hash=$$( { sha256sum $(2); echo "$(TOOLS)"; } | sha256sum | cut -d' ' -f1 ); \
@@ -36,10 +37,10 @@ define stage
 		echo "$(1) is up to date"; \
 	else \
 		echo "$(1): $(3)"; rm -f $(1).sha256; \
-		if $(3) > $(basename $(1)).log 2>&1; then \
+		if $(3) > $(basename $(1))$(if $(filter %.gds,$(1)),_gds).log 2>&1; then \
 			echo $$hash > $(1).sha256; \
 		else \
-			tail -20 $(basename $(1)).log; echo "$(1) failed, see $(basename $(1)).log"; exit 1; \
+			tail -20 $(basename $(1))$(if $(filter %.gds,$(1)),_gds).log; echo "$(1) failed, see $(basename $(1))$(if $(filter %.gds,$(1)),_gds).log"; exit 1; \
 		fi; \
 	fi
 endef

@@ -218,3 +218,30 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - router 0, antenna 31 nets; the kit's DRC and LVS not finished
      - 2.74 mm die, 71.4%
      - `signoff-1 <signoff-1.rst>`_
+   * - place-6
+     - detailed placement, clock trees, scan-mode hold, spares and decap on the frozen die (make)
+     - −0.341 after the tree (via resistance of sign-off)
+     - −1.25
+     - +0.019 (fast), +0.129 (slow); scan mode +0.021 (fast), +0.151 (slow)
+     - not run
+     - not run
+     - 2.91 mm², 57%; decap 0 of 1,746 windows under 8%; spares 2.69%, 139.1 um
+     - `place-6 <place-6.rst>`_
+   * - fill-1
+     - tiled fill on signoff-1's merged GDS
+     -
+     -
+     -
+     -
+     - the PDK's density deck: none
+     - Activ 40.2%, GatPoly 16.6%, Metal2 37.0%
+     - `fill-1 <fill-1.rst>`_
+   * - route-3
+     - global and detailed routing (make); route repair trial not kept
+     - −1.750 (global routes), −2.445 (extracted after detailed routing)
+     - −6.92 (global routes), −49.95 (extracted)
+     - +0.029 (fast), +0.160 (slow) on global routes; −0.035 (fast) extracted
+     - 0
+     - router 0, 14 antenna nets; route repair's rerouting 1,405,814 (stopped)
+     - 2.99 mm², 59%
+     - `route-3 <route-3.rst>`_
