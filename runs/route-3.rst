@@ -91,3 +91,18 @@ Results
      - +0.030 (fast)
      - 1,405,814 violations after the first pass
      -
+
+Layout
+------
+
+.. image:: final.png
+   :width: 420
+
+The picture shows the cause of the long wires. At a placement density of 0.70 in a core that the
+frozen die fills to 54%, the placer packs the logic into a blob about 2 mm across in the middle of
+the core and leaves the rows along the west, south and east edges empty. The memories stand at the
+north and east edges as the floorplan puts them, so the band caches, the interpolators and the
+port registers reach them, and the pads, over several hundred micrometres of wire (station M's
+interpolator sits between its banks and the blob). On the 2,739 um die of route-2 the logic filled
+the core. The next placement takes a density near the core's utilization, so that each station's
+logic stays beside its memories and pads.
