@@ -71,4 +71,4 @@ set scan_flops {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg
 set sync_first_stage {*sync_stage1*}
 
 # placement
-set place_density 0.70
+set place_density 0.58
