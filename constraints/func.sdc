@@ -24,9 +24,10 @@ set_max_delay -ignore_clock_latency 10.0 -to [get_ports TILE_AFULL]
 set_false_path -hold -to [get_ports TILE_AFULL]
 
 # TILE_DATA[3:0] also feed the scan inputs of the four chains' first flip-flops through scan-mode
-# hold delay cells. SCAN_EN (held at 0 here) never selects those pins in this mode, and scan mode
-# times them, so the crossing keeps only a loose bound there
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {TILE_DATA[*]}] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SCD"]
+# hold delay cells. SCAN_EN (held at 0 here) never selects scan inputs in this mode, and scan mode
+# times them, so TILE_CLK's paths to them keep only a loose bound. Named from the clock, the tile
+# inputs stay synchronous to TILE_CLK.
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks TILE_CLK] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name==SCD"]
 
 # request port on REQ_CLK
 set_output_delay -clock REQ_CLK -max 7.0 [get_ports {REQ_DATA[*] REQ_VALID}]
