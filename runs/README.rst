@@ -245,3 +245,21 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - router 0, 14 antenna nets; route repair's rerouting 1,405,814 (stopped)
      - 2.99 mm², 59%
      - `route-3 <route-3.rst>`_
+   * - place-7
+     - detailed placement at a density of 0.58 (trial in a copy of the flow, three threads)
+     - −0.121
+     - −0.86
+     - not run
+     - not run
+     - not run
+     - 2.76 mm², 54%
+     - `place-7 <place-7.rst>`_
+   * - signoff-2
+     - full sign-off run on make's GDS of route-3
+     - −3.157 (extracted)
+     - −219.2 (extracted)
+     - −0.035 (func, fast), −0.148 (scan, slow)
+     - 0
+     - router 0, antenna 14 nets; the PDK's DRC and LVS still running when recorded
+     - 2.99 mm die, 59.6%
+     - `signoff-2 <signoff-2.rst>`_
