@@ -99,3 +99,12 @@ Own checks on the same layout
        fast; memories 3.051 to 3.436 ns at slow; 520 spare flip-flops counted apart
    * - sim-scan
      - pass, four chains of 4,696, 4,696, 4,696 and 4,697 flip-flops on the final netlist
+   * - sim-reset
+     - pass, no control output unknown after reset
+   * - sim-bist
+     - pass, all twelve memories (541 s)
+   * - fault runs (sim-faults, check-bd-latency-faults)
+     - each check fails on its planted fault
+   * - check-bd-latency
+     - not judged when this was written: it takes the bench's cycle count from the finished
+       sign-off run's report
