@@ -602,7 +602,13 @@ longer than 400 um. After detailed routing, a route repair stage extracts the la
 sign-off does, repairs setup and hold on those parasitics, legalizes only the new and resized
 cells, routes their nets again and extracts once more for its report. Timed with sign-off's own
 SPEF of run signoff-1, the flow's session gave the same worst slack as sign-off (-1.84 ns at the
-same endpoint), so the stage repairs the figures that sign-off will report.
+same endpoint), so the stage repairs the figures that sign-off will report. Its rerouting of the
+changed nets in place does not yet work (route-3), so the stage stands outside the chain to the
+GDS.
+
+Placement runs at a density of 0.58, close to the core's utilization of about 54%. At 0.70 the
+placer packed the logic into the middle of the frozen die, away from the memories at the north and
+east edges, and station M's interpolator missed setup by 3.16 ns (signoff-2).
 
 Fill
 ----
