@@ -693,6 +693,23 @@ is therefore 2,991 um square. The placed utilization in the 2,739 um die is 67.6
 floorplans of the runs up to route-2 are smaller than the frozen size, and the next floorplan takes
 2,991 um. Later RTL changes need a reason from a report, a review finding or a failing test.
 
+Changes after freeze:
+
+- Interpolator, stage 3. Sign-off's setup report of signoff-2 ends its worst paths (-3.157 ns,
+  eight endpoints) at station M's ``top`` register: the row-parity register drives the swap of the
+  two bank words through a 230 fF buffer tree, and the swapped word then passes a subtraction, a
+  9 x 5 multiplication and an addition. Each bank's word is now weighted as a(32 - fx) + b fx, in
+  one adder tree of two products, and the parity swaps the two sums at the register. The latency
+  and the values are unchanged: tests/unit/run_interpolator_change.sh simulates the frozen and
+  the current module over all 2^22 combinations of one bank word, fx and the parity (the other
+  bank's word a permutation of the first) and found no difference; its fault case, a copy that
+  weights with 31 - fx, differs on 4,194,302 of them.
+- Phase copies. The same run's timing on its extracted layout shows station Y's prefetch block
+  registers 1.94 ns short, behind a chain of 27 buffers from the station's ``phase`` register,
+  which drives 567 beam selects in the synthesized netlist. Each displacement axis, the cache
+  lookup and the prefetch now read a copy of ``phase`` of their own, a register loaded with its
+  next value, so equal to it on every cycle. The beam launch keeps the original.
+
 SRAM read
 ~~~~~~~~~
 

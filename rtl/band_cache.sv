@@ -132,10 +132,23 @@ module band_cache #(
     .in_use          (in_use)
   );
 
+  // the lookup and the prefetch read their own copies of phase, equal to it on every cycle
+  logic        phase_lookup;
+  logic        phase_prefetch;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase_lookup <= 1'b0;
+      phase_prefetch <= 1'b0;
+    end else begin
+      phase_lookup <= !phase;
+      phase_prefetch <= !phase;
+    end
+
   cache_lookup u_lookup (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .phase                 (phase),
+    .phase                 (phase_lookup),
     .lookup_enable         (lookup_enable),
     .fill_write            (fill_write),
     .launch                 (launch),
@@ -211,7 +224,7 @@ module band_cache #(
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (clear || !lookup_enable),
-    .phase          (phase),
+    .phase          (phase_prefetch),
     .arm            (prefetch_arm),
     .arm_beam       (use_beam),
     .arm_count      (prefetch_arm_count),

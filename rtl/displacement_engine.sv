@@ -45,6 +45,20 @@ module displacement_engine
     else
       phase <= !phase;
 
+  // Each axis reads its own copy of phase, equal to it on every cycle, so that no single register
+  // drives the beam selects of the whole station (a long buffer chain in the routed layout).
+  logic            phase_x;
+  logic            phase_y;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase_x <= 1'b0;
+      phase_y <= 1'b0;
+    end else begin
+      phase_x <= !phase;
+      phase_y <= !phase;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       step_high <= 1'b0;
@@ -100,7 +114,7 @@ module displacement_engine
     .line_step          (line_step),
     .line_digit         (digit),
     .load_beam          (load_beam),
-    .phase              (phase),
+    .phase              (phase_x),
     .step_low           (step),
     .step_high          (step_high),
     .position           (x_position),
@@ -124,7 +138,7 @@ module displacement_engine
     .line_step          (line_step),
     .line_digit         (digit),
     .load_beam          (load_beam),
-    .phase              (phase),
+    .phase              (phase_y),
     .step_low           (step),
     .step_high          (step_high),
     .position           (y_position),

@@ -18,12 +18,9 @@ module interpolator #(
   output logic [7:0]       gray
 );
 
-  logic [15:0]        top_word;
-  logic [15:0]        bottom_word;
-  logic signed [15:0] top_step;
-  logic signed [15:0] bottom_step;
-  logic [12:0]        top_sum;
-  logic [12:0]        bottom_sum;
+  logic [5:0]         fx_left;
+  logic [12:0]        bank0_sum;
+  logic [12:0]        bank1_sum;
 
   logic               middle_valid;
   logic [TAG_W-1:0]   middle_tag;
@@ -34,15 +31,12 @@ module interpolator #(
   logic signed [19:0] vertical_step;
   logic [17:0]        vertical_sum;
 
-  // stage 3: horizontal, a(32 - fx) + b fx written as 32a + (b - a) fx with one multiplier
-  assign top_word = odd_row ? bank1_word : bank0_word;
-  assign bottom_word = odd_row ? bank0_word : bank1_word;
-  assign top_step = (16'($signed({1'b0, top_word[15:8]})) - 16'($signed({1'b0, top_word[7:0]})))
-                    * 16'($signed({1'b0, fx}));
-  assign bottom_step = (16'($signed({1'b0, bottom_word[15:8]})) - 16'($signed({1'b0, bottom_word[7:0]})))
-                       * 16'($signed({1'b0, fx}));
-  assign top_sum = 13'({top_word[7:0], 5'b00000} + top_step);
-  assign bottom_sum = 13'({bottom_word[7:0], 5'b00000} + bottom_step);
+  // stage 3: horizontal, a(32 - fx) + b fx. Both banks' words are weighted first and the row
+  // parity only swaps the two sums, so the parity register's fan-out is off the multiply's path;
+  // the two products of a sum share one adder tree. The sum is at most 255 * 32 = 8160.
+  assign fx_left = 6'd32 - 6'(fx);
+  assign bank0_sum = 13'(bank0_word[7:0]) * 13'(fx_left) + 13'(bank0_word[15:8]) * 13'(fx);
+  assign bank1_sum = 13'(bank1_word[7:0]) * 13'(fx_left) + 13'(bank1_word[15:8]) * 13'(fx);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -54,8 +48,8 @@ module interpolator #(
     end else begin
       middle_valid <= in_valid && !flush;
       middle_tag <= in_tag;
-      top <= top_sum;
-      bottom <= bottom_sum;
+      top <= odd_row ? bank1_sum : bank0_sum;
+      bottom <= odd_row ? bank0_sum : bank1_sum;
       middle_fy <= fy;
     end
 

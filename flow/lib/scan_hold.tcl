@@ -24,13 +24,24 @@ report_stage scan_tree
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement
 
+# A chain's first scan input lost 0.18 ns of hold between placement and routing (signoff-2: -0.148 ns
+# at the slow corner), so the SCD pins that the tester drives from a port get a margin; no
+# functional path passes them.
+set scan_in_margin 0.2
+
 # repair_timing stops (RSZ-0064) with about a dozen endpoints behind the input pads still short,
 # scan inputs at SCD and the tile and request inputs that test mode clocks from CLK; each gets
 # delay cells of its own, one a round, until both corners hold
 set delayed 0
 for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
-    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $scan_in_margin] {
+        set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+        if {[get_property $path slack] < 0.0 || ($from_port && [get_property [get_property $path endpoint] name] eq "SCD")} {
+            lappend paths $path
+        }
+    }
     puts "scan_hold: round $round, [llength $paths] endpoints short"
     if {![llength $paths]} {
         break
