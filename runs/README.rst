@@ -263,3 +263,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - router 0, antenna 14 nets; the PDK's DRC and LVS still running when recorded
      - 2.99 mm die, 59.6%
      - `signoff-2 <signoff-2.rst>`_
+   * - mutants-3
+     - mutation run on the frozen RTL, then with the new bench checks
+     -
+     -
+     -
+     -
+     -
+     - 26 of 30 and 16 of 20 caught, then 29 of 30 and 18 of 20
+     - `mutants-3 <mutants-3.rst>`_

@@ -49,9 +49,5 @@ Survivors of mutants-2, each with the reason no port-level test sees it yet:
 
 mutants-2 ran at BEAM_FIFO_DEPTH 80.
 
-After the changes at freeze (interpolator and phase copies), ``signoff run --only
-lock,design,coverage,mutants`` on the new RTL passed with the same survivors and one more:
-
-- cache_lookup, ``pixel_odd_row`` without its reset (station Y): the register is loaded on every
-  cycle and read only with a valid pixel, which comes at the earliest two cycles after reset, so
-  the mutant is equivalent. No port-level test can see it.
+After the changes at freeze (interpolator and phase copies) the draw changed. Its survivors and
+the checks added for them are in mutants-3.

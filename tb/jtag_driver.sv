@@ -14,6 +14,7 @@ module jtag_driver (
   localparam logic [3:0] INSTRUCTION_BYPASS = 4'b1111;
 
   real half_period = 50.0;
+  event update_ir_entered;
 
   initial begin
     tck = 0;
@@ -68,6 +69,35 @@ module jtag_driver (
       tms = (i == 3);
       @(posedge tck);
       captured[i] = tdo;
+    end
+    step(1);
+    step(0);
+  endtask
+
+  // Update-IR straight into Select-DR, so Capture-DR comes two TCK cycles after the update
+  task automatic scan_ir_dr(logic [3:0] instruction, int length, output logic [255:0] data_out);
+    step(1);
+    step(1);
+    step(0);
+    step(0);
+    for (int i = 0; i < 4; i++) begin
+      @(negedge tck);
+      tdi = instruction[i];
+      tms = (i == 3);
+      @(posedge tck);
+    end
+    step(1);
+    -> update_ir_entered;
+    data_out = '0;
+    step(1);
+    step(0);
+    step(0);
+    for (int i = 0; i < length; i++) begin
+      @(negedge tck);
+      tdi = 0;
+      tms = (i == length - 1);
+      @(posedge tck);
+      data_out[i] = tdo;
     end
     step(1);
     step(0);

@@ -60,6 +60,10 @@ module laser_station #(
   int accepted_total = 0;
   int pair_zeros[$];
 
+  // prefetch lead, checked on pages whose strips each serve one block of one line
+  bit lead_check = 0;
+  longint lead_front[2];
+
   initial begin
     station_setup idle_setup;
     idle_setup = new();
@@ -106,6 +110,12 @@ module laser_station #(
     accepted_s = -1000000;
     line_end = -1000000;
     truncate_ok = 0;
+    lead_check = 0;
+    lead_front = '{-1, -1};
+  endfunction
+
+  function automatic void check_lead();
+    lead_check = 1;
   endfunction
 
   function automatic void end_page();
@@ -118,6 +128,10 @@ module laser_station #(
 
   function automatic void page_off();
     page_state = PAGE_OFF;
+  endfunction
+
+  function automatic bit page_is_off();
+    return page_state == PAGE_OFF;
   endfunction
 
   function automatic void expect_commit(station_setup setup, int first, int last);
@@ -350,6 +364,53 @@ module laser_station #(
     previous_data = pix_data;
   end
 
+  // Every strip that a block reads must have been requested before the beam began to send the block
+  // in front of it, for a line's first block the last block of the beam's previous line. Only pages
+  // whose blocks span more pixels than a beam FIFO holds tell a prefetch from a demand miss.
+  function automatic void check_strip_lead(int beam, int count);
+    int block;
+    bit checked[bit [18:0]];
+    block = -1;
+    for (int i = 0; i < count; i++) begin
+      longint rise;
+      int rows[$];
+      rise = first_rise + PIXEL_CYCLES * i;
+      if (model.column[i] / 64 != block) begin
+        if (i > 0)
+          lead_front[beam] = first_rise + PIXEL_CYCLES * block_first(i - 1);
+        block = model.column[i] / 64;
+        checked.delete();
+      end
+      rows = '{model.row[i] / 2, (model.row[i] + 1) % 8192 / 2};
+      foreach (rows[n]) begin
+        bit [18:0] strip;
+        longint requested;
+        strip = {7'(block), 12'(rows[n])};
+        if (checked.exists(strip) || lead_front[beam] < 0)
+          continue;
+        checked[strip] = 1;
+        requested = -1;
+        foreach (station_requests[STATION][k])
+          if (station_requests[STATION][k].row_pair == rows[n] && station_requests[STATION][k].column_block == block
+              && station_requests[STATION][k].taken_cycle <= rise)
+            requested = station_requests[STATION][k].taken_cycle;
+        if (requested < 0 || requested >= lead_front[beam])
+          fail($sformatf("%s: line %0d pixel %0d reads row pair %0d block %0d, requested at cycle %0d, not before cycle %0d",
+                         NAME, 2 * line_pair + beam, i, rows[n], block, requested, lead_front[beam]));
+      end
+    end
+    lead_front[beam] = first_rise + PIXEL_CYCLES * block_first(count - 1);
+  endfunction
+
+  // first pixel of the run of one block that ends at pixel last
+  function automatic int block_first(int last);
+    int first;
+    first = last;
+    while (first > 0 && model.column[first - 1] / 64 == model.column[last] / 64)
+      first--;
+    return first;
+  endfunction
+
   task automatic finish_line();
     station_setup setup;
     int count;
@@ -407,6 +468,8 @@ module laser_station #(
     zeros = 0;
     for (int beam = 0; beam < 2; beam++) begin
       model.run(STATION, setup, 2 * line_pair + beam, 2 * (line_pair - first) + beam);
+      if (lead_check && count == expected_count)
+        check_strip_lead(beam, count);
       for (int i = 0; i < count; i++) begin
         pixels_checked++;
         if (codes[beam][i] == model.code[i])

@@ -109,6 +109,7 @@ module request_receiver (
     request.row_pair = int'({beats[1][3:0], beats[2]});
     request.epoch = image_epoch[request.station];
     request.at = $realtime;
+    request.taken_cycle = cycle;
     request.store_idle = (store_backlog() == 0);
     if (trace_requests)
       note($sformatf("request station %0d slot %0d row pair %0d column block %0d%s", request.station, request.slot,
@@ -118,6 +119,17 @@ module request_receiver (
     slot_waiting[request.station][request.slot] = 1;
     requests_taken[request.station]++;
     store_requests.push_back(request);
+    station_requests[request.station].push_back(request);
+
+    // a page start empties every slot, and an empty slot is taken before any other
+    if (fresh_page[request.station]) begin
+      if (page_slots[request.station][request.slot])
+        fail($sformatf("station %0d took slot %0d again while slots %b stayed empty", request.station, request.slot,
+                       ~page_slots[request.station]));
+      page_slots[request.station][request.slot] = 1;
+      if (page_slots[request.station] == 8'hff)
+        fresh_page[request.station] = 0;
+    end
   endtask
 
 endmodule

@@ -229,6 +229,20 @@ module soroti_tb;
   endtask
 
   task automatic enable_station(int station_index);
+    bit idle;
+    case (station_index)
+      0: idle = station[0].u_laser.page_is_off();
+      1: idle = station[1].u_laser.page_is_off();
+      2: idle = station[2].u_laser.page_is_off();
+      default: idle = station[3].u_laser.page_is_off();
+    endcase
+    if (store_backlog() > 0)
+      idle = 0;
+    for (int k = 0; k < 8; k++)
+      if (slot_waiting[station_index][k])
+        idle = 0;
+    fresh_page[station_index] = idle;
+    page_slots[station_index] = '0;
     image_epoch[station_index] = setups[station_index].epoch;
     `ON_STATION(station_index, begin_page(setups[station_index]))
     write_register(station_index, ADDRESS_CTRL, 1);
@@ -493,6 +507,24 @@ module soroti_tb;
     logic [31:0] code;
     realtime release_time;
     int waited;
+
+    // a STATUS snapshot requested as RST_N falls never completes, even when captured at once
+    begin
+      logic [255:0] data;
+      fork
+        u_jtag.scan_ir_dr(u_jtag.INSTRUCTION_STATUS, STATUS_BITS, data);
+        begin
+          @(u_jtag.update_ir_entered);
+          #20;
+          chip_reset_assert();
+        end
+      join
+      if (data !== '0)
+        fail($sformatf("STATUS captured two TCK cycles after RST_N fell: VALID %b, IRQ_STATUS %02h", data[0], data[8:1]));
+      wait_cycles(50);
+      chip_reset_release();
+    end
+
     for (int s = 0; s < 4; s += 3) begin
       station_setup setup;
       setup = new_setup(s, 127, 3);
@@ -784,11 +816,33 @@ module soroti_tb;
     finish_run((1 << IRQ_BIST_DONE) | (1 << IRQ_PARSE_ERROR) | (1 << IRQ_TILE_OVERFLOW));
   endtask
 
+  // Lines at half scale, where a block spans 128 pixels, over two blocks and with each line pair in
+  // rows of its own, so that every block needs strips that only its prefetch can bring in time.
+  int half_scale_done = 0;
+
+  task automatic print_half_scale(int station_index);
+    station_setup setup;
+    setup = new_setup(station_index, 255, 15);
+    set_curve(setup, 0.25 + 0.0625 * station_index, 0.5, 0.0, 0.0, 40.25 + 20.0 * station_index, 0.0, 0.0, 2.0);
+    load_station(station_index, setup);
+    enable_station(station_index);
+    `ON_STATION(station_index, check_lead())
+    print_pairs(station_index, 3);
+    half_scale_done++;
+  endtask
+
   task automatic test_packets();
     status_t status;
     word_t words[$];
     int station_undefined[6] = '{8'h05, 8'h06, 8'h07, 8'h50, 8'h80, 8'hff};
     int global_undefined[4] = '{8'h02, 8'h07, 8'h40, 8'hff};
+
+    // C, M and K print meanwhile
+    fork
+      print_half_scale(0);
+      print_half_scale(1);
+      print_half_scale(3);
+    join_none
     check_irq(0, "after reset");
 
     // invalid headers
@@ -864,6 +918,7 @@ module soroti_tb;
       check_irq_status(0, "undefined addresses");
       check_irq(0, "undefined addresses");
     end
+    wait (half_scale_done == 3);
     finish_run(0, 1 << 8);
   endtask
 
@@ -1149,6 +1204,13 @@ module soroti_tb;
       // Y at twice the specified skew, where the first block of a line spans four row pairs and
       // its prefetch takes three
       set_curve(setup, 8.5 + 2.0 * s, 1.0, 0.0, 0.0, 17.5 - 3.0 * s, s == 2 ? 1.0 / 16.0 : 1.0 / 32.0, 0.0, 1.0);
+
+      // M's lines start one step of 2^-44 below a 1/32 column step and move left by 1/32 a line, so a
+      // line start that gains a step in the engine's line adder shows in every pixel
+      if (s == 1) begin
+        setup.displacement[0] = to_fixed(10.5, PIXEL_FRACTION) - 1;
+        setup.displacement[8] = -(longint'(1) <<< 39);
+      end
       if (s == 3) begin
         setup.facets = 7;
         setup.facet_delay = '{8, 15, 2, 29, 36, 43, 50, 57};

@@ -66,10 +66,16 @@ package soroti_tb_pkg;
     int row_pair;
     int epoch;
     realtime at;
+    longint taken_cycle;
     bit store_idle;
   } request_t;
 
   request_t store_requests[$];
+  request_t station_requests[4][$];
+
+  // slots named since a page start from an idle station, while some slot is still empty
+  bit fresh_page[4] = '{0, 0, 0, 0};
+  bit [7:0] page_slots[4];
   int image_epoch[4] = '{0, 0, 0, 0};
   bit slot_waiting[4][8];
   int requests_taken[4] = '{0, 0, 0, 0};
@@ -87,6 +93,9 @@ package soroti_tb_pkg;
   function automatic void reset_traffic();
     tile_queue.delete();
     store_requests.delete();
+    foreach (station_requests[s])
+      station_requests[s].delete();
+    fresh_page = '{0, 0, 0, 0};
     store_packets_pushed = 0;
     store_packets_sent = 0;
     foreach (slot_waiting[s, k])
