@@ -272,3 +272,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - 26 of 30 and 16 of 20 caught, then 29 of 30 and 18 of 20
      - `mutants-3 <mutants-3.rst>`_
+   * - signoff-3
+     - full sign-off run on route-3 again, stopped with the machine during DRC
+     - −3.157 (extracted)
+     - −219.2 (extracted)
+     - −0.035 (func, fast), −0.148 (scan, slow)
+     - 0
+     - LVS pass; DRC decks that finished clean apart from 1,103 pad exit-length markers
+     - 2.99 mm die, 59.6%
+     - `signoff-3 <signoff-3.rst>`_
