@@ -281,3 +281,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - LVS pass; DRC decks that finished clean apart from 1,103 pad exit-length markers
      - 2.99 mm die, 59.6%
      - `signoff-3 <signoff-3.rst>`_
+   * - route-4
+     - make's chain to the GDS on the RTL after freeze (synth-5, place-8), eight threads
+     - −0.058 (global routes), −0.287 (extracted after detailed routing)
+     - −0.572 (global routes), −15.2 (extracted)
+     - +0.089 (fast), +0.303 (slow) on global routes; +0.045 (fast) extracted
+     - 0
+     - router 0, antenna 0 after two rounds
+     - 3.07 mm², 60%; 89,191 logic cells
+     - `route-4 <route-4.rst>`_
