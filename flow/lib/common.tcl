@@ -1,5 +1,6 @@
 proc load_libraries {corner} {
     global tech_lef lefs liberty
+    set ::rc_corners [list $corner]
     read_lef $tech_lef
     foreach lef $lefs {
         read_lef $lef

@@ -1,6 +1,7 @@
 # both corners in one session for repair: setup at slow, hold at fast
 proc load_corners {corners} {
     global tech_lef lefs liberty
+    set ::rc_corners $corners
     define_corners {*}$corners
     read_lef $tech_lef
     foreach lef $lefs {
