@@ -290,3 +290,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - router 0, antenna 0 after two rounds
      - 3.07 mm², 60%; 89,191 logic cells
      - `route-4 <route-4.rst>`_
+   * - signoff-4
+     - full sign-off run on make's GDS of route-4, stopped for want of memory after gate-level
+       simulation; decks, routing, rtl and mutants again as signoff-4b
+     - −1.980 (extracted; −0.746 without REQ_READY)
+     - −143.2 (extracted)
+     - −0.043 (scan, fast, one shift path); func and bist met
+     - 0
+     - antenna pass; decks in signoff-4b
+     - 2.99 mm die, 60%
+     - `signoff-4 <signoff-4.rst>`_
