@@ -300,3 +300,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - antenna pass; decks in signoff-4b
      - 2.99 mm die, 60%
      - `signoff-4 <signoff-4.rst>`_
+   * - repair-2
+     - route repair on route-4's routed database with sign-off's capacitance factors, whole chip
+       routed again (repair-1, without the factors, stopped)
+     - −0.746 before, −0.183 after (extracted)
+     - −141.3 before, −4.07 after
+     - +0.041 (fast), +0.225 (slow)
+     - 0
+     - router 0, antenna 0 after one round
+     - 13 buffers, 95 resized cells
+     - `repair-2 <repair-2.rst>`_

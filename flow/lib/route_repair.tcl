@@ -20,8 +20,17 @@ proc extract {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+
+    # sign-off scales the kit's typical extraction by 1.12 at the slow corner and 0.88 at the fast
+    # one (the C_UNIT of its SPEF files), so repair reads the same
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set in [open $spef]
+        set text [read $in]
+        close $in
+        set out [open [file rootname $spef]_$corner.spef w]
+        puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
 }
 
@@ -86,18 +95,11 @@ foreach net [[ord::get_db_block] getNets] {
         dict set touched $name $net
     }
 }
-# the router cannot read back its own wires to the off-grid pins of memories and pads (DRT-1010),
-# so those nets are routed again too
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isCore]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-}
+# In a new session the router does not take the wires that it reads from the database as its own:
+# on route-3 it routed nearly every net again over them (1.4 million violations after its first
+# pass), and before that it stopped on its wires to the memories' and pads' off-grid pins
+# (DRT-1010). So the touched nets get new global routes, and then every signal wire is removed and
+# the whole chip is routed again on the kept guides.
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -106,6 +108,14 @@ foreach net [dict values $touched] {
 }
 puts "route_repair: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+puts "route_repair: wires of $removed nets removed, every signal net is routed again"
 
 detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 1 && [check_antennas -report_file $reports/route_repair_antennas.txt]} {incr round} {
