@@ -596,15 +596,19 @@ Timing closure
 --------------
 
 Sign-off extracts the routed layout with the PDK's OpenRCX rules and 20 ohms per cut on Via1 to
-Via4. The flow estimates parasitics with the platform's layer values but the same via resistance,
-repairs to a setup margin of 0.2 ns with 20% slew and capacitance margins, and buffers any net
-longer than 400 um. After detailed routing, a route repair stage extracts the layout exactly as
-sign-off does, repairs setup and hold on those parasitics, legalizes only the new and resized
-cells, routes their nets again and extracts once more for its report. Timed with sign-off's own
-SPEF of run signoff-1, the flow's session gave the same worst slack as sign-off (-1.84 ns at the
-same endpoint), so the stage repairs the figures that sign-off will report. Its rerouting of the
-changed nets in place does not yet work (route-3), so the stage stands outside the chain to the
-GDS.
+Via4, and scales the extracted capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
+The flow estimates parasitics with the platform's layer values, the same via resistance and the
+same capacitance factors, repairs to a setup margin of 0.2 ns with 20% slew and capacitance
+margins, and buffers any net longer than 400 um. Without the factors, route-4 met setup within
+0.06 ns on its global routes and missed by 0.75 ns at sign-off (signoff-4).
+
+After detailed routing, a route repair stage extracts the layout as sign-off does, repairs setup
+and hold on those parasitics, legalizes only the new and resized cells, and routes the whole chip
+again on the kept global routes. The router does not take back the wires that it reads from a
+database, so rerouting only the changed nets ended its first pass with 1.4 million violations
+(route-3). On route-4's database the stage read sign-off's figure of -0.746 ns at the same
+endpoint. Its repair and the new routes took setup to -0.183 ns on its own extraction, with no
+router or antenna violation (repair-2). The stage is not yet in the chain to the GDS.
 
 Placement runs at a density of 0.58, close to the core's utilization of about 54%. At 0.70 the
 placer packed the logic into the middle of the frozen die, away from the memories at the north and
