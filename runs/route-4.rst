@@ -54,7 +54,8 @@ Stages
 Global routing reported no overflow and no antenna violation after its own repair. Detailed
 routing took 57 minutes (31,834, 7,580, 6,537, 116, 1 and 0 violations), and check_antennas then
 found 15 nets. The first antenna round added 19 diodes and routed clean again (172, 8, 4, 0)
-with one net left.
+with one net left, which the second round cleared. The finishing stage and the GDS with seal
+ring and fill took four minutes.
 
 The extracted figure is the route repair stage's extraction, made as sign-off makes it, on the
 database after the first antenna round. The worst path starts at station Y's phase register and
