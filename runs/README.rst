@@ -310,3 +310,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - router 0, antenna 0 after one round
      - 13 buffers, 95 resized cells
      - `repair-2 <repair-2.rst>`_
+   * - signoff-5p
+     - parasitics, slack, electrical, clocks and antenna of repair-2's layout (``--only``)
+     - −1.980 (REQ_READY), −0.183 without it
+     - −6.05
+     - −0.055 (scan, slow, one shift path); func and bist met
+     - 0
+     - antenna pass; DRC and LVS not run
+     - 2.99 mm die
+     - `repair-2 <repair-2.rst>`_

@@ -44,3 +44,19 @@ and left no net over the ratio. The extraction afterwards read::
 The new wires cost 0.18 ns, on station C's line engine and station M's cache tags. These figures
 leave out REQ_READY, which the flow's timing does not repair (signoff-4). The stage is not yet in
 the chain to the GDS.
+
+Sign-off of the repaired layout
+-------------------------------
+
+The finishing stage and the GDS ran on repair-2's database in a folder of their own, and
+``signoff run --only parasitics,slack,electrical,clocks,antenna`` read them (signoff-5p)::
+
+   fail setup/func/slow_1p08V_125C: -1.9799 ns (at least 0), REQ_READY to
+   u_core.u_request_port.ready_sampled$_DFFE_PN0N_/D; 83 of 38927 endpoints miss, by 6.045 ns in all
+
+Without REQ_READY the worst endpoint is station C's delta2_high[14] at −0.1825 ns, the stage's own
+figure, and the other 82 endpoints add up to the stage's −4.07 ns. Slew violations fell from 13 to
+3 and capacitance violations from 23 to 21 (memory data outputs, up to 124.7 fF against 64 fF).
+The scan-mode hold path of signoff-4 misses by 0.055 ns. Antenna and clocks pass; both failed only
+through their pending rows, which that checkout still held. DRC and LVS of this layout were not
+run.
