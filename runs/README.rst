@@ -297,7 +297,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - −143.2 (extracted)
      - −0.043 (scan, fast, one shift path); func and bist met
      - 0
-     - antenna pass; decks in signoff-4b
+     - antenna pass; LVS pass and DRC in signoff-4b
      - 2.99 mm die, 60%
      - `signoff-4 <signoff-4.rst>`_
    * - repair-2

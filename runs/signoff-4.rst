@@ -38,7 +38,7 @@ Results
      - 13 slew and 23 capacitance violations at the slow corner
    * - drc, lvs, routing, rtl, mutants
      - not finished
-     - run again as signoff-4b
+     - run again as signoff-4b (below)
 
 Setup
 -----
@@ -119,3 +119,21 @@ Own checks on the same layout
 Decap and spares met every window and every flip-flop at the spares stage (least 9.0%, furthest
 144.0 um). Repair at global routing then added 2,532 hold buffers and moved cells, so the rules
 need checking again after it.
+
+signoff-4b
+----------
+
+``signoff run --only drc,lvs,routing,rtl,mutants -j 3`` on the same files gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Finding
+   * - lvs
+     - pass
+     - 22 of 22; the memories, bond pads and pad cells are black boxes whose pins are compared
+   * - drc, routing, rtl, mutants
+     - still running when this was recorded
+     -
