@@ -319,3 +319,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - antenna pass; DRC and LVS not run
      - 2.99 mm die
      - `repair-2 <repair-2.rst>`_
+   * - route-5
+     - make's chain with sign-off's capacitance factors in the estimates, to global routing
+     - −0.073 (global routes)
+     - −1.116 (global routes)
+     - +0.079 (fast), +0.261 (slow) on global routes
+     - 0
+     - not run
+     - 3.09 mm², 61%, 63 hold buffers
+     - `route-5 <route-5.rst>`_
