@@ -134,6 +134,11 @@ signoff-4b
    * - lvs
      - pass
      - 22 of 22; the memories, bond pads and pad cells are black boxes whose pins are compared
-   * - drc, routing, rtl, mutants
+   * - routing
+     - open (tool)
+     - ``top_layer`` again counts the bond-pad pins of the 64 signal ports (TopMetal2) as signal
+       wiring above Metal5
+   * - drc, rtl, mutants
      - still running when this was recorded
-     -
+     - every DRC deck that had finished found nothing (density, extra1 to extra5, wells); extra0
+       and the tiled main rules had not finished
