@@ -138,7 +138,13 @@ signoff-4b
      - open (tool)
      - ``top_layer`` again counts the bond-pad pins of the 64 signal ports (TopMetal2) as signal
        wiring above Metal5
-   * - drc, rtl, mutants
+   * - rtl
+     - pass
+     - 7 of 7
+   * - mutants
+     - pass
+     - the survivors are the three equivalent mutants of mutants-3
+   * - drc
      - still running when this was recorded
      - every DRC deck that had finished found nothing (density, extra1 to extra5, wells); extra0
-       and the tiled main rules had not finished
+       and the tiled main rules had run for over two hours and one hour and had not finished
