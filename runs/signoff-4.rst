@@ -146,5 +146,6 @@ signoff-4b
      - the survivors are the three equivalent mutants of mutants-3
    * - drc
      - still running when this was recorded
-     - every DRC deck that had finished found nothing (density, extra1 to extra5, wells); extra0
-       and the tiled main rules had run for over two hours and one hour and had not finished
+     - every DRC deck that had finished found nothing in its report (density, extra0 to extra5,
+       wells; extra0 took 2 h 42 min); the tiled main rules had run for over 80 minutes and had
+       not finished, so the check gave no verdict
