@@ -297,7 +297,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - −143.2 (extracted)
      - −0.043 (scan, fast, one shift path); func and bist met
      - 0
-     - antenna pass; LVS pass and DRC in signoff-4b
+     - antenna pass; signoff-4b: DRC 0 (863 rules and density), LVS pass
      - 2.99 mm die, 60%
      - `signoff-4 <signoff-4.rst>`_
    * - repair-2

@@ -39,6 +39,9 @@ Results
    * - drc, lvs, routing, rtl, mutants
      - not finished
      - run again as signoff-4b (below)
+   * - frozen, rebuilt, levels, goals, faults, record
+     - not run
+     - these come after the others and no run of route-4 reached them
 
 Setup
 -----
@@ -145,7 +148,8 @@ signoff-4b
      - pass
      - the survivors are the three equivalent mutants of mutants-3
    * - drc
-     - still running when this was recorded
-     - every DRC deck that had finished found nothing in its report (density, extra0 to extra5,
-       wells; extra0 took 2 h 42 min); the tiled main rules had run for over 80 minutes and had
-       not finished, so the check gave no verdict
+     - pass
+     - 863 KLayout rules and density, 0 violations, in 3 h 23 min at ``-j 3`` (extra0 alone
+       2 h 42 min, single-threaded); the GDS holds every shape and cell of the database. The
+       1,103 markers where a bond pad meets its I/O cell (Pad.fR) lie inside the kit's black boxes,
+       and sign-off notes them and does not count them
