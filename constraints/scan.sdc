@@ -12,8 +12,12 @@ source constraints/board.sdc
 # and the functional pins around the capture cycle
 set tester_inputs [get_ports {SCAN_EN TILE_DATA[*] TILE_VALID REQ_READY}]
 set tester_outputs [get_ports {REQ_CLK REQ_DATA[*] REQ_VALID PIX_CLK_* PIX_DATA_*}]
+
+# The tester changes its inputs 8 ns (20% of the period) or more after CLK at the pin. Changing
+# them with the edge would need about 3 ns of hold delay at REQ_READY, more than the functional
+# budget against REQ_CLK leaves (signoff-4: -1.98 ns behind six delay cells).
 set_input_delay -clock CLK -max 16.0 $tester_inputs
-set_input_delay -clock CLK -min 0.0 $tester_inputs
+set_input_delay -clock CLK -min 8.0 $tester_inputs
 set_output_delay -clock CLK -max 16.0 $tester_outputs
 set_output_delay -clock CLK -min 0.0 $tester_outputs
 

@@ -577,9 +577,11 @@ Decap cells make up at least 8% of standard-cell area in every 200 um window of 
 are inserted before detailed routing. Spare groups (flip-flops, NAND, NOR, inverters, a mux and a
 buffer, with inputs tied) make up at least 2% of instances. Every flip-flop must lie within 150 um
 of a group, which a square grid of groups meets with a pitch of at most 150 um x 1.414 = 212 um.
-Over the 1,700 um core that is a 9 x 9 grid at 189 um, of which four positions fall in the
-keep-out and are moved to its edge. The size of a group follows from the instance count at
-placement.
+The grid is planned for 120 um (a pitch of at most 170 um), because a group's cells spread when
+they are legalized and repair at global routing moves flip-flops by up to 20 um (route-5). A
+group sits on the flip-flop nearest its grid point, so none falls in the keep-out or on a memory,
+and a flip-flop still further than 120 um from every group gets a group of its own. The size of
+a group follows from the instance count at placement.
 
 Rows beside the memories and in dense logic can be too full for 8% of decap (a row more than about
 92% occupied has no room for it). The spares stage therefore counts decap in 200 um windows after
@@ -637,6 +639,11 @@ the first stage of a synchronizer. In TEST_MODE the clock mux wrapper feeds the 
 CLK and the reset synchronizers are bypassed by RST_N, so every scanned flip-flop shifts on CLK.
 TAP flip-flops are not scanned and the TAP stays usable during test. The scan-mode constraints hold
 only TEST_MODE by case analysis and time SCAN_EN as an input against CLK at 40 ns.
+
+The tester applies its inputs (SCAN_EN, TILE_DATA, TILE_VALID and REQ_READY) between 8 ns and 16 ns
+after the CLK edge at the pin, and strobes outputs within 16 ns either side. An earlier input change
+would need about 3 ns of hold delay at REQ_READY at the slow corner, where the functional budget
+against REQ_CLK leaves about 2.7 ns, so the two modes could not both be met (run signoff-4).
 
 Sizes and margins
 -----------------

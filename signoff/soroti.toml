@@ -114,11 +114,12 @@ reason = "the status snapshot is loaded before the acknowledge rises and held un
 [power]
 workload = "test=workload"
 
-# tester timing in scan mode: 40% of the 40 ns shift period each way
+# tester timing in scan mode: inputs change from 20% to 40% of the 40 ns period after CLK,
+# outputs are strobed 40% each way
 [[timing.port]]
 name = ["SCAN_EN", "TILE_DATA*", "TILE_VALID", "REQ_READY"]
 modes = ["scan"]
-input_ns = [0.0, 16.0]
+input_ns = [8.0, 16.0]
 
 [[timing.port]]
 name = ["REQ_CLK", "REQ_DATA*", "REQ_VALID", "PIX_CLK_*", "PIX_DATA_*"]

@@ -1,6 +1,7 @@
 source flow/soroti/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
+source flow/lib/decap.tcl
 set_thread_count $threads
 
 load_corners {slow fast}
@@ -70,6 +71,7 @@ global_route -start_incremental
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
+top_up_decap
 check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.txt
 

@@ -29,6 +29,55 @@ global_placement -density $place_density -skip_io -timing_driven
 scan_stitch [lmap k {0 1 2 3} {set _ pad_TILE_DATA_$k}] \
     {pad_PIX_DATA_C_0 pad_PIX_DATA_M_0 pad_PIX_DATA_Y_0 pad_PIX_DATA_K_0}
 
+# The memories' data outputs and address and BIST data inputs reach their logic around the
+# memory or across a channel, where repair on estimates leaves the pin over its limit (signoff-4:
+# 124.7 fF on A_DOUT against 64 fF, 0.656 ns at A_ADDR against 0.595 ns). Each such pin gets a
+# buffer of its own just outside the halo.
+proc buffer_memory_pin {iterm number} {
+    global macro_halo
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    if {abs([$pin_box yMin] - [$box yMin]) < abs([$pin_box yMax] - [$box yMax])} {
+        set y [expr {[um [$box yMin]] - $macro_halo - 2.0}]
+    } else {
+        set y [expr {[um [$box yMax]] + $macro_halo + 2.0}]
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+        set cell sg13g2_buf_4
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    } else {
+        set cell sg13g2_buf_2
+        set loads $pin
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+        -buffer_name memory_pin_$number -net_name memory_pin_$number
+    set_dont_touch [get_cells memory_pin_$number]
+}
+
+set memory_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $srams} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![regexp {^A_(DOUT|ADDR|BIST_ADDR|BIST_DIN)\[} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set driver [lindex [lmap driving [$net getITerms] {
+            expr {[$driving getIoType] eq "OUTPUT" ? [[$driving getInst] getMaster] : [continue]}
+        }] 0]
+        if {$driver ne "" && [$driver getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+            continue
+        }
+        buffer_memory_pin $iterm [incr memory_pins]
+    }
+}
+puts "placed: $memory_pins memory pins buffered"
+
 # electrical repair, legal placement, then setup repair; the margins and the wire length cover
 # what the estimate misses against extraction (sign-off found 250 fF on a 545 um net of an o21ai_1)
 estimate_parasitics -placement

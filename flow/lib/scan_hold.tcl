@@ -11,10 +11,7 @@ source flow/soroti/repair.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
 
-# scan mode on the built tree: the tester drives SCAN_EN and the scan inputs against CLK at its
-# pin, while the tree delivers CLK 1.3 to 2.1 ns later, so those inputs need hold delay. Only
-# pins that the functional paths do not use (SE, and SI of the first flop of each chain) are
-# expected to take buffers.
+# scan mode on the built tree, where the functional stages that follow leave shift paths alone
 set ::clock_tree_built 1
 read_sdc $sdc(scan)
 set_propagated_clock [all_clocks]
@@ -24,21 +21,60 @@ report_stage scan_tree
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement
 
-# A chain's first scan input lost 0.18 ns of hold between placement and routing (signoff-2: -0.148 ns
-# at the slow corner), so the SCD pins that the tester drives from a port get a margin; no
+# Shift paths between the CLK tree and the TILE_CLK tree (behind the clock mux) lost 0.07 ns of
+# hold after this stage (signoff-4: -0.043 ns at the fast corner), because later repair sees the two
+# clocks only as asynchronous. Their SCD pins get a margin, as do SCD pins driven from a port; no
 # functional path passes them.
 set scan_in_margin 0.2
 
-# repair_timing stops (RSZ-0064) with about a dozen endpoints behind the input pads still short,
-# scan inputs at SCD and the tile and request inputs that test mode clocks from CLK; each gets
-# delay cells of its own, one a round, until both corners hold
+# registers on the TILE_CLK tree: the mux output's fanout through buffers, inverters and gates
+proc tree_registers {net} {
+    set registers [dict create]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|lgcp|slgcp|dly)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                dict set registers [$inst getName] 1
+            }
+        }
+    }
+    return $registers
+}
+set mux_output [[[ord::get_db_block] findInst u_core.u_tile_clock_mux.u_cell] findITerm X]
+set tile_registers [tree_registers [$mux_output getNet]]
+puts "scan_hold: [dict size $tile_registers] registers on the TILE_CLK tree"
+if {![dict size $tile_registers]} {
+    error "scan_hold: no register found behind the TILE_CLK mux"
+}
+
+proc instance_of {pin} {
+    return [[[sta::sta_to_db_pin $pin] getInst] getName]
+}
+
+# repair_timing stops (RSZ-0064) with a few endpoints still short; each gets delay cells of its
+# own, one a round, until both corners hold
 set delayed 0
 for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set paths {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $scan_in_margin] {
-        set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
-        if {[get_property $path slack] < 0.0 || ($from_port && [get_property [get_property $path endpoint] name] eq "SCD")} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $scan_in_margin] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        set from_port [expr {[string first / [get_full_name $start]] < 0}]
+        set across [expr {!$from_port && [dict exists $tile_registers [instance_of $start]] != [dict exists $tile_registers [instance_of $end]]}]
+        if {[get_property $path slack] < 0.0 || (($from_port || $across) && [get_property $end name] eq "SCD")} {
             lappend paths $path
         }
     }

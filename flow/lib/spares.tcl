@@ -40,8 +40,13 @@ foreach inst [$block getInsts] {
 # center, placed on the flop nearest that center so that no group lands in the keep-out or on a
 # memory; flops that are still further than 150 um from a group get a group of their own
 set reach [dbu 150.0]
-set columns [expr {int(ceil(double([$core dx]) / ($reach * sqrt(2.0))))}]
-set rows [expr {int(ceil(double([$core dy]) / ($reach * sqrt(2.0))))}]
+
+# A group's cells spread when they are legalized, and repair at global routing moves flip-flops
+# later (route-5: 9 flip-flops at up to 160.7 um with coverage planned 10 um short), so coverage
+# is planned 30 um short.
+set plan_reach [expr {$reach - [dbu 30.0]}]
+set columns [expr {int(ceil(double([$core dx]) / ($plan_reach * sqrt(2.0))))}]
+set rows [expr {int(ceil(double([$core dy]) / ($plan_reach * sqrt(2.0))))}]
 set pitch_x [expr {double([$core dx]) / $columns}]
 set pitch_y [expr {double([$core dy]) / $rows}]
 set sites {}
@@ -85,8 +90,6 @@ proc uncovered {flops sites reach} {
     }
     return $left
 }
-# placement moves a group by a few um, so coverage is planned 10 um short
-set plan_reach [expr {$reach - [dbu 10.0]}]
 while {[llength [set left [uncovered $flops $sites $plan_reach]]]} {
     lappend sites [lindex $left 0]
 }
