@@ -22,8 +22,8 @@ SCAN_HOLD_INPUTS := $(BUILD)/4_cts.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing
 SPARES_INPUTS := $(BUILD)/4_scan.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.tcl
 GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl flow/lib/decap.tcl
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
-REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(SETUP) flow/lib/final.tcl
+REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl flow/lib/decap.tcl
+FINAL_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) flow/lib/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/fill.py
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
@@ -82,7 +82,7 @@ route-repair: route
 	$(call stage,$(BUILD)/5_2_repair.odb,$(REPAIR_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route_repair.tcl)
 	@grep "^route_repair:\|^routed:" $(BUILD)/5_2_repair.log
 
-final: route
+final: route-repair
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,$(GDS_INPUTS),sh flow/lib/stream.sh)
 

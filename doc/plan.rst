@@ -587,6 +587,9 @@ Rows beside the memories and in dense logic can be too full for 8% of decap (a r
 92% occupied has no room for it). The spares stage therefore counts decap in 200 um windows after
 filling the gaps, and where a window stays under 8.5% it inserts decap cells into its rows in
 proportion to their cell area, shifting the logic along its own row and never across rows.
+Repair at global routing and route repair add and move cells after that, so both stages put decap
+cells into the free sites of every window that has fallen under 8.5%, up to 9%. A window whose
+only row is full gets none (route-5: 2 of 1,774 windows).
 
 Each spare group has its own clock buffer (sg13g2_buf_4) for every eight spare flip-flops. It taps
 the nearest leaf net of CLK's register tree that has a load to spare, through a buffer beside the
@@ -610,7 +613,13 @@ again on the kept global routes. The router does not take back the wires that it
 database, so rerouting only the changed nets ended its first pass with 1.4 million violations
 (route-3). On route-4's database the stage read sign-off's figure of -0.746 ns at the same
 endpoint. Its repair and the new routes took setup to -0.183 ns on its own extraction, with no
-router or antenna violation (repair-2). The stage is not yet in the chain to the GDS.
+router or antenna violation (repair-2). The stage is part of the chain to the GDS.
+
+Each memory data output, address input and BIST address and data input has a buffer of its own
+just outside the memory's 40 um halo, inserted after global placement. Without them the nets ran
+around the memory or along its edge from pins that repair had judged on estimates, and sign-off
+found 124.7 fF on a data output against 64 fF and 0.656 ns at an address pin against 0.595 ns
+(signoff-4).
 
 Placement runs at a density of 0.58, close to the core's utilization of about 54%. At 0.70 the
 placer packed the logic into the middle of the frozen die, away from the memories at the north and

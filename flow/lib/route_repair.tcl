@@ -2,6 +2,7 @@ source flow/soroti/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 source flow/lib/scan.tcl
+source flow/lib/decap.tcl
 set_thread_count $threads
 
 load_corners {slow fast}
@@ -74,6 +75,7 @@ foreach inst $locked {
 if {!$legal} {
     detailed_placement
 }
+top_up_decap
 
 # every net on a changed cell, and every net whose pins changed, is routed again
 set touched [dict create]
