@@ -1,5 +1,5 @@
-route-5: the chain with sign-off's capacitance factors, to global routing
-=========================================================================
+route-5: the chain with sign-off's capacitance factors
+======================================================
 
 ``make final BUILD=build/pass5 NUM_THREADS=8`` ran the same RTL (synth-6, the same 89,191 logic
 cells as synth-5) through the flow after its wire estimates took sign-off's capacitance factors,
@@ -33,5 +33,34 @@ same stage:
 
 Global routing had no overflow and no antenna violation. Hold repair there inserted 63 buffers,
 against 2,532 in route-4, and the utilization is 61%. Decap and spares met every window and every
-flip-flop at the spares stage, as before. Detailed routing had started when this was recorded,
-and no later stage of this pass is judged here.
+flip-flop at the spares stage, as before.
+
+The route stage was started again in a later session from the kept global routes (``make final``
+at the same sources). Detailed routing reached 0 violations in 27 minutes at eight threads
+(32,370 after the first pass), and three rounds of antenna repair took 18 nets to 1, then 0, in
+80 minutes for the stage. The finishing stage and the GDS followed. Route repair was not in make's
+chain when this pass was built, so its GDS comes straight from detailed routing.
+
+Own checks on the final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - make check-layout
+     - fail: decap_windows (4 of 1,774 windows under 8%, least 5.3%), spare_reach (9 flip-flops
+       further than 150 um, furthest 160.7 um), die_size (the check measures 3,038.7 um from this
+       pass's cells against the frozen 2,992 um); decap share 12.04%, spare share 2.75%, keep-out
+       and signal layers pass
+   * - make clock-report
+     - CLK flip-flops 3.314 to 4.286 ns at slow (0.971 ns spread), memories 3.305 to 3.590 ns
+   * - make sim-scan, sim-reset, sim-bist
+     - pass: four chains of 4,696 or 4,697 flip-flops as stitched; no control output unknown after
+       reset; all twelve memories pass BIST
+   * - check-bd-latency (sign-off's SPEF of signoff-6, each corner)
+     - pass: worst 59.190 ns, 6.81 cycles beyond the programmed delay (station M, slow)
+
+Repair at global routing moved cells after the spares stage, which broke the decap windows beside
+the memories and the reach of 9 flip-flops. The fixes (decap kept in place and topped up after
+repair, spare grid planned 30 um short) are in route-6 and later passes.

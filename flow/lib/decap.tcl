@@ -86,7 +86,7 @@ proc top_up_decap {} {
                             set inst [odb::dbInst_create $block $master decap_top_up_[incr added]]
                             $inst setOrient [$row getOrient]
                             $inst setLocation $x [$box yMin]
-                            $inst setPlacementStatus PLACED
+                            $inst setPlacementStatus FIRM
                             lappend spans([$box yMin]) [list $x [expr {$x + $width}]]
                             set bi [expr {min($columns - 1, ($x + $width / 2 - [$core xMin]) / $bin)}]
                             set bj [expr {min($rows - 1, ([$box yMin] + [$master getHeight] / 2 - [$core yMin]) / $bin)}]

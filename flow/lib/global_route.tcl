@@ -8,6 +8,15 @@ load_corners {slow fast}
 read_db $build/4_spares.odb
 read_built_constraints
 
+# Decap stays where the spares stage put it. Legalization after repair pushed it out of the rows
+# beside the memories, where repeaters crowd in (pass6: 343 of 370 um2 of decap in one window
+# fell to 203, and the window to 5.5%).
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 source flow/lib/rc.tcl
 source flow/soroti/repair.tcl
 set_dont_use $dont_use
