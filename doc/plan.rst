@@ -587,9 +587,10 @@ Rows beside the memories and in dense logic can be too full for 8% of decap (a r
 92% occupied has no room for it). The spares stage therefore counts decap in 200 um windows after
 filling the gaps, and where a window stays under 8.5% it inserts decap cells into its rows in
 proportion to their cell area, shifting the logic along its own row and never across rows.
-Repair at global routing and route repair add and move cells after that, so both stages put decap
-cells into the free sites of every window that has fallen under 8.5%, up to 9%. A window whose
-only row is full gets none (route-5: 2 of 1,774 windows).
+Repair at global routing and route repair add and move cells after that. Decap cells are held in
+place while those cells are legalized, since legalization otherwise pushed them out of the crowded
+rows beside the memories (6 windows under 8% in pass6, none with decap held). Both stages then put
+decap cells into the free sites of any window that has fallen under 8.5%, up to 9%.
 
 Each spare group has its own clock buffer (sg13g2_buf_4) for every eight spare flip-flops. It taps
 the nearest leaf net of CLK's register tree that has a load to spare, through a buffer beside the
