@@ -320,11 +320,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 2.99 mm die
      - `repair-2 <repair-2.rst>`_
    * - route-5
-     - make's chain with sign-off's capacitance factors in the estimates, to global routing
+     - make's chain with sign-off's capacitance factors in the estimates, to the GDS (route
+       repair not yet in the chain)
      - −0.073 (global routes)
      - −1.116 (global routes)
      - +0.079 (fast), +0.261 (slow) on global routes
      - 0
-     - not run
+     - router 0, antenna 0 after three rounds; 4 decap windows short, 9 flip-flops beyond spare
+       reach
      - 3.09 mm², 61%, 63 hold buffers
      - `route-5 <route-5.rst>`_

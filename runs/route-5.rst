@@ -60,6 +60,11 @@ Own checks on the final database and netlist:
        reset; all twelve memories pass BIST
    * - check-bd-latency (sign-off's SPEF of signoff-6, each corner)
      - pass: worst 59.190 ns, 6.81 cycles beyond the programmed delay (station M, slow)
+   * - make check-floorplan
+     - pass
+   * - the fault runs (check-floorplan-faults, check-layout-faults, check-bd-latency-faults,
+       sim-faults)
+     - each check fails on its planted faults, as it must
 
 Repair at global routing moved cells after the spares stage, which broke the decap windows beside
 the memories and the reach of 9 flip-flops. The fixes (decap kept in place and topped up after
