@@ -120,7 +120,9 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route_repair: wires of $removed nets removed, every signal net is routed again"
 
 detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 1 && [check_antennas -report_file $reports/route_repair_antennas.txt]} {incr round} {
+
+# the diodes for the new routes, at most three rounds (route-6: one round left 1 of 9 nets)
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/route_repair_antennas.txt]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
 }
