@@ -589,7 +589,7 @@ filling the gaps, and where a window stays under 8.5% it inserts decap cells int
 proportion to their cell area, shifting the logic along its own row and never across rows.
 Repair at global routing and route repair add and move cells after that. Decap cells are held in
 place while those cells are legalized, since legalization otherwise pushed them out of the crowded
-rows beside the memories (6 windows under 8% in pass6, none with decap held). Both stages then put
+rows beside the memories (6 windows under 8% in route-6, none with decap held). Both stages then put
 decap cells into the free sites of any window that has fallen under 8.5%, up to 9%.
 
 Each spare group has its own clock buffer (sg13g2_buf_4) for every eight spare flip-flops. It taps

@@ -330,3 +330,33 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        reach
      - 3.09 mm², 61%, 63 hold buffers
      - `route-5 <route-5.rst>`_
+   * - route-6
+     - make's chain with memory pin buffers, tester timing, scan hold across the two clock trees,
+       a 120 um spare grid and route repair, to the GDS
+     - +0.002 (extracted, after route repair); −0.189 before it
+     - 0 (extracted); −1.169 before route repair
+     - +0.063 (fast), +0.222 (slow), extracted
+     - 0
+     - router 0; 1 antenna net after route repair's single round; 6 decap windows short
+     - 3.09 mm², 61%
+     - `route-6 <route-6.rst>`_
+   * - signoff-7p
+     - placement, equivalence, crossings, antenna, parasitics, corners, slack, electrical, clocks,
+       constraints and routing of route-6 (``--only``)
+     - +0.002 in func and bist; scan +2.138
+     - 0
+     - +0.063 (fast), +0.222 (slow) in every mode
+     - 0
+     - slack and electrical pass in every item; antenna 1 net (ratio 237.75)
+     - 2.99 mm die
+     - `signoff-7p <signoff-7p.rst>`_
+   * - route-7
+     - route-6's spares database through global routing with decap held in place while repair's
+       cells are legalized
+     - −0.172 (global routes)
+     - −1.504 (global routes)
+     - +0.079 (fast), +0.260 (slow) on global routes
+     - 0
+     - not run; every 200 um window at 8.5% decap or more
+     - 61%
+     - `route-6 <route-6.rst>`_

@@ -9,7 +9,7 @@ read_db $build/4_spares.odb
 read_built_constraints
 
 # Decap stays where the spares stage put it. Legalization after repair pushed it out of the rows
-# beside the memories, where repeaters crowd in (pass6: 343 of 370 um2 of decap in one window
+# beside the memories, where repeaters crowd in (route-6: 343 of 370 um2 of decap in one window
 # fell to 203, and the window to 5.5%).
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {

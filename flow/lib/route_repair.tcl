@@ -130,6 +130,9 @@ check_antennas -report_file $reports/route_repair_antennas.txt
 global_connect
 check_placement -verbose
 
+# The database is written before extraction, which left every net's wire without the router's
+# patches (route-6: 0 patch shapes in the written nets against 240,681 in route-5, and 28,213
+# Min_Area markers at sign-off).
+write_db $build/5_2_repair.odb
 extract $build/5_2_repair.spef
 report_stage route_repair
-write_db $build/5_2_repair.odb
