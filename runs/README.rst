@@ -330,6 +330,15 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        reach
      - 3.09 mm², 61%, 63 hold buffers
      - `route-5 <route-5.rst>`_
+   * - signoff-6
+     - full sign-off run on make's GDS of route-5
+     - −2.043 (REQ_READY, func and bist)
+     - −3.602
+     - −0.116 (scan, slow, TILE_DATA[1] to a chain's first SCD); func and bist met
+     - 0
+     - DRC 0 (863 rules and density), LVS pass, antenna pass; rtl fails (cause not settled)
+     - 2.99 mm die, 61%
+     - `signoff-6 <signoff-6.rst>`_
    * - route-6
      - make's chain with memory pin buffers, tester timing, scan hold across the two clock trees,
        a 120 um spare grid and route repair, to the GDS
