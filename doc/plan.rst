@@ -614,7 +614,10 @@ again on the kept global routes. The router does not take back the wires that it
 database, so rerouting only the changed nets ended its first pass with 1.4 million violations
 (route-3). On route-4's database the stage read sign-off's figure of -0.746 ns at the same
 endpoint. Its repair and the new routes took setup to -0.183 ns on its own extraction, with no
-router or antenna violation (repair-2). The stage is part of the chain to the GDS.
+router or antenna violation (repair-2). The stage is part of the chain to the GDS. On route-6 it
+found 19 setup endpoints on the extracted layout, and sign-off then read +0.002 ns (signoff-7p).
+The stage writes its database before its closing extraction, because OpenRCX's extraction leaves
+every net's wire without the router's patches (route-6: 28,213 Min_Area markers at sign-off).
 
 Each memory data output, address input and BIST address and data input has a buffer of its own
 just outside the memory's 40 um halo, inserted after global placement. Without them the nets ran
