@@ -50,3 +50,9 @@ Min_Area fills) from every net's wire: route-5's routed database written to DEF 
 ``extract_parasitics`` in one session gave 240,767 and 86 RECT lines. The router itself had ended
 with 0 violations. The stage now writes its database before extracting, which is not yet rerun.
 The timing above was read on the layout as written, without the patches.
+
+signoff-7r
+----------
+
+``signoff run --only rtl -j 4`` on the same files: pass, 7 of 7 items in 653 s. 3 of 59,483
+compare points (u_core.snapshot[16], [22] and [23]) rest on 20,000 random cycles, as on route-4.
