@@ -356,7 +356,8 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 0
      - +0.063 (fast), +0.222 (slow) in every mode
      - 0
-     - slack and electrical pass in every item; antenna 1 net (ratio 237.75)
+     - slack and electrical pass in every item; antenna 1 net (ratio 237.75); 28,213 routing
+       markers; rtl pass (signoff-7r)
      - 2.99 mm die
      - `signoff-7p <signoff-7p.rst>`_
    * - route-7
