@@ -361,11 +361,11 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 2.99 mm die
      - `signoff-7p <signoff-7p.rst>`_
    * - route-7
-     - route-6's spares database through global routing with decap held in place while repair's
-       cells are legalized
-     - −0.172 (global routes)
-     - −1.504 (global routes)
-     - +0.079 (fast), +0.260 (slow) on global routes
+     - make's chain at the commit that holds decap in place while repair's cells are legalized,
+       through global routing (a first session from route-6's spares database read −0.172 / −1.504)
+     - −0.225 (global routes)
+     - −4.267 (global routes)
+     - +0.079 (fast), +0.261 (slow) on global routes
      - 0
      - not run; every 200 um window at 8.5% decap or more
      - 61%

@@ -69,5 +69,6 @@ report gives CLK flip-flops 3.204 to 4.203 ns at slow, memories 3.181 to 3.483 n
 Sign-off of this layout is signoff-7p.
 
 Fixes found here and not yet routed: decap held in place through repair at global routing (run
-at global routing as route-7: every window at 8.5% or more, setup −0.172 ns after repair), and up
+at global routing as route-7: every window at 8.5% or more, setup −0.172 ns after repair from
+route-6's spares database, −0.225 ns in make's own run of the chain), and up
 to three antenna rounds in route repair.
