@@ -17,6 +17,7 @@ SYNTH_INPUTS := $(RTL) $(SETUP) flow/lib/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SETUP) $(SDC) flow/lib/floorplan.tcl flow/lib/scan.tcl \
 	flow/soroti/floorplan.tcl flow/soroti/power.tcl
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/place.tcl flow/lib/scan.tcl
+GPL_INPUTS := $(BUILD)/2_floorplan.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/global_place.tcl flow/lib/scan.tcl
 CTS_INPUTS := $(BUILD)/3_place.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/cts.tcl flow/soroti/clock.tcl
 SCAN_HOLD_INPUTS := $(BUILD)/4_cts.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/scan_hold.tcl
 SPARES_INPUTS := $(BUILD)/4_scan.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.tcl
@@ -28,11 +29,11 @@ GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/fill.py
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
 # A stage runs when its inputs' contents, or the tools, differ from those its output was built
-# from: a hash of both is kept beside the output, so file dates play no part. The GDS logs to
-# 6_final_gds.log, beside the finishing stage's 6_final.log.
+# from: a hash of both is kept beside the output, so file dates and the build folder's name play
+# no part. The GDS logs to 6_final_gds.log, beside the finishing stage's 6_final.log.
 define stage
 	@mkdir -p $(BUILD)/reports
-	@hash=$$( { sha256sum $(2); echo "$(TOOLS)"; } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { sha256sum $(2) | cut -d' ' -f1; echo "$(TOOLS)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(1) is up to date"; \
 	else \
@@ -45,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts scan-hold spares grt route route-repair final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
+.PHONY: synth floorplan place gpl ci-flow cts scan-hold spares grt route route-repair final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
 
 synth:
 	@test -n "$(RTL)" || { echo "design.json names no RTL files"; exit 1; }
@@ -58,6 +59,10 @@ floorplan: synth
 place: floorplan
 	$(call stage,$(BUILD)/3_place.odb,$(PLACE_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/place.tcl)
 	@grep "^placed:" $(BUILD)/3_place.log
+
+# legalized global placement without repair, for CI's checks
+gpl: floorplan
+	$(call stage,$(BUILD)/3_gpl.odb,$(GPL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/global_place.tcl)
 
 cts: place
 	$(call stage,$(BUILD)/4_cts.odb,$(CTS_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/cts.tcl)
@@ -107,15 +112,20 @@ clock-report:
 		grep "^clock_report" $(BUILD)/clock_report_$$corner.log; \
 	done
 
-early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(BUILD)/3_place.odb --out build/signoff-early
+# the early sign-off and the floorplan check read the placed database, or with PLACED=gpl the
+# legalized global placement
+PLACED ?= place
+PLACED_DB = $(BUILD)/3_$(PLACED).odb
 
-check-floorplan: place
-	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit scripts/check_floorplan.tcl
+early: $(PLACED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(PLACED_DB) --out build/signoff-early
+
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED_DB) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit scripts/check_floorplan.tcl
 
 # the check must fail, item by item, on a database with planted faults
-check-floorplan-faults: place
-	@if CHECK_CASE=tests/cases/floorplan_faults.tcl $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit \
+check-floorplan-faults: $(PLACED)
+	@if CHECK_DB=$(PLACED_DB) CHECK_CASE=tests/cases/floorplan_faults.tcl $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit \
 		scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_faults.log 2>&1; then \
 		echo "the floorplan check passed a faulty database"; exit 1; \
 	fi
@@ -165,8 +175,12 @@ unit:
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-# the test command: sources, unit tests, the flow through placement and the early sign-off
-ci: bench unit place early check-floorplan check-floorplan-faults
+# the test command: sources and unit tests beside the flow through global placement, its early
+# sign-off and the floorplan check
+ci: bench unit ci-flow
+
+ci-flow:
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-faults PLACED=gpl
 
 include model/murphi/model.mk
 

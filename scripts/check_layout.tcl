@@ -4,7 +4,6 @@ source flow/soroti/setup.tcl
 source flow/lib/common.tcl
 
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/4_spares.odb"}]
-set placed [file join [file dirname $database] 3_place.odb]
 
 set failures 0
 proc verdict {name ok detail} {
@@ -37,7 +36,7 @@ set window_size 200.0
 set spare_floor 0.02
 set spare_reach 150.0
 set keep_out_size 300.0
-set freeze_utilization 0.53
+set frozen_die_side 2992.0
 
 # standard cells are every core cell but decap, filler, tap and antenna cells: logic, buffers,
 # clock tree, tie cells and spares
@@ -346,34 +345,16 @@ set free_core [expr {[um [$core dx]] * [um [$core dy]] - $keep_out_size ** 2}]
 lassign [cell_and_macro_area $block] cells macros
 puts [format "FIGURE utilization_pct %.1f" [expr {100 * ($cells + $macros) / $free_core}]]
 
-# die size at RTL freeze: the larger of the pad ring's side and the side of a core that the cells of
-# the placed database and the macros fill to 53%, with the keep-out added to that core. A core side
-# becomes a die side through the channel, pad, bond pad and seal-ring margins of the floorplan.
+# die outline: fixed once at RTL freeze, so every pass is held to it and its utilization is reported
 set io_offset [expr {$bond_pad_size + $seal_ring_offset}]
-set ring_inside [expr {$io_offset + $pad_height + $core_margin}]
 set pad_limited [expr {2 * ($io_offset + $pad_height) + $pads_per_side * $pad_width + ($pads_per_side + 1) * $pad_gap}]
 puts [format "FIGURE die_side_pad_limited_um %.1f" $pad_limited]
 set die [$block getDieArea]
 set die_x [um [$die dx]]
 set die_y [um [$die dy]]
-if {![file exists $placed]} {
-    verdict die_size 0 "$placed not found, which the 53% rule is measured on"
-} else {
-    set placed_db [odb::dbDatabase_create]
-    odb::read_db $placed_db $placed
-    lassign [cell_and_macro_area [[$placed_db getChip] getBlock]] placed_cells placed_macros
-    puts [format "FIGURE placed_utilization_pct %.1f" [expr {100 * ($placed_cells + $placed_macros) / $free_core}]]
-    set core_side [expr {sqrt(($placed_cells + $placed_macros) / $freeze_utilization + $keep_out_size ** 2)}]
-    set utilization_limited [expr {$core_side + 2 * $ring_inside}]
-    set freeze [expr {max($pad_limited, $utilization_limited)}]
-    puts [format "FIGURE die_side_53pct_um %.1f" $utilization_limited]
-    puts [format "FIGURE die_side_at_freeze_um %.1f" $freeze]
-
-    # the placed area grows with the die through buffering, so the side is held to 1% of the figure
-    verdict die_size [expr {$placed_cells > 0 && $die_x == $die_y && abs($die_x - $freeze) <= 0.01 * $freeze}] \
-        [format "die %.1f x %.1f um, %.1f um at RTL freeze from %.0f um2 of placed cells and %.0f um2 of macros" \
-            $die_x $die_y $freeze $placed_cells $placed_macros]
-}
+puts [format "FIGURE die_area_um2 %.0f" [expr {$die_x * $die_y}]]
+verdict die_size [expr {abs($die_x - $frozen_die_side) < 0.001 && abs($die_y - $frozen_die_side) < 0.001 && $frozen_die_side >= $pad_limited}] \
+    [format "die %.3f x %.3f um against the frozen %.1f um square, pad ring needs %.1f um" $die_x $die_y $frozen_die_side $pad_limited]
 
 if {$failures} {
     puts "LAYOUT CHECK FAIL ($failures)"

@@ -107,6 +107,6 @@ set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap [$tech findLayer Metal3] $inside_x $inside_y [expr {$inside_x + [dbu 2.0]}] [expr {$inside_y + [dbu 40.0]}] STRIPE
 odb::dbFill_create $block 0 0 [$tech findLayer Metal4] $inside_x $inside_y [expr {$inside_x + [dbu 5.0]}] [expr {$inside_y + [dbu 5.0]}]
 
-# the die cut to the pad ring's side, as if the 53% rule did not apply
+# the die cut to the pad ring's side, away from the frozen outline
 set side [dbu [expr {2 * ($bond_pad_size + $seal_ring_offset + $pad_height) + $pads_per_side * $pad_width + ($pads_per_side + 1) * $pad_gap}]]
 $block setDieArea [odb::new_Rect 0 0 $side $side]
