@@ -153,11 +153,12 @@ check-layout-faults: spares
 # the whole sign-off from a clean checkout: every stage, the command, and the own checks with their
 # fault runs; every part runs, and the target fails if any of them did
 OWN_CHECKS := check-floorplan check-layout clock-report check-bd-latency sim-scan sim-reset sim-bist
-OWN_FAULTS := check-floorplan-faults check-layout-faults check-bd-latency-faults sim-faults
+OWN_FAULTS := check-floorplan-faults check-layout-faults check-bd-latency-faults sim-faults pinout-faults
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \
 		$(MAKE) --no-print-directory $$check DATABASE=$(BUILD)/6_final.odb || { echo "$$check failed"; status=1; }; \
 	done; \
@@ -183,6 +184,7 @@ ci-flow:
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-faults PLACED=gpl
 
 include model/murphi/model.mk
+include mk/views.mk
 
 # beam detect to the first pixel clock edge at the pads: the bench's cycles and the timed pad delays,
 # at each corner, on the database named by DATABASE
