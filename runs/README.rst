@@ -360,6 +360,15 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        markers; rtl pass (signoff-7r)
      - 2.99 mm die
      - `signoff-7p <signoff-7p.rst>`_
+   * - signoff-8r5
+     - the rtl check alone (``--only rtl``) at route-5's commit on route-5's netlists
+     -
+     -
+     -
+     -
+     - rtl pass, 7 of 7 items in 11 min (failed in signoff-6 on the same netlists)
+     -
+     - `signoff-6 <signoff-6.rst>`_
    * - route-7
      - make's chain at the commit that holds decap in place while repair's cells are legalized,
        through global routing (a first session from route-6's spares database read −0.172 / −1.504)

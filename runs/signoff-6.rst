@@ -58,3 +58,17 @@ among the netlist's, although the final netlist holds registers of both names. T
 settled here. The same check on route-6 (signoff-7r, ``--only rtl``, 11 minutes) proved 7 of 7
 items, as on route-4, with no optimising read. The failure was not seen again, so it has no
 pending row.
+
+signoff-8r5 ran the rtl check again (``--only rtl``) at route-5's own commit, on route-5's own
+synthesized and final netlists in build/pass5, with one job and nothing else of the sign-off
+running. It passed 7 of 7 items in 11 minutes: 19,367 of 19,370 registers and all 1,352 memory
+inputs proved, and 0 differences in 64 random runs of 20,000 cycles, as on route-4 and route-6.
+Nothing in route-5's netlists differs, then, between the run that failed and the one that
+passed. What differs is the check's own path. In signoff-6 it took 3 h 10 min against 11
+minutes, and it read the RTL a second time, 3 hours after its first read, through the
+optimising read (``synth -run coarse:fine; opt -full``), which merges registers that compute the
+same next state. That read counted 19,066 registers against 19,370, and the merged names (station
+M's pixel registers under station C's) are those that it reports as unpaired. signoff-6 ran
+beside route-6's detailed routing and route repair, on a loaded machine, and the record of why
+the check went to its second read is not kept in its folder. The failure is therefore put down
+to the check's fallback read, not to the design. The rtl check stays in every full sign-off.
