@@ -598,6 +598,266 @@ leaf and a repeater every 250 um where the leaf is further than 40 um away. Spar
 directly on leaf nets had clock slews of up to 366 ps, over twice the limit. Spare flip-flops have
 no timing paths, so the clock report counts them apart.
 
+Clocking
+--------
+
+CLK, TILE_CLK and TCK each have one tree, built after placement. CLK enters at its south pad and
+drives two H-trees from the core's center. One serves the ungated flip-flops. The other serves the
+twelve memories and the 372 clock gates, which the tree builder takes as macro sinks, and below
+each gate the builder adds a branch of its own, sized by the gate's fanout. TILE_CLK passes the
+test clock mux at the tile port (``u_core.u_tile_clock_mux``), the only clock mux, whose test
+input is a leaf of CLK's memory tree. TCK feeds the TAP from its north pad. Spare flip-flops are
+left out of every figure below.
+
+The figures are from the clock report (``make clock-report``, with SPEF naming sign-off's
+parasitics folder) on route-6's final database and sign-off's extraction of it (signoff-7p), at
+the slow corner unless the fast one is named.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+.. list-table:: Mean insertion delay by stage (ns), route-6
+   :header-rows: 1
+
+   * - Stage
+     - CLK, ungated flip-flops
+     - CLK, flip-flops behind gates
+     - CLK, memories
+     - TILE_CLK
+     - TCK
+   * - Port to pad output, with the board's driver
+     - 0.685
+     - 0.685
+     - 0.685
+     - 0.492
+     - 0.532
+   * - Clock mux
+     -
+     -
+     -
+     - 0.270
+     -
+   * - Tree (buffer levels)
+     - 3.130 (19 to 20)
+     - 2.451 (14 to 15)
+     - 2.657 (15)
+     - 0.676 (4)
+     - 0.915 (4 to 6)
+   * - Clock gate
+     -
+     - 0.190
+     -
+     -
+     -
+   * - Branch below the gate (buffer levels)
+     -
+     - 0.450 (0 to 5)
+     -
+     -
+     -
+   * - Arrival at the clock pins
+     - 3.816
+     - 3.777
+     - 3.343
+     - 1.440
+     - 1.448
+   * - Arrival at the fast corner
+     - 1.573
+     - 1.550
+     - 1.385
+     - 0.578
+     - 0.596
+
+Of the 0.685 ns at the CLK pad, 0.297 ns is the board's driver that the constraints put on every
+input, and 0.388 ns is the pad cell, which drives a wire of about 1.5 mm to the roots at the
+core's center. The first tree buffer takes 0.45 ns with that wire, and every further level adds
+0.13 to 0.17 ns. The CLK trees are deep because they span the whole core with clusters of at most
+eight sinks, the kit's fanout limit, and a buffer at least every 150 um. The register tree's 1,044
+clusters need eight H-tree levels. Its four upper levels run 250 to 800 um each and take 12
+buffers between them, and the root delay of the clock stage, two root buffers and the leaf buffers
+make up the rest of its 19 to 20 levels. TILE_CLK and TCK serve 564 and 220 flip-flops near their
+pads in four to six levels.
+
+Spread
+~~~~~~
+
+.. list-table:: Arrival at the clock pins (ns), route-6
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min
+     - 10%
+     - Median
+     - 90%
+     - Max
+     - Spread
+   * - CLK, ungated flip-flops
+     - 6,237
+     - 3.600
+     - 3.734
+     - 3.820
+     - 3.907
+     - 4.026
+     - 0.426
+   * - CLK, flip-flops behind gates
+     - 11,984
+     - 3.133
+     - 3.505
+     - 3.832
+     - 3.954
+     - 4.091
+     - 0.958
+   * - CLK, memories
+     - 12
+     - 3.160
+     - 3.161
+     - 3.410
+     - 3.459
+     - 3.464
+     - 0.304
+   * - TILE_CLK
+     - 564
+     - 1.421
+     - 1.430
+     - 1.440
+     - 1.448
+     - 1.451
+     - 0.030
+   * - TCK
+     - 220
+     - 1.295
+     - 1.434
+     - 1.449
+     - 1.461
+     - 1.496
+     - 0.202
+
+On the global routes the report gives CLK's flip-flops 3.204 to 4.203 ns, and sign-off's
+extraction gives 3.133 to 4.091 ns, a spread of 0.958 ns. Nearly all of it lies between the
+gated branches. The builder balances the memory tree at the gates' clock inputs, which arrive
+within 2.98 to 3.38 ns, and then builds each gate's branch alone, with as many levels as its
+fanout needs. No step compares the branches with each other. The clock stage's own balancing
+moves only the ungated tree's mean onto the gated mean (to within 0.009 ns at that stage), so the
+shallow and the deep branches stay on either side of it.
+
+.. list-table:: CLK flip-flops behind gates by branch depth, route-6
+   :header-rows: 1
+
+   * - Levels below the gate
+     - Gates
+     - Flip-flops
+     - Arrival, min / mean / max (ns)
+     - Fast corner, mean (ns)
+   * - 0
+     - 16
+     - 16
+     - 3.133 / 3.327 / 3.544
+     - 1.367
+   * - 2
+     - 280
+     - 4,585
+     - 3.444 / 3.598 / 3.908
+     - 1.477
+   * - 3
+     - 56
+     - 5,131
+     - 3.627 / 3.878 / 4.027
+     - 1.590
+   * - 4
+     - 18
+     - 2,010
+     - 3.779 / 3.900 / 4.016
+     - 1.603
+   * - 5
+     - 2
+     - 242
+     - 3.990 / 4.012 / 4.091
+     - 1.650
+
+The sixteen gates without a branch each clock a single flip-flop, the last word of a
+displacement register. Gates of 3 to 45 flip-flops, most of them the station registers' words, get
+two levels. Gates of 63 to 160 flip-flops in the displacement engines and the modulators get three
+to five, as do three gates of 45 and one of 16. The earliest flip-flop is
+``u_core.u_station_k.u_regs.g_displacement[2].g_word[3].word`` at 3.133 ns, the latest
+``u_core.u_station_m.u_front.u_engine.u_y.u_line_delta3.carry`` at 4.091 ns. Neither a region nor
+the memories cause the spread. Each station's gated flip-flops spread by 0.72 to 0.85 ns and its
+ungated ones by 0.32 to 0.42 ns, and the memories lie inside the flip-flops' range.
+
+The memories' lead of about 0.45 ns over the mean flip-flop is kept, because it adds to the band
+SRAM read budget (see Sizes and margins, SRAM read). The spread between gated branches is not
+intended.
+
+Cost of the spread
+~~~~~~~~~~~~~~~~~~
+
+The spread costs no setup on the worst paths. Of the 200 worst setup paths at the slow corner,
+198 run between ungated flip-flops and two end behind a gate of three levels, with clock skew
+(capture less launch) between −0.120 and +0.153 ns and +0.017 ns on average.
+
+It costs hold delay cells. Route-6 holds 4,849 cells (sg13g2_dlygate4sd3_1), 63 of them scan-hold
+pads, and 2,167 scan inputs (SCD) are driven directly by one. The clock report follows each cell
+to the registers that it feeds and takes the hold path at the first of them.
+
+.. list-table:: Hold delay cells of route-6 by the branches of their hold path, fast corner
+   :header-rows: 1
+
+   * - Launch branch
+     - Capture branch
+     - Cells
+     - Mean skew (ns)
+   * - 2 levels
+     - 3 levels
+     - 1,165
+     - +0.124
+   * - 2 levels
+     - 4 levels
+     - 1,151
+     - +0.150
+   * - 2 levels
+     - 5 levels
+     - 195
+     - +0.194
+   * - 2 levels
+     - ungated
+     - 51
+     - +0.110
+   * - 0 levels
+     - 2 to 5 levels, ungated
+     - 18
+     - +0.081 to +0.294
+   * - equal depth (ungated, 2, 3, 4 or 5 levels)
+     - the same
+     - 1,803
+     - 0.000 to +0.070
+   * - others (memories, TILE_CLK, TCK, ports, untimed)
+     -
+     - 466
+     -
+
+About 2,580 cells (53%) sit on paths from a shallow branch into a deeper one, where the capture
+clock comes 0.12 to 0.19 ns later at the fast corner and 0.31 to 0.46 ns later at the slow
+corner. At the clock stage, where hold is first repaired, 1,646 of its 2,073 cells lay on such
+paths. One of them shifts from ``u_core.u_station_y.staged_displacement[819]`` (gate of two
+levels) into the scan input of ``u_line_delta3.carry`` in the same station (gate of four levels).
+Both gates hang on the same leaf of the memory tree, and at the fast corner the capture clock
+comes 0.30 ns later before pessimism removal and 0.16 ns after it.
+
+The cells between branches of equal depth are not owed to the branch depths. Route-6 had 2,204
+delay cells after the clock, scan-hold and spares stages and 4,849 after global routing, whose
+repair works to a hold margin of 0.1 ns on its own estimates (its log reports only 67 hold
+buffers). Most of the equal-depth cells came with that repair. On the clock stage's database the
+branches of four levels shared 141 cells among themselves, against 1,006 in the final layout.
+
+Balancing the gated branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A balancing step for the gated branches is written to follow the root delay at the end of the
+clock stage. Each round it gives every gate whose flip-flops arrive more than 0.08 ns before the
+ungated flip-flops' mean one sg13g2_buf_2 at its clock input, for at most six rounds, on placement
+estimates. Delay can only be added, so the branches of four and five levels stay late. The clock
+stage does not call the step yet, and it has not been run through the chain.
+
 Timing closure
 --------------
 
