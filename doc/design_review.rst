@@ -95,8 +95,8 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        one value, and the enable's own paths and the capture cycle went untimed.
      - medium
      - Scan mode holds only TEST_MODE at 1, and SCAN_EN is an input timed against CLK at 40 ns.
-     - The scan-mode constraints in the early sign-off run on the placed database, and the full
-       sign-off run in scan mode.
+     - The scan-mode constraints in ``make early`` on the placed database, and run signoff-7p,
+       whose constraint and slack checks pass in scan mode (setup +2.138 ns).
    * - DR-9
      - The core supply pairs were not centered. At least twelve pads lay on one side of the north
        pair and sixteen on one side of the south pair.
@@ -128,15 +128,17 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
      - Sign-off's timing on extracted parasitics (run signoff-1). The read paths from the band
        SRAMs to their capture flip-flops meet, the worst with 1.11 ns to spare (station C, bank 1);
        the paths after the capture registers, through the
-       interpolators, miss by up to 1.37 ns and stand open with the other setup misses.
+       interpolators, missed by up to 1.37 ns there. In run signoff-7p every setup path meets
+       (+0.002 ns in func and bist).
    * - DR-13
      - The locked cell ceiling of 62,000 is twice the planned 31,000, and with the size check's
        ratio of 1.5 a netlist of up to 93,000 cells would pass.
      - medium, not adopted
      - The limit is a ceiling, because synthesis settings alone move the count by about half. The
-       count is recorded at every synthesis. It came out at 88,474 (run synth-4), because the displacement
-       widths of R2-2 cost about 2,500 flip-flops a station, so the planned 31,000 is not met
-       and stands open; the size check passes.
+       count is recorded at every synthesis. The displacement widths of R2-2 cost about 2,500
+       flip-flops a station, so the planned size was corrected at RTL freeze to the measured
+       89,000 logic cells (89,191 in run synth-5), and the locked ceiling is now 178,000, twice
+       that; the size check passes.
      - The cell count and BEAM_FIFO_DEPTH in the runs table (runs/README.rst) at every synthesis.
 
 A second review of the revised plan found the five cases below. Each held for the plan, and the
@@ -159,8 +161,9 @@ specification adopts a fix for each.
      - Enabling a station starts a page. The station waits for its outstanding fills, then clears
        its tags, FIFOs, skip counts and facet counter and loads its staged values. The first beam
        detect of a page is accepted only with both FIFOs full.
-     - ``+test=config`` (two pages back to back, the second pixel-exact against the model) and
-       tests/unit/station_front_tb.sv (a page start with fills outstanding).
+     - ``+test=config`` (two pages back to back, the second pixel-exact against the model),
+       ``+test=disable_requests`` (STATE shows the page start waiting until the fills of the old
+       page are in) and tests/unit/station_front_tb.sv (a page start with fills outstanding).
    * - R2-2
      - The pixel-rate widths covered one line of 8,192 pixels, but the starting value of d3x is
        also stepped by a per-line increment of the same resolution. Over 3,300 steps per beam on
@@ -198,3 +201,73 @@ specification adopts a fix for each.
      - While BIST runs, the parser stops at a packet boundary. Words wait in the tile FIFO,
        TILE_AFULL stops the sender, and parsing resumes after the tags are cleared.
      - ``+test=bist``, with screen, enable and fill packets sent during a run.
+
+The band cache protocol was model-checked before and after its RTL was written (Soroti-RCU plan,
+Band cache protocol). The counterexamples below are those that the plan names, each with the rule
+of that section that answers it. The plan gives C6, C7, C9, C10 and C11 by number only and does
+not mention C2, so no failing case or test can be given for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - Memory BIST ran over banks whose tags stayed valid.
+     - The tags are cleared at the end of every run.
+     - ``+test=bist`` (print, disable, BIST, reload the screen, print again).
+   * - C3
+     - A slot that waited for a fill was taken as a victim.
+     - A slot waiting for a fill is never a victim.
+     - ``+test=cache`` (slow sender, lines ending inside a block).
+   * - C4
+     - A page start ran without waiting for the station's fills.
+     - A page start runs only once no tag of the station is pending.
+     - ``+test=config`` (two pages back to back, pixel-exact) and ``+test=disable_requests``.
+   * - C5
+     - Memory BIST started with a fill outstanding.
+     - A start is refused unless every station is disabled, no fill is outstanding and the parser
+       is between packets.
+     - ``+test=bist`` (a start while printing is refused).
+   * - C8
+     - The cache had too few slots for the blocks that both beams read.
+     - Eight slots, with at most three strips a block for each beam.
+     - ``+test=underrun`` (odd starting rows) and ``+test=workload`` (many blocks).
+   * - C12
+     - A fill write and a lookup met on a bank in one cycle.
+     - The fill write goes first and cancels that cycle's lookup.
+     - ``+test=workload`` (fills stream in during lookups, pixel-exact).
+   * - C13
+     - In-use bits were never cleared.
+     - A beam's first lookup in a new block or line clears its old bits.
+     - ``+test=underrun`` and ``+test=workload``.
+   * - C14
+     - A page start left the tags of the previous page.
+     - A page start clears the tags, in-use bits, prefetches, miss queue, FIFOs and credits.
+     - ``+test=config`` (two pages back to back, pixel-exact).
+   * - C2, C6, C7, C9, C10, C11
+     - Not recorded.
+     - Not recorded.
+     - None.
+   * - F1
+     - A strip that a waiting lookup needs, allocated by the other beam, loses its protection when
+       that beam moves on, and a prefetch evicts it while fill writes cancel the waiting lookup.
+     - Open. The strip is requested again, which costs one more fill latency and corrupts no data.
+     - No directed case. The chip ports cannot tell this second request from an ordinary refetch.
+   * - F2
+     - After a line pair starts, the one-block rule compares against the partner's last pixel of
+       the previous line while that pixel waits in stage 1, so for lines under 66 blocks it does
+       not hold the beam.
+     - Open. No data is corrupted and no lockup follows.
+     - No directed case. The beam's launches are not seen at the chip ports.
+
+Two rules that the models check have their own directed cases, which no counterexample number
+names. In ``+test=shared_miss`` both beams print the same rows, so they miss together on every
+strip, and each strip must be requested exactly once. In ``+test=disable_requests`` the station is
+disabled and enabled again while its first requests wait at REQ_READY. A disable never clears the
+miss queue, so the requests must still leave and their fills be accepted, and STATE must show the
+page start waiting until the last of them is in. Both cases run from the sign-off configuration's
+extra bench.

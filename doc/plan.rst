@@ -190,8 +190,15 @@ deadlocks, and both stand open:
      - ``+test=underrun`` (odd starting rows) and ``+test=workload`` (many blocks)
    * - C12 fill write during a lookup
      - ``+test=workload`` (fills stream in during lookups, pixel-exact)
-   * - C6, C7, C9, C10, C11, F1, F2
-     - no directed case yet
+   * - A disable that flushes the miss queue
+     - ``+test=disable_requests`` (disable and enable again with requests still queued)
+   * - Two beams that miss on one strip
+     - ``+test=shared_miss`` (each strip requested exactly once)
+   * - C2, C6, C7, C9, C10, C11
+     - no failing case is recorded for these numbers, so no directed case can be written for them
+   * - F1, F2
+     - not visible at the chip's ports (a second request of a strip looks like an ordinary refetch,
+       and a launch is internal), no directed case; both stand open as known weaknesses
 
 
 Units

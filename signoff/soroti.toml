@@ -131,6 +131,14 @@ name = ["pad_REQ_CLK/pad", "pad_REQ_DATA_*/pad", "pad_REQ_VALID/pad", "pad_IRQ/p
         "pad_TILE_AFULL/pad", "pad_PIX_CLK_*/pad", "pad_PIX_DATA_*/pad"]
 reason = "the 5 pF board load lies above the output pad's Liberty capacitance limit but within its delay tables"
 
+# directed band cache cases, run beside those that design.json lists
+[[extra_bench]]
+top = "soroti_tb"
+files = ["model/soroti_model_pkg.sv", "tb/soroti_tb_pkg.sv", "tb/tile_sender.sv", "tb/tile_store.sv",
+         "tb/request_receiver.sv", "tb/jtag_driver.sv", "tb/laser_station.sv", "tb/soroti_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=shared_miss", "+test=disable_requests"]
+
 [[coverage.exclude]]
 module = "facet_modulator"
 text = ["default: state <= IDLE"]

@@ -1324,6 +1324,113 @@ module soroti_tb;
     finish_run();
   endtask
 
+  // first strip that a station has requested twice
+  function automatic string repeated_strip(int station_index);
+    int asked[bit [18:0]];
+    foreach (station_requests[station_index][n]) begin
+      bit [18:0] strip;
+      strip = {7'(station_requests[station_index][n].column_block), 12'(station_requests[station_index][n].row_pair)};
+      if (asked.exists(strip))
+        return $sformatf("row pair %0d block %0d requested again at cycle %0d", station_requests[station_index][n].row_pair,
+                         station_requests[station_index][n].column_block, station_requests[station_index][n].taken_cycle);
+      asked[strip] = 1;
+    end
+    return "";
+  endfunction
+
+  // Both beams print the same source rows on every line, so they miss on the same strips at the
+  // page start and at every block. Every line's strips fit in the cache, so each is requested once.
+  task automatic test_shared_miss();
+    station_setup setup;
+    bit printed;
+    string repeated;
+    setup = new_setup(0, 127, 16);
+    set_curve(setup, 0.25, 1.0, 0.0, 0.0, 12.5, 1.0 / 32.0, 0.0, 0.0);
+    load_station(0, setup);
+    wait_tile_idle();
+    enable_station(0);
+    printed = 0;
+    repeated = "";
+    fork
+      begin
+        print_pairs(0, 3);
+        printed = 1;
+      end
+      begin
+        int seen;
+        seen = 0;
+        while (!printed && repeated == "") begin
+          @(posedge clk);
+          if (requests_taken[0] != seen) begin
+            seen = requests_taken[0];
+            repeated = repeated_strip(0);
+          end
+        end
+      end
+    join_any
+    if (repeated != "")
+      fail($sformatf("C: %s", repeated));
+    note($sformatf("C: %0d requests for %0d lines", requests_taken[0], lines_checked[0] * 2));
+    if (requests_taken[0] == 0)
+      fail("no strip was requested");
+    finish_run();
+  endtask
+
+  // The station is disabled while its first requests wait at REQ_READY, and enabled again at once.
+  // The requests must still leave and their fills be accepted, and the new page starts only then.
+  task automatic test_disable_requests();
+    station_setup setup;
+    status_t status;
+    int waited;
+    setup = new_setup(0, 127, 17);
+    set_curve(setup, 0.25, 1.0, 0.0, 0.01, 20.5, 1.0 / 32.0, 0.0, 1.0);
+    load_station(0, setup);
+    wait_tile_idle();
+    ready_percent = 0;
+    enable_station(0);
+    wait_tile_idle();
+
+    waited = 0;
+    while (beats_presented == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (beats_presented == 0)
+      fail("no request presented after the enable");
+    wait_cycles(600);
+
+    // disable and enable with every request still queued in the chip
+    disable_station(0);
+    setup = setup.copy();
+    setup.epoch = 18;
+    load_station(0, setup);
+    enable_station(0);
+    wait_tile_idle();
+    if (requests_taken[0] != 0)
+      fail($sformatf("%0d requests taken while REQ_READY was low", requests_taken[0]));
+    read_status(status);
+    if (status.state[0] != 4'b0111)
+      fail($sformatf("C state %h with fills outstanding, expected the page start to wait (7)", status.state[0]));
+
+    ready_percent = 100;
+    waited = 0;
+    while (requests_taken[0] == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_fills_done();
+    note($sformatf("C: %0d requests taken once REQ_READY rose", requests_taken[0]));
+    if (requests_taken[0] == 0)
+      fail("requests queued at the disable never left the chip");
+    read_status(status);
+    if (status.state[0] != 4'b0011) begin
+      fail($sformatf("C state %h once the fills were in, expected the new page running (3)", status.state[0]));
+      finish_run();
+    end
+    print_pairs(0, 2);
+    finish_run();
+  endtask
+
   string test_name;
   int seed;
 
@@ -1346,6 +1453,8 @@ module soroti_tb;
       "beamdetect": test_beamdetect();
       "underrun": test_underrun();
       "cache": test_cache();
+      "shared_miss": test_shared_miss();
+      "disable_requests": test_disable_requests();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!run_finished) begin
