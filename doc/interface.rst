@@ -447,7 +447,8 @@ Global registers (target 4):
      - Set by
    * - 0
      - UNDERRUN
-     - Reserved for a sticky beam FIFO underrun flag. Reads 0.
+     - An underrun of any beam FIFO (engineering change, see Underrun flag below). Reads 0 on the
+       released chip.
    * - 1
      - FILL_DROPPED
      - A fill that matched no waiting tag.
@@ -466,6 +467,52 @@ Global registers (target 4):
 
 IRQ is registered and equals the OR of IRQ_STATUS AND IRQ_ENABLE. A set event and a clearing write in
 the same cycle leave the bit set.
+
+Underrun flag
+~~~~~~~~~~~~~
+
+This subsection is the engineering change to the released register map. It is built from spare
+cells after release, and on the released chip IRQ_STATUS bit 0 reads 0 and IRQ_ENABLE bit 0 has no
+effect.
+
+UNDERRUN is one flag for the whole chip. It is set by every underrun that a beam FIFO's underrun
+counter counts (rule 3 of Beam FIFOs and underruns), in either FIFO of any station. A counter that
+has saturated at 65535 no longer changes, but each further underrun of its FIFO still sets the flag.
+The flag stays set until a register write to IRQ_STATUS with bit 0 at 1 clears it. Writing 0 to bit
+0 leaves it as it is.
+
+The event is registered at its station, since a station's modulator can lie more than 1 mm from
+the status register. Call t the CLK edge that drives the code 0 of the missed pixel and increments
+the counter. UNDERRUN is set at edge t + d, where d is 1 or 2, and IRQ follows one cycle later. The
+RTL has d = 1. An implementation may add a second register stage on the way, so verification must
+accept either value and must not depend on which one a netlist has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on UNDERRUN
+   * - Underrun counted at edge t
+     - Set at edge t + d.
+   * - Register write of IRQ_STATUS with bit 0 at 1, taking effect at edge w
+     - Cleared at edge w. An underrun with t + d at or after w sets it again. When t + d = w the
+       set takes priority, so the flag does not fall.
+   * - RST_N low
+     - Cleared, reset value 0. An underrun counted less than d cycles before RST_N falls is lost,
+       as its count is.
+   * - Page start, station disable
+     - None. A disable that stops a line after an underrun has been counted does not cancel it.
+   * - Memory BIST start, run and end
+     - None.
+   * - STATUS or MBIST read over JTAG, TRST_N
+     - None. STATUS bit 1 shows the flag.
+   * - FIFOs refilled after the underrun
+     - None.
+
+With IRQ_ENABLE bit 0 at 1, IRQ is 1 from the cycle after the flag is set until the cycle after it
+is cleared. Enabling bit 0 while the flag is set raises IRQ one cycle after the write. With the
+flag set and enabled, a clearing write at edge w followed by an underrun at t with t + d > w takes
+IRQ to 0 from edge w + 1 to edge t + d + 1. With t + d = w, IRQ stays at 1.
 
 Resampling
 ----------
