@@ -104,10 +104,11 @@ forwarded:
 		grep "^forwarded" $(BUILD)/forwarded_$$corner.log; \
 	done
 
-# insertion delay and skew of every register and memory clock pin, one corner a session
+# insertion delay and skew of every register and memory clock pin, one corner a session, on the
+# parasitics folder named by CLOCK_SPEF or else on global routes
 clock-report:
 	@for corner in slow fast; do \
-		CORNER=$$corner DATABASE=$(DATABASE) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/clock_report.tcl \
+		CORNER=$$corner DATABASE=$(DATABASE) SPEF=$(CLOCK_SPEF) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/clock_report.tcl \
 			> $(BUILD)/clock_report_$$corner.log 2>&1 || { tail -20 $(BUILD)/clock_report_$$corner.log; exit 1; }; \
 		grep "^clock_report" $(BUILD)/clock_report_$$corner.log; \
 	done
@@ -160,7 +161,8 @@ signoff: final
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \
-		$(MAKE) --no-print-directory $$check DATABASE=$(BUILD)/6_final.odb || { echo "$$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$check DATABASE=$(BUILD)/6_final.odb CLOCK_SPEF=build/signoff/$(DESIGN)/parasitics \
+			|| { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
