@@ -256,13 +256,17 @@ not mention C2, so no failing case or test can be given for them.
      - A strip that a waiting lookup needs, allocated by the other beam, loses its protection when
        that beam moves on, and a prefetch evicts it while fill writes cancel the waiting lookup.
      - Open. The strip is requested again, which costs one more fill latency and corrupts no data.
-     - No directed case. The chip ports cannot tell this second request from an ordinary refetch.
+     - tests/unit/station_front_tb.sv, case ``f1_second_request``: the evicted strip is requested
+       exactly twice, the second time by the waiting lookup, and every pixel equals the reference.
+       The chip ports cannot tell this second request from an ordinary refetch.
    * - F2
      - After a line pair starts, the one-block rule compares against the partner's last pixel of
        the previous line while that pixel waits in stage 1, so for lines under 66 blocks it does
        not hold the beam.
      - Open. No data is corrupted and no lockup follows.
-     - No directed case. The beam's launches are not seen at the chip ports.
+     - tests/unit/station_front_tb.sv, case ``f2_short_line``: with lines of three blocks, beam 0
+       launches in block 2 while beam 1's next pixel is in block 0, and every pixel equals the
+       reference. The beam's launches are not seen at the chip ports.
 
 Two rules that the models check have their own directed cases, which no counterexample number
 names. In ``+test=shared_miss`` both beams print the same rows, so they miss together on every

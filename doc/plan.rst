@@ -162,8 +162,8 @@ seen to fail on copies with one rule broken (a pending slot as victim, a lookup 
 write, a launch with the entry still waiting, three slots, in-use bits never cleared, a parser not
 held by BIST, a page start that does not wait, a disable that flushes the miss queue).
 
-Two departures from the plan's wording were found with probe assertions. Neither corrupts data or
-deadlocks, and both stand open:
+Three departures from the plan's wording were found with probe assertions. None corrupts data or
+deadlocks, and all three stand open:
 
 - F1: the in-use bits protect only strips that a beam has hit or allocated. A strip that a waiting
   lookup needs, allocated by the other beam, can lose its protection when that beam moves on, and a
@@ -172,6 +172,10 @@ deadlocks, and both stand open:
 - F2: after a line pair starts, the one-block rule compares against the partner's last pixel of
   the previous line while that pixel waits in stage 1, so for lines under 66 blocks it does not
   hold the beam.
+- F3: at a line start, a prefetched strip of the first block can be evicted before the beam's first
+  lookup, because that beam's block is not yet known and the strip counts as behind the other
+  beam. The strip is then requested a second time, at the same cost as F1. It was seen while the
+  F1 case was set up and has no directed case.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +201,9 @@ deadlocks, and both stand open:
    * - C2, C6, C7, C9, C10, C11
      - no failing case is recorded for these numbers, so no directed case can be written for them
    * - F1, F2
-     - not visible at the chip's ports (a second request of a strip looks like an ordinary refetch,
-       and a launch is internal), no directed case; both stand open as known weaknesses
+     - ``f1_second_request`` and ``f2_short_line`` in tests/unit/station_front_tb.sv, which assert
+       both weaknesses as they stand, because neither is visible at the chip's ports (a second
+       request of a strip looks like an ordinary refetch, and a launch is internal)
 
 
 Units

@@ -2,7 +2,8 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/unit/front
+# UNIT_BUILD and UNIT_JOBS move the build and limit its threads on a shared machine
+out=${UNIT_BUILD:-$root/build/unit/front}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
@@ -12,7 +13,7 @@ engine="$root/rtl/soroti_pkg.sv $root/rtl/clock_gate.sv $root/rtl/line_register.
 cache="$root/rtl/sram_512x16.sv $root/rtl/beam_launch.sv $root/rtl/cache_tags.sv $root/rtl/cache_victim.sv \
   $root/rtl/cache_prefetch.sv $root/rtl/miss_queue.sv $root/rtl/fill_writer.sv $root/rtl/cache_lookup.sv \
   $root/rtl/band_cache.sv $root/rtl/station_front.sv"
-flags="--binary --timing -j 4 -Wno-fatal -DFUNCTIONAL"
+flags="--binary --timing -j ${UNIT_JOBS:-4} -Wno-fatal -DFUNCTIONAL"
 
 build() {
   top=$1

@@ -330,6 +330,8 @@ module station_front_tb;
     longint cycle;
     int     row_pair;
     int     block;
+    bit     demand;
+    int     beam;
   } allocation_t;
 
   allocation_t allocations [$];
@@ -343,7 +345,8 @@ module station_front_tb;
 
   always @(posedge clk)
     if (rst_n && dut.u_cache.allocate)
-      allocations.push_back('{cycle, int'(dut.u_cache.allocate_pair), int'(dut.u_cache.allocate_block)});
+      allocations.push_back('{cycle, int'(dut.u_cache.allocate_pair), int'(dut.u_cache.allocate_block),
+                              dut.u_cache.demand_want, int'(dut.u_cache.u_lookup.lookup_beam)});
 
   function automatic bit strip_held(int row_pair, int block);
     for (int s = 0; s < 8; s++)
@@ -403,6 +406,102 @@ module station_front_tb;
       line_launch_cycle[b] = cycle;
     end
 
+  // Stage-1 entry of each beam: its launch, the lookups that ran and those that a fill write
+  // cancelled. A valid strip taken as a victim while an entry needs it is logged with the cycle at
+  // which the other beam last dropped its in-use bit on that slot.
+  typedef struct {
+    longint cycle;
+    int     beam;
+    int     row_pair;
+    int     block;
+    longint launched;
+    longint other_dropped;
+    int     lookups;
+    int     cancelled;
+    longint consumed;
+  } eviction_t;
+
+  eviction_t       evictions [$];
+  longint          entry_launch [2];
+  int              entry_lookups [2];
+  int              entry_cancelled [2];
+  longint          in_use_dropped [2][8];
+  logic [1:0][7:0] in_use_before = '0;
+
+  function automatic bit entry_needs(logic [11:0] pair_even, logic [11:0] pair_odd, logic [6:0] block,
+                                     int row_pair, int strip_block);
+    return int'(block) == strip_block && (int'(pair_even) == row_pair || int'(pair_odd) == row_pair);
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n) begin
+      automatic int looked = int'(dut.u_cache.u_lookup.lookup_beam);
+      automatic int slot = int'(dut.u_cache.victim_slot);
+      automatic bit needs [2];
+
+      for (int b = 0; b < 2; b++)
+        for (int s = 0; s < 8; s++)
+          if (in_use_before[b][s] && !dut.u_cache.in_use[b][s])
+            in_use_dropped[b][s] = cycle;
+      in_use_before = dut.u_cache.in_use;
+
+      if (dut.u_cache.allocate && dut.u_cache.u_tags.valid[slot]) begin
+        needs[looked] = dut.u_cache.u_lookup.current_valid
+                     && entry_needs(dut.u_cache.u_lookup.current.pair_even, dut.u_cache.u_lookup.current.pair_odd,
+                                    dut.u_cache.u_lookup.current.block, int'(dut.u_cache.u_tags.pair[slot]),
+                                    int'(dut.u_cache.u_tags.block[slot]));
+        needs[1 - looked] = dut.u_cache.u_lookup.parked_valid
+                         && entry_needs(dut.u_cache.u_lookup.parked.pair_even, dut.u_cache.u_lookup.parked.pair_odd,
+                                        dut.u_cache.u_lookup.parked.block, int'(dut.u_cache.u_tags.pair[slot]),
+                                        int'(dut.u_cache.u_tags.block[slot]));
+        for (int b = 0; b < 2; b++)
+          if (needs[b])
+            evictions.push_back('{cycle, b, int'(dut.u_cache.u_tags.pair[slot]), int'(dut.u_cache.u_tags.block[slot]),
+                                  entry_launch[b], in_use_dropped[1 - b][slot], entry_lookups[b], entry_cancelled[b], -1});
+      end
+
+      if (dut.u_cache.u_lookup.current_valid && dut.u_cache.u_lookup.lookup_enable) begin
+        if (dut.u_cache.u_lookup.fill_write)
+          entry_cancelled[looked]++;
+        else
+          entry_lookups[looked]++;
+      end
+      if (dut.u_cache.u_lookup.consumed)
+        foreach (evictions[i])
+          if (evictions[i].beam == looked && evictions[i].launched == entry_launch[looked])
+            evictions[i].consumed = cycle;
+      if (dut.u_launch.step) begin
+        entry_launch[dut.u_launch.phase] = cycle;
+        entry_lookups[dut.u_launch.phase] = 0;
+        entry_cancelled[dut.u_launch.phase] = 0;
+      end
+    end
+
+  // Launches while the other beam has started its next line but its last pixel of the previous
+  // line still waits in stage 1, with the block distance to the other beam's next pixel and the
+  // distance that the one-block rule computed.
+  typedef struct {
+    longint cycle;
+    int     beam;
+    int     pixel;
+    int     block;
+    int     other_waiting;
+    int     other_next;
+    int     rule_gap;
+  } early_launch_t;
+
+  early_launch_t early_launches [$];
+
+  always @(posedge clk)
+    if (rst_n && dut.u_launch.step && dut.u_launch.other_valid) begin
+      automatic int b = int'(dut.u_launch.phase);
+
+      if (dut.u_launch.line_active[1 - b] && dut.u_launch.pixel_index[1 - b] == '0)
+        early_launches.push_back('{cycle, b, int'(dut.u_launch.pixel_index[b]), int'(dut.u_launch.launch_block),
+                                   int'(dut.u_launch.other_block), int'(dut.u_launch.x_position[1 - b][17:11]),
+                                   int'(dut.u_launch.block_gap)});
+    end
+
   // ---------------------------------------------------------------------------------------------
   // back end: a FIFO occupancy per beam, written at pixel_valid, released at a set pace
   int  occupancy [2];
@@ -449,6 +548,9 @@ module station_front_tb;
   request_t request_log [$];
   int       store_latency = 40;
   bit       store_hold = 1'b0;
+  int       slow_row_pair = -1;
+  int       slow_block = -1;
+  int       slow_extra = 0;
   int       request_gap = 0;
   int       duplicate_requests = 0;
 
@@ -462,6 +564,8 @@ module station_front_tb;
       r.row_pair = int'(request_row_pair);
       r.block = int'(request_col_block);
       r.due = cycle + store_latency;
+      if (r.row_pair == slow_row_pair && r.block == slow_block)
+        r.due += slow_extra;
       foreach (requests[i])
         if (requests[i].row_pair == r.row_pair && requests[i].block == r.block)
           duplicate_requests++;
@@ -536,6 +640,18 @@ module station_front_tb;
     repeat (4) @(posedge clk);
     while (fill_outstanding || requests.size() != 0 || bus_busy)
       @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // reset, so that a case starts from the victim pointer and beam turn of reset
+  task automatic restart_station();
+    while (fill_outstanding || requests.size() != 0 || bus_busy)
+      @(posedge clk);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    release_timer = '{0, 0};
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
     repeat (4) @(posedge clk);
   endtask
 
@@ -877,6 +993,103 @@ module station_front_tb;
     release_period = 1;
   endtask
 
+  // A strip that a waiting lookup needs is evicted and requested again. Beam 1 starts 80 columns
+  // right of beam 0 and the one-block rule keeps it about one block ahead, and the two beams read
+  // three row pairs, so three blocks fill the eight slots. With fills 400 cycles after their
+  // requests, a fill streams in just as beam 0 enters block 7 of its second line, and its gaps fall
+  // on beam 1's lookups only. Beam 1 enters block 8 and drops its in-use bits, and its prefetch
+  // takes a strip of block 7 that beam 0's entry needs before any lookup of that entry has run.
+  // The window is narrow (a store latency of 390 or 410 cycles misses it), so a change of the store
+  // model shows up as a failure of this case.
+  task automatic test_f1_second_request();
+    setting_t  s;
+    eviction_t taken;
+    int        copies;
+    bit        again;
+    $display("f1_second_request: a strip evicted under a waiting lookup is requested again");
+    restart_station();
+    s = make_setting(30.25, 1.0, 41.0, 0.0, 80.0, 2.0, 500);
+    store_latency = 400;
+    release_period = 9;
+    evictions.delete();
+    start_page(s);
+    wait_pixels(4 * 501, 400000);
+    stop_page();
+    check(checked_pixels >= 4 * 501 && mismatches == 0, "every pixel equals the reference");
+
+    foreach (evictions[i])
+      $display("  cycle %0d: strip (%0d, %0d) evicted, beam %0d waiting since cycle %0d with %0d lookups run and %0d cancelled, other beam's in-use bit dropped at cycle %0d",
+               evictions[i].cycle, evictions[i].row_pair, evictions[i].block, evictions[i].beam, evictions[i].launched,
+               evictions[i].lookups, evictions[i].cancelled, evictions[i].other_dropped);
+    check(evictions.size() == 1, "one valid strip taken from a waiting lookup");
+    if (evictions.size() == 0) begin
+      store_latency = 40;
+      release_period = 1;
+      return;
+    end
+    taken = evictions[0];
+    check(taken.other_dropped > taken.launched && taken.other_dropped <= taken.cycle,
+          "the other beam dropped its in-use bit on the strip while the entry waited");
+    check(taken.lookups == 0 && taken.cancelled > 0, "fill writes cancelled every lookup of the waiting entry");
+
+    copies = 0;
+    foreach (request_log[i])
+      if (request_log[i].row_pair == taken.row_pair && request_log[i].block == taken.block)
+        copies++;
+    again = 1'b0;
+    foreach (allocations[i])
+      if (allocations[i].cycle > taken.cycle && allocations[i].row_pair == taken.row_pair
+          && allocations[i].block == taken.block) begin
+        again = allocations[i].demand && allocations[i].beam == taken.beam;
+        break;
+      end
+    $display("  %0d requests for the evicted strip, the entry consumed %0d cycles after its launch",
+             copies, taken.consumed - taken.launched);
+    check(copies == 2, "the evicted strip is requested exactly twice");
+    check(again, "the waiting lookup itself requests the strip again");
+    check(taken.consumed - taken.launched > store_latency, "the waiting entry loses one more fill latency");
+    store_latency = 40;
+    release_period = 1;
+  endtask
+
+  // The one-block rule right after a line pair start. Lines of 129 pixels at slope 0.999 cover
+  // blocks 0 to 2 with only the last pixel in block 2, so no prefetch reaches that block and the
+  // last pixels miss. Beam 0 reads row pair 20, beam 1 row pairs 20 and 21, and the store answers
+  // strip (21, 2) 600 cycles late. Beam 0's next line reads row pair 21, which beam 1 has loaded,
+  // so it runs on to block 2 while beam 1's last pixel still waits in stage 1, also in block 2.
+  // Beam 1's next pixel is in block 0.
+  task automatic test_f2_short_line();
+    setting_t s;
+    int       unheld;
+    $display("f2_short_line: one-block rule after a line pair start");
+    restart_station();
+    s = make_setting(0.5, 0.999, 40.0, 0.0, 0.0, 1.0, 128);
+    slow_row_pair = 21;
+    slow_block = 2;
+    slow_extra = 600;
+    early_launches.delete();
+    start_page(s);
+    wait_pixels(4 * 129, 40000);
+    stop_page();
+    slow_row_pair = -1;
+    slow_extra = 0;
+    check(checked_pixels >= 4 * 129 && mismatches == 0, "every pixel equals the reference");
+
+    unheld = 0;
+    foreach (early_launches[i]) begin
+      automatic int gap = (early_launches[i].block - early_launches[i].other_next) & 127;
+      if (gap >= 2 && gap < 64) begin
+        unheld++;
+        $display("  cycle %0d: beam %0d pixel %0d launched in block %0d, other beam waits in block %0d and goes on in block %0d, rule distance %0d",
+                 early_launches[i].cycle, early_launches[i].beam, early_launches[i].pixel, early_launches[i].block,
+                 early_launches[i].other_waiting, early_launches[i].other_next, early_launches[i].rule_gap);
+        check(early_launches[i].rule_gap == ((early_launches[i].block - early_launches[i].other_waiting) & 127),
+              "the rule measures from the other beam's waiting pixel");
+      end
+    end
+    check(unheld >= 1, "a launch two blocks past the other beam's next pixel is not held");
+  endtask
+
   initial begin
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -893,6 +1106,8 @@ module station_front_tb;
     test_counter_and_clear();
     for (int seed = 1; seed <= 6; seed++)
       test_random(seed);
+    test_f1_second_request();
+    test_f2_short_line();
 
     check(duplicate_requests == 0, "never two requests out for one strip");
     $display("%0d passed, %0d failed", passed, failed);
