@@ -164,6 +164,7 @@ signoff: final
 		$(MAKE) --no-print-directory $$check DATABASE=$(BUILD)/6_final.odb CLOCK_SPEF=build/signoff/$(DESIGN)/parasitics \
 			|| { echo "$$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "eco-signoff failed"; status=1; }; \
 	exit $$status
 
 clean:
@@ -187,6 +188,7 @@ ci-flow:
 
 include model/murphi/model.mk
 include mk/views.mk
+include eco/eco.mk
 
 # beam detect to the first pixel clock edge at the pads: the bench's cycles and the timed pad delays,
 # at each corner, on the database named by DATABASE

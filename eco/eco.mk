@@ -1,0 +1,91 @@
+# metal-only change after release: sticky FIFO-underrun flag on IRQ_STATUS bit 0, from spares
+ECO ?= $(BUILD)/eco
+ECO_PATCH := eco/underrun_flag.patch
+ECO_RTL = $(addprefix $(ECO)/src/,$(RTL))
+PYTHON_EXE ?= python3
+
+.PHONY: eco-synth eco-design eco eco-gds eco-xor eco-xor-fault eco-report eco-gatesim eco-signoff
+
+# the patched RTL, synthesized as the release was, for equivalence with the change's netlist
+eco-synth:
+	@rm -rf $(ECO)/src/rtl && mkdir -p $(ECO)/src $(ECO)/synth
+	cp -r rtl $(ECO)/src/
+	patch -s -p1 -d $(ECO)/src < $(ECO_PATCH)
+	$(call stage,$(ECO)/synth/1_synth.v,$(ECO_RTL) $(SETUP) flow/lib/synth.tcl $(ECO_PATCH),env BUILD=$(ECO)/synth RTL="$(ECO_RTL)" $(YOSYS) -c flow/lib/synth.tcl)
+	@tail -1 $(ECO)/synth/reports/synth_cells.txt
+
+# the patched model and bench, with the flag test among the bench's runs
+eco-design: eco-synth
+	@rm -rf $(ECO)/src/model $(ECO)/src/tb
+	cp -r model tb $(ECO)/src/
+	patch -s -p1 -d $(ECO)/src < eco/underrun_flag_model.patch
+	patch -s -p1 -d $(ECO)/src < eco/underrun_flag_bench.patch
+	$(PYTHON) eco/design.py design.json $(ECO)/src $(ECO)/design.json
+
+# spares rewired on the released routed database, and only the touched nets routed again; an
+# attempt whose routes leave a marker on the change is made again without the spares beside it
+eco: $(BUILD)/6_final.odb
+	@mkdir -p $(ECO)
+	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3; do env ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')
+	@grep "^eco:" $(ECO)/7_eco.log
+
+# The change's GDS is the released one with the top cell's wiring on Metal1 to Metal5 streamed
+# from the change's DEF, the released seal ring, and metal fill redone around the changed wires.
+eco-gds: eco
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+		--output $(ECO)/klayout.lyt --reference-dir $(ECO) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		--lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=soroti_chip -rd in_def=$(ECO)/7_eco.def -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= \
+		-rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_io.gds \
+			$(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds \
+			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
+		-rd seal_file=$(BUILD)/sealring.gds -rd out_file=$(ECO)/7_merged.gds -r $(FLOW_HOME)/util/def2stream.py \
+		> $(ECO)/7_eco_gds.log 2>&1 || { tail -20 $(ECO)/7_eco_gds.log; exit 1; }
+	klayout -zz -r eco/fill.py -rd released_gds=$(BUILD)/6_final.gds -rd released_merged=$(BUILD)/6_merged.gds \
+		-rd eco_merged=$(ECO)/7_merged.gds -rd out_gds=$(ECO)/7_eco.gds >> $(ECO)/7_eco_gds.log 2>&1 \
+		|| { tail -20 $(ECO)/7_eco_gds.log; exit 1; }
+	@grep "^eco fill:" $(ECO)/7_eco_gds.log
+
+# every layer below Metal1 that the kit's layer table names equals the released GDS
+eco-xor: eco-gds
+	NUM_THREADS=$(NUM_THREADS) $(PYTHON_EXE) eco/xor_base.py $(BUILD)/6_final.gds $(ECO)/7_eco.gds > $(ECO)/xor_base.log 2>&1; \
+		status=$$?; grep "^xor:\|^FAIL" $(ECO)/xor_base.log; tail -1 $(ECO)/xor_base.log; exit $$status
+
+# the XOR must fail on a copy of the change's GDS with one Activ shape added
+eco-xor-fault: eco-gds
+	$(PYTHON_EXE) tests/cases/eco_base_fault.py $(ECO)/7_eco.gds $(ECO)/7_eco_fault.gds
+	@if NUM_THREADS=$(NUM_THREADS) $(PYTHON_EXE) eco/xor_base.py $(BUILD)/6_final.gds $(ECO)/7_eco_fault.gds \
+		> $(ECO)/xor_base_fault.log 2>&1; then \
+		echo "the XOR passed a GDS with a changed base layer"; exit 1; \
+	fi
+	@grep -q "^FAIL Activ.drawing 1/0: 1 differences" $(ECO)/xor_base_fault.log || { tail -5 $(ECO)/xor_base_fault.log; \
+		echo "the XOR failed, but not on the planted Activ shape"; exit 1; }
+	@rm -f $(ECO)/7_eco_fault.gds
+	@echo "the XOR fails on the planted base-layer change"
+
+# slack of the changed paths, setup at the slow corner and hold at the fast one
+eco-report: eco
+	@for corner in slow fast; do \
+		CORNER=$$corner ECO_BUILD=$(ECO) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit eco/report.tcl \
+			> $(ECO)/report_$$corner.log 2>&1 || { tail -20 $(ECO)/report_$$corner.log; exit 1; }; \
+		grep "^eco_report" $(ECO)/report_$$corner.log; \
+	done
+
+# the chip testbench and the flag test on the change's netlist
+eco-gatesim: eco
+	OUT=$(ECO)/gatesim sh eco/run_flag_tests.sh $(ECO)/7_eco.v
+
+# the change's sign-off: the command on its own configuration, then the XOR, its fault run and
+# the slack of the changed paths; every part runs, and the target fails if any of them did
+eco-signoff: eco-design eco-gds
+	@status=0; \
+	$(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) || status=1; \
+	for check in eco-xor eco-xor-fault eco-report; do \
+		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status

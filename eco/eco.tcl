@@ -1,0 +1,283 @@
+source flow/soroti/setup.tcl
+source flow/lib/common.tcl
+source eco/locate.tcl
+set_thread_count $threads
+
+set eco [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "$build/eco"}]
+file mkdir $eco/reports
+
+load_libraries slow
+read_db $build/6_final.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# released cells and net pins, to show afterwards that only spare pins changed
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+# the global router follows every connection made from here on, and routes those nets again
+global_route -start_incremental
+
+spare_pool
+if {[file exists $eco/avoid.txt]} {
+    set file [open $eco/avoid.txt]
+    set avoid [split [string trim [read $file]] \n]
+    close $file
+    foreach kind [array names spares] {
+        set spares($kind) [lmap inst $spares($kind) {expr {[$inst getName] in $avoid ? [continue] : $inst}}]
+    }
+    puts "eco: spares left out after an earlier attempt: $avoid"
+}
+foreach kind [lsort [array names spares]] {
+    puts "eco: [llength $spares($kind)] free spare $kind"
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name exists"
+    }
+    return $net
+}
+
+# a spare's input leaves its tie cell for a net of the change. Spares and their tie nets are
+# marked do not touch, which odb enforces on every edit, so the mark is lifted for the edit only.
+proc attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    $inst setDoNotTouch 0
+    if {$old ne "NULL"} {
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $held
+    }
+    $iterm connect $net
+    $inst setDoNotTouch 1
+}
+
+# a spare gate of the change: its inputs, then a new net on its output
+proc gate {kind point inputs name} {
+    set inst [take_spare $kind $point]
+    foreach {pin net} $inputs {
+        attach $inst $pin $net
+    }
+    set output [new_net $name]
+    $inst setDoNotTouch 0
+    [$inst findITerm [[output_mterm $inst] getName]] connect $output
+    $inst setDoNotTouch 1
+    lappend ::used $inst
+    return $output
+}
+
+# The long nets to the interrupt register get spare buffers about every 250 um on the straight
+# line, since a spare flip-flop alone would drive up to 1.6 mm at the slow corner.
+proc repeat {net from to name} {
+    set hop [dbu 250.0]
+    set hops [expr {int(ceil(double([distance $from $to]) / $hop))}]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    for {set k 1} {$k < $hops} {incr k} {
+        set point [list [expr {$x0 + ($x1 - $x0) * $k / $hops}] [expr {$y0 + ($y1 - $y0) * $k / $hops}]]
+        set net [gate buf_1 $point [list A $net] ${name}_$k]
+    }
+    return $net
+}
+
+# interrupt status bit 0 and the reset of the CLK domain
+set status [flop_named {u_core.irq_status[0]}]
+set status_point [center_of $status]
+set status_input [[$status findITerm D] getNet]
+puts "eco: IRQ_STATUS bit 0 in [$status getName], next state on [$status_input getName]"
+set used {}
+
+# one event a station, the OR of its two FIFOs' underruns, in a spare flip-flop at the station
+set stations {c m y k}
+set flags {}
+for {set s 0} {$s < 4} {incr s} {
+    set station [lindex $stations $s]
+    set low {}
+    set points {}
+    for {set b 0} {$b < 2} {incr b} {
+        # The underrun counters keep the names of their STATUS bits: MBIST (16 bits) and
+        # IRQ_STATUS (8) come first, then 44 bits a station, of which the two counters lead.
+        set base [expr {16 + 8 + $s * 44 + 16 * $b}]
+        set counter {}
+        for {set k 0} {$k < 16} {incr k} {
+            lappend counter [flop_named "u_core.snapshot_source\[[expr {$base + $k}]\]"]
+        }
+        set terms [event_terms $counter]
+        set point [center_of [driver_of [lindex $terms 0 0]]]
+        lappend points $point
+        puts "eco: station $station FIFO $b underrun is the AND of [lmap term $terms {string cat [[lindex $term 0] getName]=[lindex $term 1]}]"
+
+        # the event, active low
+        set inputs {}
+        foreach term $terms {
+            lassign $term net value
+            lappend inputs $net $value
+        }
+        if {[llength $terms] == 1} {
+            lassign $inputs net value
+            lappend low [expr {$value ? [gate inv_1 $point [list A $net] eco_underrun_${station}${b}_n] : $net}]
+        } else {
+            set pins {}
+            foreach {net value} $inputs pin {A B} {
+                lappend pins $pin [expr {$value ? $net : [gate inv_1 $point [list A $net] eco_underrun_${station}${b}_[string tolower $pin]]}]
+            }
+            lappend low [gate nand2_1 $point $pins eco_underrun_${station}${b}_n]
+        }
+        set reset [[[lindex $counter 0] findITerm RESET_B] getNet]
+    }
+
+    lassign $points first second
+    set middle [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] [expr {([lindex $first 1] + [lindex $second 1]) / 2}]]
+    set any [gate nand2_1 $middle [list A [lindex $low 0] B [lindex $low 1]] eco_underrun_${station}]
+    set flop [take_spare dfrbpq_1 $middle]
+    lappend used $flop
+    attach $flop D $any
+    attach $flop RESET_B $reset
+    if {[[$flop findITerm CLK] getNet] eq "NULL"} {
+        error "eco: spare flip-flop [$flop getName] has no clock"
+    }
+    set flag [new_net eco_underrun_any_${station}]
+    $flop setDoNotTouch 0
+    [$flop findITerm Q] connect $flag
+    $flop setDoNotTouch 1
+    puts "eco: station $station event registered in [$flop getName], reset from [$reset getName]"
+    lappend flags [repeat $flag [center_of $flop] $status_point eco_underrun_any_${station}]
+}
+
+# IRQ_STATUS bit 0 next state: the released next state OR the four station flags. A mux2 with
+# its second input on its select is an OR gate.
+lassign $flags flag_c flag_m flag_y flag_k
+set none_cm [gate nor2_1 $status_point [list A $flag_c B $flag_m] eco_underrun_none_cm]
+set none_yk [gate nor2_1 $status_point [list A $flag_y B $flag_k] eco_underrun_none_yk]
+set any [gate nand2_1 $status_point [list A $none_cm B $none_yk] eco_underrun_any]
+set next [gate mux2_1 $status_point [list A0 $status_input A1 $any S $any] eco_irq_status_0_next]
+[$status findITerm D] disconnect
+[$status findITerm D] connect $next
+
+# every cell stays where it was, with its master; only spare pins and the status flop's D change
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+            || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend changed $name
+    }
+}
+if {[llength $changed] || [dict size $cells_before] != [llength [$block getInsts]]} {
+    error "eco: cells added, moved or changed: [lrange $changed 0 9]"
+}
+set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        lappend touched $net
+        foreach pin [net_pins $net] {
+            set inst [lindex [split $pin /] 0]
+            if {![string match spare_* $inst] && $inst ne [$status getName]
+                    && ![dict exists $pins_before $name]} {
+                error "eco: new net $name reaches released cell pin $pin"
+            }
+        }
+    }
+}
+foreach name [dict keys $pins_before] {
+    set net [$block findNet $name]
+    foreach pin [dict get $pins_before $name] {
+        lassign [split $pin /] inst
+        if {$pin ni [net_pins $net] && ![string match spare_* $inst] && $inst ne [$status getName]} {
+            error "eco: released pin $pin left net $name"
+        }
+    }
+}
+puts "eco: [llength $used] spare cells used, [llength $touched] nets touched"
+
+# the spares of the change and their pins, for the records
+set file [open $eco/reports/eco_changes.txt w]
+foreach inst $used {
+    puts $file "[$inst getName] [[$inst getMaster] getName] [lmap v [center_of $inst] {format %.1f [um $v]}] [lmap iterm [$inst getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? [continue] : "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"}}]"
+}
+close $file
+
+# routing of the touched nets only: their wires go, the router takes them from new global routes
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $eco/reports/congestion_eco.rpt
+foreach net $touched {
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] > 1} {
+        error "eco: touched net [$net getName] has no global route"
+    }
+}
+
+write_db $eco/7_eco_unrouted.odb
+set file [open $eco/touched.txt w]
+puts $file [join [lmap net $touched {$net getName}] \n]
+close $file
+
+# detailed routing in a session of its own around the change (route.tcl), whose routes are then
+# encoded into the touched nets here
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+exec env ECO_BUILD=$eco $openroad -no_init -threads $threads -exit eco/route.tcl >> $eco/7_eco_route.log 2>@1
+puts [exec grep "^eco_route:" $eco/7_eco_route.log]
+source $eco/7_eco_wires.tcl
+set tech [ord::get_db_tech]
+set encoder [odb::new_dbWireEncoder]
+foreach {name ops} $routes {
+    set net [$block findNet $name]
+    $encoder begin [odb::dbWire_create $net]
+    foreach op $ops {
+        set args [lrange $op 1 end]
+        switch -- [lindex $op 0] {
+            PATH {
+                $encoder newPath [$tech findLayer [lindex $args 0]] ROUTED
+            }
+            POINT {
+                $encoder addPoint {*}$args
+            }
+            TECH_VIA {
+                $encoder addTechVia [$tech findVia [lindex $args 0]]
+            }
+            RECT {
+                $encoder addRect {*}$args
+            }
+            default {
+                error "eco: route item $op of $name is not encoded"
+            }
+        }
+    }
+    $encoder end
+}
+set unrouted [lmap net $touched {expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 ? [$net getName] : [continue]}}]
+if {[llength $unrouted]} {
+    error "eco: touched nets without a route: $unrouted"
+}
+global_connect
+check_placement -verbose
+
+write_db $eco/7_eco.odb
+write_def $eco/7_eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} \
+    $eco/7_eco.v
+puts "eco: wrote $eco/7_eco.odb"

@@ -1,0 +1,265 @@
+proc is_sequential {inst} {
+    return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# a net seen through the repeaters that repair put on it
+proc source_net {net} {
+    while {[set driver [driver_of $net]] ne "NULL" && [is_buffer $driver]} {
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# flip-flops by register name, as synthesis wrote them: the instance name less its escapes and
+# the mapped cell's suffix
+proc flop_named {register} {
+    if {![info exists ::registers]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[is_sequential $inst]} {
+                set name [string map {\\ ""} [$inst getName]]
+                regsub {\$_[A-Z0-9_]+_$} $name "" name
+                lappend ::registers($name) $inst
+            }
+        }
+    }
+    if {![info exists ::registers($register)] || [llength $::registers($register)] != 1} {
+        error "eco: no single flip-flop holds register $register"
+    }
+    return [lindex $::registers($register) 0]
+}
+
+# combinational fan-in of a net up to registers and ports, buffers seen through; a dict from each
+# net of the cone to its distance in gates
+proc fan_in {net {limit 32}} {
+    set cone [dict create [source_net $net] 0]
+    set front [list [source_net $net]]
+    for {set level 1} {$level <= $limit && [llength $front]} {incr level} {
+        set next {}
+        foreach item $front {
+            set driver [driver_of $item]
+            if {$driver eq "NULL" || [is_sequential $driver]} {
+                continue
+            }
+            foreach input [input_nets $driver] {
+                set input [source_net $input]
+                if {![dict exists $cone $input]} {
+                    dict set cone $input $level
+                    lappend next $input
+                }
+            }
+        }
+        set front $next
+    }
+    return $cone
+}
+
+# registers that a net depends on
+proc support {net {limit 32}} {
+    set registers {}
+    dict for {item level} [fan_in $net $limit] {
+        set driver [driver_of $item]
+        if {$driver ne "NULL" && [is_sequential $driver]} {
+            lappend registers [$driver getName]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# spare cells by kind, each still with every input on a tie cell and its output open
+proc spare_pool {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_[0-9]+_[0-9]+_(.*)$} [$inst getName] -> kind]} {
+            continue
+        }
+        set free 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set free 0
+            } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"
+                    && ($net eq "NULL" || ![string match spare_*_tie* [$net getName]])} {
+                set free 0
+            }
+        }
+        if {$free} {
+            lappend ::spares($kind) $inst
+        }
+    }
+}
+
+# the free spare of a kind nearest a point, taken out of the pool
+proc take_spare {kind point} {
+    set best -1
+    set nearest Inf
+    set index 0
+    foreach inst $::spares($kind) {
+        set length [distance [center_of $inst] $point]
+        if {$length < $nearest} {
+            set nearest $length
+            set best $index
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "eco: no free spare $kind"
+    }
+    set inst [lindex $::spares($kind) $best]
+    set ::spares($kind) [lreplace $::spares($kind) $best $best]
+    return $inst
+}
+
+proc output_mterm {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            return $mterm
+        }
+    }
+    return NULL
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [sta_pin $iterm]
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+proc depends_on {net names} {
+    foreach register [support $net] {
+        if {$register in $names} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The event that steps a counter is found from the nets that every bit of the counter reads. The
+# one nearest the flip-flops is the counter's enable; where it depends on the counter itself
+# (saturation), the inputs of its gate that don't are the event's terms. With the counter at zero
+# the enable equals the event, so case analysis on the terms gives the event's function. Returns
+# the terms, each with the value it has during an underrun; the event is their AND.
+proc event_terms {flops} {
+    set names [lmap flop $flops {$flop getName}]
+    set common {}
+    foreach flop $flops {
+        set cone [fan_in [[$flop findITerm D] getNet]]
+        if {![llength $common]} {
+            set common $cone
+            continue
+        }
+        set kept [dict create]
+        dict for {net level} $common {
+            if {[dict exists $cone $net]} {
+                dict set kept $net [expr {max($level, [dict get $cone $net])}]
+            }
+        }
+        set common $kept
+    }
+    set enable NULL
+    set nearest Inf
+    dict for {net level} $common {
+        set driver [driver_of $net]
+        if {$level == 0 || $level >= $nearest || $driver eq "NULL" || [is_sequential $driver]} {
+            continue
+        }
+        set outside 0
+        foreach register [support $net] {
+            if {$register ni $names} {
+                set outside 1
+                break
+            }
+        }
+        if {$outside} {
+            set enable $net
+            set nearest $level
+        }
+    }
+    if {$enable eq "NULL"} {
+        error "eco: no enable is common to the bits of [lindex $names 0]"
+    }
+    if {![depends_on $enable $names]} {
+        set terms [list $enable]
+    } else {
+        set terms {}
+        foreach input [input_nets [driver_of $enable]] {
+            set input [source_net $input]
+            if {![depends_on $input $names] && $input ni $terms} {
+                lappend terms $input
+            }
+        }
+    }
+    if {[llength $terms] < 1 || [llength $terms] > 2} {
+        error "eco: the enable [$enable getName] of [lindex $names 0] has [llength $terms] terms"
+    }
+
+    set lowest [sta_pin [[lindex $flops 0] findITerm D]]
+    set outputs [lmap flop $flops {sta_pin [$flop findITerm Q]}]
+    set pins [lmap term $terms {driver_pin $term}]
+    set_case_analysis 0 $outputs
+    set steps {}
+    for {set row 0} {$row < (1 << [llength $terms])} {incr row} {
+        set values {}
+        for {set k 0} {$k < [llength $terms]} {incr k} {
+            set value [expr {($row >> $k) & 1}]
+            set_case_analysis $value [lindex $pins $k]
+            lappend values $value
+        }
+        set step [sta::pin_sim_logic_value $lowest]
+        if {$step ni {0 1}} {
+            error "eco: the counter of [lindex $names 0] is not decided by [lmap term $terms {$term getName}]"
+        }
+        if {$step} {
+            lappend steps $values
+        }
+        unset_case_analysis $pins
+    }
+    unset_case_analysis $outputs
+    if {[llength $steps] != 1} {
+        error "eco: the counter of [lindex $names 0] steps on [llength $steps] rows of its terms"
+    }
+    set result {}
+    foreach term $terms value [lindex $steps 0] {
+        lappend result [list $term $value]
+    }
+    return $result
+}

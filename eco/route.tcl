@@ -1,0 +1,249 @@
+source flow/soroti/setup.tcl
+source flow/lib/common.tcl
+set_thread_count $threads
+
+set eco [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "$build/eco"}]
+load_libraries slow
+read_db $eco/7_eco_unrouted.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set file [open $eco/touched.txt]
+set names [split [string trim [read $file]] \n]
+close $file
+
+# The router routes every regular net of a database again, and a whole chip takes it over 8 GB.
+# This session keeps only the surroundings of the touched nets: their global routes with a margin
+# of 20 um, in bins of 10 um. Cells and wires elsewhere go, and the other nets' shapes there
+# become special wires, which the router leaves as they are. The routes are written out for the
+# session that holds the whole chip.
+set bin [dbu 10.0]
+set margin [dbu 20.0]
+array set marked {}
+set touched {}
+foreach name $names {
+    set net [$block findNet $name]
+    lappend touched $net
+    set on_change($net) 1
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set i [expr {([$box xMin] - $margin) / $bin}]} {$i <= ([$box xMax] + $margin) / $bin} {incr i} {
+            for {set j [expr {([$box yMin] - $margin) / $bin}]} {$j <= ([$box yMax] + $margin) / $bin} {incr j} {
+                set marked($i,$j) 1
+            }
+        }
+    }
+}
+
+proc near {x1 y1 x2 y2} {
+    global bin marked
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+            if {[info exists marked($i,$j)]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# cells away from the change; marks of do not touch are lifted, as nothing of this session is kept
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+set kept 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set reaches 0
+    foreach iterm [$inst getITerms] {
+        if {[info exists on_change([$iterm getNet])]} {
+            set reaches 1
+            break
+        }
+    }
+    if {$reaches || [near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        incr kept
+        continue
+    }
+    odb::dbInst_destroy $inst
+}
+
+# other signal nets: their shapes near the change as special wires, the rest removed
+set path [odb::new_dbWirePath]
+set item [odb::new_dbWirePathShape]
+set walker [odb::new_dbWirePathItr]
+set held 0
+foreach net [$block getNets] {
+    if {[info exists on_change($net)] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    $net clearGuides
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    odb::dbSBox_destroy $box
+                }
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    set shapes {}
+    if {$wire ne "NULL"} {
+        $walker begin $wire
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $item]} {
+                set shape [odb::dbWirePathShape_shape_get $item]
+                if {![near [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                    continue
+                }
+                if {[$shape isVia]} {
+                    set point [odb::dbWirePathShape_point_get $item]
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    lappend shapes [list $via [$point getX] [$point getY]]
+                } else {
+                    lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    if {![llength $shapes]} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    $net setSpecial
+    set copy [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        odb::dbSBox_create $copy {*}$shape NONE
+    }
+    incr held
+}
+
+# supply rails and straps near the change
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+}
+puts "eco_route: [array size marked] bins of 10 um, $kept cells and $held other nets kept around [llength $touched] touched nets"
+
+# A few markers between held wires are the release's own and stay, so the router stops after 16
+# passes rather than 64; the change's own routes settle within the first eight. Pin access is
+# taken from the database, because writing it back for a block with cells removed crashes the
+# router (dbITerm::setAccessPoint).
+detailed_route -no_pin_access -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 16 -verbose 1
+
+# antennas are mended by metal jumpers alone, since a diode is a new cell
+for {set round 0} {$round < 3 && [check_antennas -report_file $eco/reports/eco_antennas.txt]} {incr round} {
+    repair_antennas sg13g2_antennanp -jumper_only -iterations 1
+    detailed_route -no_pin_access -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 16 -verbose 1
+}
+set antennas [check_antennas -report_file $eco/reports/eco_antennas.txt]
+# A marker on a touched net is the change's own. The spare cells of that net beside it are left
+# out of the next attempt (avoid.txt), since their pins lie too close to the release's wires.
+set file [open $eco/reports/eco_drc.rpt]
+set report [read $file]
+close $file
+set violations 0
+set own 0
+set avoid {}
+foreach {- kind sources x1 y1 x2 y2} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    incr violations
+    set mine 0
+    foreach source $sources {
+        if {![regexp {^net:(.*)$} $source -> name] || [lsearch -exact $names $name] < 0} {
+            continue
+        }
+        set mine 1
+        foreach iterm [[$block findNet $name] getITerms] {
+            set box [[$iterm getInst] getBBox]
+            if {[string match spare_* [[$iterm getInst] getName]]
+                    && [um [$box xMin]] <= $x2 + 2.0 && [um [$box xMax]] >= $x1 - 2.0
+                    && [um [$box yMin]] <= $y2 + 2.0 && [um [$box yMax]] >= $y1 - 2.0} {
+                lappend avoid [[$iterm getInst] getName]
+            }
+        }
+    }
+    incr own $mine
+}
+set avoid [lsort -unique $avoid]
+puts "eco_route: $violations routing violations, $own on touched nets, $antennas nets over the antenna ratio"
+if {$own} {
+    set file [open $eco/avoid.txt a]
+    puts $file [join $avoid \n]
+    close $file
+    error "eco_route: $own violations on touched nets; spares left out of the next attempt: $avoid"
+}
+
+# The routes go out through this block's DEF, whose wiring statements follow the wire encoder:
+# a path per ROUTED or NEW, points, vias at the last point, and patches relative to it. The
+# router's own vias are all the kit's here; one of its generated vias would stop the transfer.
+write_def $eco/7_eco_route.def
+set file [open $eco/7_eco_route.def]
+set def [read $file]
+close $file
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def -> units] || $units != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    error "eco_route: the DEF's units differ from the database's"
+}
+set section [string range $def [string first "\nNETS " $def] [string first "\nEND NETS" $def]]
+set tech [ord::get_db_tech]
+set out [open $eco/7_eco_wires.tcl w]
+puts $out "set routes {}"
+foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set escaped [string map {\\ \\\\ \[ \\\[ \] \\\] . \\. $ \\$} $name]
+    if {![regexp "\n\\s*- $escaped\\s(\[^;\]*);" $section -> entry]} {
+        error "eco_route: no wiring of $name in the DEF"
+    }
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $entry]]
+    set ops {}
+    set x ""
+    set y ""
+    set wiring 0
+    for {set k 0} {$k < [llength $tokens]} {incr k} {
+        set token [lindex $tokens $k]
+        if {$token in {ROUTED NEW}} {
+            set wiring 1
+            lappend ops [list PATH [lindex $tokens [incr k]]]
+        } elseif {!$wiring} {
+            continue
+        } elseif {$token eq "+"} {
+            set wiring 0
+        } elseif {$token eq "RECT"} {
+            lappend ops [list RECT {*}[lrange $tokens [expr {$k + 2}] [expr {$k + 5}]]]
+            incr k 6
+        } elseif {$token eq "("} {
+            set values {}
+            while {[set value [lindex $tokens [incr k]]] ne ")"} {
+                lappend values $value
+            }
+            if {[lindex $values 0] ne "*"} {
+                set x [lindex $values 0]
+            }
+            if {[lindex $values 1] ne "*"} {
+                set y [lindex $values 1]
+            }
+            lappend ops [list POINT $x $y {*}[lrange $values 2 end]]
+        } elseif {[$tech findVia $token] ne "NULL"} {
+            lappend ops [list TECH_VIA $token]
+        } else {
+            error "eco_route: wiring word $token of $name is not carried over"
+        }
+    }
+    puts $out [list lappend routes $name $ops]
+}
+close $out
