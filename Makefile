@@ -24,7 +24,9 @@ SPARES_INPUTS := $(BUILD)/4_scan.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.
 GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl flow/lib/decap.tcl
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
 REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl flow/lib/decap.tcl
-FINAL_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) flow/lib/final.tcl
+ECO_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/extract.tcl \
+	flow/lib/extract_db.tcl flow/lib/route_eco.tcl
+FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(SETUP) flow/lib/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/fill.py
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
@@ -46,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place gpl ci-flow cts scan-hold spares grt route route-repair final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
+.PHONY: synth floorplan place gpl ci-flow cts scan-hold spares grt route route-repair route-eco final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
 
 synth:
 	@test -n "$(RTL)" || { echo "design.json names no RTL files"; exit 1; }
@@ -87,7 +89,11 @@ route-repair: route
 	$(call stage,$(BUILD)/5_2_repair.odb,$(REPAIR_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route_repair.tcl)
 	@grep "^route_repair:\|^routed:" $(BUILD)/5_2_repair.log
 
-final: route-repair
+# sizing of the last setup misses on the routed database, and routing of their nets alone
+route-eco: route-repair
+	$(call stage,$(BUILD)/5_3_eco.odb,$(ECO_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route_eco.tcl)
+
+final: route-eco
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,$(GDS_INPUTS),sh flow/lib/stream.sh)
 

@@ -1,0 +1,103 @@
+source flow/soroti/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+source flow/lib/extract.tcl
+set_thread_count $threads
+
+load_corners {slow fast}
+read_db $build/5_2_repair.odb
+read_built_constraints
+source flow/lib/rc.tcl
+source flow/soroti/repair.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_dont_use $dont_use
+
+# the routed database is extracted in a session of its own, so that its wires keep their patches here
+set ::env(EXTRACT_DB) $build/5_2_repair.odb
+set ::env(EXTRACT_SPEF) $build/5_3_eco_in.spef
+exec openroad -no_init -threads $threads -exit flow/lib/extract_db.tcl >@ stdout 2>@ stderr
+read_extracted $build/5_3_eco_in.spef
+report_stage eco_in
+
+# cells and net pins as routed
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# The last setup misses after route repair are a few tens of ps on long cache paths, so cells on
+# them are sized and their pins swapped, with no new buffer, and only their nets are routed again.
+set eco_setup_margin 0.03
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
+
+# only resized and new cells may move while they are legalized
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set legal [expr {![catch detailed_placement]}]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+    detailed_placement
+}
+
+# nets of changed or moved cells, and nets whose pins changed
+set touched [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+        dict set touched $name $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route_eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_route_eco.rpt
+detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/route_eco_antennas.txt]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/route_eco_antennas.txt
+global_connect
+check_placement -verbose
+
+# written ahead of the closing extraction, which strips the router's patches
+write_db $build/5_3_eco.odb
+extract_signoff $build/5_3_eco.spef
+read_extracted $build/5_3_eco.spef
+report_stage route_eco
