@@ -147,6 +147,7 @@ for {set s 0} {$s < 4} {incr s} {
     set flop [take_spare dfrbpq_1 $middle]
     lappend used $flop
     attach $flop D $any
+    set reset [nearest_reset $reset [center_of $flop]]
     attach $flop RESET_B $reset
     if {[[$flop findITerm CLK] getNet] eq "NULL"} {
         error "eco: spare flip-flop [$flop getName] has no clock"

@@ -88,6 +88,30 @@ proc support {net {limit 32}} {
     return [lsort -unique $registers]
 }
 
+# The reset pin of the released flip-flop nearest a point among those whose reset comes from the
+# same source, through buffers, as a given net. Taking the nearest branch keeps the spare's new
+# reset wire short, where a far one gave the spare's own gate an antenna ratio over the limit.
+proc nearest_reset {net point} {
+    set source [source_net $net]
+    set nearest Inf
+    set best $net
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] || ![is_sequential $inst]} {
+            continue
+        }
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [set candidate [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        set length [distance [center_of $inst] $point]
+        if {$length < $nearest && [source_net $candidate] eq $source} {
+            set nearest $length
+            set best $candidate
+        }
+    }
+    return $best
+}
+
 proc center_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -121,25 +145,114 @@ proc spare_pool {} {
     }
 }
 
-# the free spare of a kind nearest a point, taken out of the pool
-proc take_spare {kind point} {
-    set best -1
-    set nearest Inf
-    set index 0
-    foreach inst $::spares($kind) {
-        set length [distance [center_of $inst] $point]
-        if {$length < $nearest} {
-            set nearest $length
-            set best $index
-        }
-        incr index
+# Instances by bins of 10 um, for the neighbourhood of a spare
+proc instance_bins {} {
+    set bin [dbu 10.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [center_of $inst] x y
+        lappend ::instance_bin([expr {$x / $bin}],[expr {$y / $bin}]) $inst
     }
-    if {$best < 0} {
+}
+
+# A spare whose open output the release's Metal2 already crosses is crowded. The release kept no
+# access point for a pin without a net, so the router reaches that pin unplanned and left shorts
+# there against wires that the change may not move (route-7). Wires of the nets of nearby cells
+# are searched, other than the spare's own tie nets, which are routed again with the change.
+proc crowded {spare} {
+    if {![info exists ::instance_bin]} {
+        instance_bins
+    }
+    set tech [ord::get_db_tech]
+    set metal2 [$tech findLayer Metal2]
+    set halo [dbu 0.4]
+    set pins {}
+    foreach iterm [$spare getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [llength [$iterm getPrefAccessPoints]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend pins [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set own {}
+    foreach iterm [$spare getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend own [$iterm getNet]
+        }
+    }
+    set bin [dbu 10.0]
+    lassign [center_of $spare] x y
+    set nets {}
+    for {set i [expr {$x / $bin - 1}]} {$i <= $x / $bin + 1} {incr i} {
+        for {set j [expr {$y / $bin - 1}]} {$j <= $y / $bin + 1} {incr j} {
+            if {![info exists ::instance_bin($i,$j)]} {
+                continue
+            }
+            foreach inst $::instance_bin($i,$j) {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $own} {
+                        dict set nets $net 1
+                    }
+                }
+            }
+        }
+    }
+    set path [odb::new_dbWirePath]
+    set item [odb::new_dbWirePathShape]
+    set walker [odb::new_dbWirePathItr]
+    foreach net [dict keys $nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $walker begin $wire
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $item]} {
+                set shape [odb::dbWirePathShape_shape_get $item]
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    if {[$via getBottomLayer] ne $metal2 && [$via getTopLayer] ne $metal2} {
+                        continue
+                    }
+                } elseif {[$shape getTechLayer] ne $metal2} {
+                    continue
+                }
+                foreach pin $pins {
+                    lassign $pin x1 y1 x2 y2
+                    if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# The free spare of a kind nearest a point, taken out of the pool. A crowded spare is passed over
+# while another of the kind lies within 150 um more; the nearest is the fallback.
+proc take_spare {kind point} {
+    if {![llength $::spares($kind)]} {
         error "eco: no free spare $kind"
     }
-    set inst [lindex $::spares($kind) $best]
-    set ::spares($kind) [lreplace $::spares($kind) $best $best]
-    return $inst
+    set order [lsort -integer -index 1 [lmap inst $::spares($kind) {list $inst [distance [center_of $inst] $point]}]]
+    set choice [lindex $order 0 0]
+    set reach [expr {[lindex $order 0 1] + [dbu 150.0]}]
+    foreach candidate $order {
+        lassign $candidate inst length
+        if {$length > $reach} {
+            break
+        }
+        if {![crowded $inst]} {
+            set choice $inst
+            break
+        }
+        puts "eco: spare [$inst getName] passed over, the release's Metal2 crosses its output"
+    }
+    set index [lsearch -exact $::spares($kind) $choice]
+    set ::spares($kind) [lreplace $::spares($kind) $index $index]
+    return $choice
 }
 
 proc output_mterm {inst} {

@@ -143,23 +143,23 @@ puts "eco_route: [array size marked] bins of 10 um, $kept cells and $held other 
 # taken from the database, because writing it back for a block with cells removed crashes the
 # router (dbITerm::setAccessPoint).
 detailed_route -no_pin_access -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 16 -verbose 1
-
-# antennas are mended by metal jumpers alone, since a diode is a new cell
-for {set round 0} {$round < 3 && [check_antennas -report_file $eco/reports/eco_antennas.txt]} {incr round} {
-    repair_antennas sg13g2_antennanp -jumper_only -iterations 1
-    detailed_route -no_pin_access -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 16 -verbose 1
-}
 set antennas [check_antennas -report_file $eco/reports/eco_antennas.txt]
+
 # A marker on a touched net is the change's own. The spare cells of that net beside it are left
-# out of the next attempt (avoid.txt), since their pins lie too close to the release's wires.
+# out of the next attempt (avoid.txt), since their pins lie too close to the release's wires. The
+# report can list one marker several times, so markers are counted once by kind, nets and box.
 set file [open $eco/reports/eco_drc.rpt]
 set report [read $file]
 close $file
-set violations 0
+set markers [dict create]
+foreach {- kind sources x1 y1 x2 y2 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+    dict set markers [list $kind [lsort $sources] $x1 $y1 $x2 $y2 $layer] 1
+}
+set violations [dict size $markers]
 set own 0
 set avoid {}
-foreach {- kind sources x1 y1 x2 y2} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-    incr violations
+foreach marker [dict keys $markers] {
+    lassign $marker kind sources x1 y1 x2 y2 layer
     set mine 0
     foreach source $sources {
         if {![regexp {^net:(.*)$} $source -> name] || [lsearch -exact $names $name] < 0} {
@@ -175,7 +175,10 @@ foreach {- kind sources x1 y1 x2 y2} [regexp -all -inline {violation type: ([^\n
             }
         }
     }
-    incr own $mine
+    if {$mine} {
+        incr own
+        puts "eco_route: marker $kind on $layer at ($x1, $y1) - ($x2, $y2) between [join $sources {, }]"
+    }
 }
 set avoid [lsort -unique $avoid]
 puts "eco_route: $violations routing violations, $own on touched nets, $antennas nets over the antenna ratio"
