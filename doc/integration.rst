@@ -306,7 +306,9 @@ on a database with planted faults, and fails unless each fault is reported.
 Open items
 ----------
 
-The figures below are taken from the closing run of the released database.
+The chip is not signed off. The figures below come from route-7 with its route ECO stage (build
+folder pass7e, made by ``make final`` at the commit named in the README) and the sign-off runs of
+it, and they name those runs.
 
 .. list-table::
    :header-rows: 1
@@ -315,26 +317,30 @@ The figures below are taken from the closing run of the released database.
      - Figure
      - Run
    * - Database of the views and of the pinout and chain tables
-     -
-     -
+     - route-7 with its route ECO stage
+     - route-7
    * - Sign-off verdict
-     -
-     -
+     - none: no single run read the final layout with every check
+     - signoff-8s, signoff-8p, signoff-9p, signoff-9r
    * - Setup and hold slack in func, scan and bist at the slow and fast corners
-     -
-     -
+     - setup +0.031 ns (func and bist, slow), hold +0.029 ns (scan, fast)
+     - signoff-9p
    * - DRC, LVS and antenna on the final GDS
-     -
-     -
+     - antenna passes on the final GDS; LVS passes on route-7 before its route ECO stage; DRC as
+       recorded in signoff-8
+     - signoff-9p, signoff-8p
    * - Static IR drop of VDD and VSS at the peak workload's power
-     -
-     -
+     - as recorded in signoff-8 (route-7); 1.38% on route-5
+     - signoff-8p, signoff-6
    * - Beam detect to the first pixel clock edge at the pads
-     -
-     -
+     - 6.80 cycles beyond the programmed delay (station M, slow corner), at most 7
+     - route-7 (check-bd-latency)
    * - Decap in every 200 um window
-     -
-     -
+     - every window at 8% or more, the least 8.7%
+     - route-7 (check-layout)
    * - Memory BIST on the final netlist
-     -
-     -
+     - passes (sim-bist)
+     - route-7
+   * - Underrun flag (metal-only change)
+     - not routed clean on this database: 1 spacing marker and 2 nets over the antenna ratio
+     - route-7

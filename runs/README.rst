@@ -370,12 +370,22 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - `signoff-6 <signoff-6.rst>`_
    * - route-7
-     - make's chain at the commit that holds decap in place while repair's cells are legalized,
-       through global routing (a first session from route-6's spares database read −0.172 / −1.504)
-     - −0.225 (global routes)
-     - −4.267 (global routes)
-     - +0.079 (fast), +0.261 (slow) on global routes
+     - make's chain with decap held through repair at global routing and three antenna rounds in
+       route repair, to the GDS
+     - −0.051 (extracted, after route repair); −0.073 before it; −0.225 on global routes
+     - −0.053 (extracted)
+     - +0.055 (fast), +0.184 (slow), extracted
      - 0
-     - not run; every 200 um window at 8.5% decap or more
-     - 61%
-     - `route-6 <route-6.rst>`_
+     - router 0; 0 antenna nets; 0 decap windows under 8% (least 8.7%)
+     - 3.09 mm², 61.7%
+     - `route-7 <route-7.rst>`_
+   * - signoff-8s
+     - sign-off of the sources (``--only lock,design,bench,coverage,mutants``) at the commit with
+       the new directed cases
+     -
+     -
+     -
+     -
+     - bench 13 of 13, coverage 100% lines and branches, mutants 96.7% and 90%
+     -
+     - `route-7 <route-7.rst>`_
