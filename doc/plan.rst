@@ -882,14 +882,21 @@ margins, and buffers any net longer than 400 um. Without the factors, route-4 me
 
 After detailed routing, a route repair stage extracts the layout as sign-off does, repairs setup
 and hold on those parasitics, legalizes only the new and resized cells, and routes the whole chip
-again on the kept global routes. The router does not take back the wires that it reads from a
-database, so rerouting only the changed nets ended its first pass with 1.4 million violations
-(route-3). On route-4's database the stage read sign-off's figure of -0.746 ns at the same
+again on the kept global routes. Rerouting only the changed nets in a new session ended its
+first pass with 1.4 million violations on route-3, whose session had extracted the layout before
+routing and so had stripped every wire's patches. On route-4's database the stage read sign-off's figure of -0.746 ns at the same
 endpoint. Its repair and the new routes took setup to -0.183 ns on its own extraction, with no
 router or antenna violation (repair-2). The stage is part of the chain to the GDS. On route-6 it
 found 19 setup endpoints on the extracted layout, and sign-off then read +0.002 ns (signoff-7p).
 The stage writes its database before its closing extraction, because OpenRCX's extraction leaves
 every net's wire without the router's patches (route-6: 28,213 Min_Area markers at sign-off).
+
+Each round of route repair moves the worst path by tens of ps (route-7: −0.073 to −0.051 ns), so
+the last misses are taken by a route ECO stage. It extracts the repaired database in a session of
+its own, reads those parasitics in a second session on the unextracted database, sizes cells and
+swaps pins to a setup margin of 0.03 ns without new buffers, legalizes the changed cells only and
+routes only their nets, and keeps every other wire. On route-7 it sized 2 cells, routed 10 nets
+with 0 violations and met setup by 0.031 ns at sign-off (signoff-9p).
 
 Each memory data output, address input and BIST address and data input has a buffer of its own
 just outside the memory's 40 um halo, inserted after global placement. Without them the nets ran
