@@ -389,3 +389,42 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - bench 13 of 13, coverage 100% lines and branches, mutants 96.7% and 90%
      -
      - `route-7 <route-7.rst>`_
+   * - exp8
+     - placement trials on route-7's floorplan: a fence per station's cache beside its banks, and a
+       buffer per station on distant memory pin nets
+     - −0.217 (buffers, placed); fences −2.951 after one repair round, not converging
+     - −0.714 (buffers, placed)
+     - +0.023 (buffers, after the tree)
+     - 0 (buffers, global routes)
+     - not run; neither adopted
+     -
+     - `route-7 <route-7.rst>`_
+   * - route-7 route ECO
+     - route-7's databases with the route ECO stage, then the finishing stage and the GDS
+       (build/pass7e)
+     - +0.031 (extracted)
+     - 0
+     - +0.054 (fast), +0.179 (slow), extracted
+     - 0
+     - router 0 on the 10 rerouted nets; 0 antenna nets
+     - 3.09 mm², 61.7%
+     - `route-7 <route-7.rst>`_
+   * - signoff-9p
+     - timing, layout, equivalence and rtl checks of the final layout (``--only``)
+     - +0.031 in func and bist; scan +2.126
+     - 0
+     - +0.054 (fast, func and bist), +0.029 (fast, scan)
+     - 0
+     - slack, electrical, antenna, rtl, equiv, clocks pass; routing rules stopped for want of
+       memory
+     - 2.99 mm die
+     - `signoff-8 <signoff-8.rst>`_
+   * - signoff-9r
+     - the routing check of the final layout alone (``--only routing``)
+     -
+     -
+     -
+     - 0
+     - no routing rule marker; top_layer fails on the bond pads' pins (tool row)
+     -
+     - `signoff-8 <signoff-8.rst>`_

@@ -28,8 +28,9 @@ three hours and the layout changed while it ran:
        whose bench figures a partial run does not measure
    * - signoff-9r
      - a0d115a, build/pass7e
-     - routing (``-j 1``)
-     - see below
+     - routing (``-j 1``, 26 min)
+     - no routing rule marker (the pending row for them fails, since nothing fails under it);
+       top_layer fails on the bond pads' pins as before (tool row)
 
 signoff-9p on the final layout:
 
@@ -75,7 +76,9 @@ setup. The rtl check passed on this layout as it did on route-5's own netlists i
 
 The routing rule check of signoff-9p ran its tiles beside signoff-8p's DRC decks, and the kernel
 stopped one tile (exit −9) when memory ran out; the project had raised that run's out-of-memory
-priority so that the longer run would survive. signoff-9r ran the routing check again alone.
+priority so that the longer run would survive. signoff-9r ran the routing check again alone and
+found no marker, against 28,213 Min_Area and 22 spacing markers on route-6 (signoff-7p): route
+repair and the route ECO stage now write their databases before extraction strips the patches.
 
 Own checks on the final layout (build/pass7e): the layout check passes every item (decap 12.02%,
 least window 8.7%, spares 2.63% within 117.2 um, keep-out, signal layers, die 2,992 um at 61.7%);
