@@ -342,5 +342,5 @@ it, and they name those runs.
      - passes (sim-bist)
      - route-7
    * - Underrun flag (metal-only change)
-     - not routed clean on this database: 1 spacing marker and 2 nets over the antenna ratio
+     - not routed clean on this database: 1 Metal2 spacing marker after three attempts
      - route-7

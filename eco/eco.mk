@@ -23,7 +23,8 @@ eco-design: eco-synth
 	$(PYTHON) eco/design.py design.json $(ECO)/src $(ECO)/design.json
 
 # spares rewired on the released routed database, and only the touched nets routed again; an
-# attempt whose routes leave a marker on the change is made again without the spares beside it
+# attempt whose routes leave a marker on the change, or a changed net over the antenna ratio, is
+# made again without the spares concerned
 eco: $(BUILD)/6_final.odb
 	@mkdir -p $(ECO)
 	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3; do env ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')

@@ -157,7 +157,7 @@ proc instance_bins {} {
 # A spare whose open output the release's Metal2 already crosses is crowded. The release kept no
 # access point for a pin without a net, so the router reaches that pin unplanned and left shorts
 # there against wires that the change may not move (route-7). Wires of the nets of nearby cells
-# are searched, other than the spare's own tie nets, which are routed again with the change.
+# are searched, other than the spare's own tie nets, which the change trims or routes again.
 proc crowded {spare} {
     if {![info exists ::instance_bin]} {
         instance_bins
@@ -231,14 +231,15 @@ proc crowded {spare} {
 }
 
 # The free spare of a kind nearest a point, taken out of the pool. A crowded spare is passed over
-# while another of the kind lies within 150 um more; the nearest is the fallback.
+# while another of the kind lies within 40 um more, and the nearest is the fallback. A longer
+# reach stretches the wires to the gate past the antenna limit.
 proc take_spare {kind point} {
     if {![llength $::spares($kind)]} {
         error "eco: no free spare $kind"
     }
     set order [lsort -integer -index 1 [lmap inst $::spares($kind) {list $inst [distance [center_of $inst] $point]}]]
     set choice [lindex $order 0 0]
-    set reach [expr {[lindex $order 0 1] + [dbu 150.0]}]
+    set reach [expr {[lindex $order 0 1] + [dbu 40.0]}]
     foreach candidate $order {
         lassign $candidate inst length
         if {$length > $reach} {
@@ -250,9 +251,40 @@ proc take_spare {kind point} {
         }
         puts "eco: spare [$inst getName] passed over, the release's Metal2 crosses its output"
     }
+    if {$choice eq [lindex $order 0 0] && [crowded $choice]} {
+        puts "eco: spare [$choice getName] taken although crowded, no other $kind within reach"
+    }
     set index [lsearch -exact $::spares($kind) $choice]
     set ::spares($kind) [lreplace $::spares($kind) $index $index]
     return $choice
+}
+
+# The free buffer within reach of a point that gets nearest a target, passing over crowded ones.
+# Without one the buffer nearest the point of the line at the reach is taken.
+proc take_repeater {from to reach} {
+    set left [distance $from $to]
+    set order {}
+    foreach inst $::spares(buf_1) {
+        set center [center_of $inst]
+        if {[distance $from $center] <= $reach && [distance $center $to] < $left} {
+            lappend order [list $inst [distance $center $to]]
+        }
+    }
+    foreach candidate [lsort -integer -index 1 $order] {
+        set inst [lindex $candidate 0]
+        if {[crowded $inst]} {
+            puts "eco: spare [$inst getName] passed over, the release's Metal2 crosses its output"
+            continue
+        }
+        set index [lsearch -exact $::spares(buf_1) $inst]
+        set ::spares(buf_1) [lreplace $::spares(buf_1) $index $index]
+        return $inst
+    }
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set point [list [expr {$x0 + ($x1 - $x0) * $reach / $left}] [expr {$y0 + ($y1 - $y0) * $reach / $left}]]
+    puts "eco: no free buffer within reach of ([join [lmap v $from {format %.1f [um $v]}] {, }]), the nearest to the line is taken"
+    return [take_spare buf_1 $point]
 }
 
 proc output_mterm {inst} {

@@ -180,13 +180,39 @@ foreach marker [dict keys $markers] {
         puts "eco_route: marker $kind on $layer at ($x1, $y1) - ($x2, $y2) between [join $sources {, }]"
     }
 }
+
+# A touched net over the antenna ratio fails the attempt as well. The spares at both ends of its
+# hop are left out of the next attempt, so that spares nearer the hop's ideal points are taken.
+set file [open $eco/reports/eco_antennas.txt]
+set report [read $file]
+close $file
+set over 0
+foreach entry [lrange [split [string map {"\nNet: " "\x01"} "\n$report"] \x01] 1 end] {
+    regexp {^(\S+)} $entry -> name
+    if {![string match *VIOLATED* $entry] || [lsearch -exact $names $name] < 0} {
+        continue
+    }
+    incr over
+    set spares {}
+    if {![string match spare_*_tie* $name]} {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[string match spare_* [[$iterm getInst] getName]]} {
+                lappend spares [[$iterm getInst] getName]
+            }
+        }
+    }
+    lappend avoid {*}$spares
+    set pins [lmap {- pin} [regexp -all -inline {Pin: +(\S+)} $entry] {set pin}]
+    puts "eco_route: antenna ratio over the limit on $name at [join $pins {, }], spares [join [lsort -unique $spares] {, }]"
+}
+
 set avoid [lsort -unique $avoid]
-puts "eco_route: $violations routing violations, $own on touched nets, $antennas nets over the antenna ratio"
-if {$own} {
+puts "eco_route: $violations routing violations, $own on touched nets, $antennas nets over the antenna ratio, $over of them touched"
+if {$own || $over} {
     set file [open $eco/avoid.txt a]
     puts $file [join $avoid \n]
     close $file
-    error "eco_route: $own violations on touched nets; spares left out of the next attempt: $avoid"
+    error "eco_route: $own violations and $over antenna nets on touched nets; spares left out of the next attempt: $avoid"
 }
 
 # The routes go out through this block's DEF, whose wiring statements follow the wire encoder:
