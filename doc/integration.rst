@@ -330,8 +330,8 @@ it, and they name those runs.
        recorded in signoff-8
      - signoff-9p, signoff-8p
    * - Static IR drop of VDD and VSS at the peak workload's power
-     - as recorded in signoff-8 (route-7); 1.38% on route-5
-     - signoff-8p, signoff-6
+     - VDD 1.38%, VSS 1.20% against 1.6% (route-7 before its route ECO stage)
+     - signoff-8p
    * - Beam detect to the first pixel clock edge at the pads
      - 6.80 cycles beyond the programmed delay (station M, slow corner), at most 7
      - route-7 (check-bd-latency)

@@ -428,3 +428,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - no routing rule marker; top_layer fails on the bond pads' pins (tool row)
      -
      - `signoff-8 <signoff-8.rst>`_
+   * - signoff-8p
+     - every check but bench, coverage and mutants, on route-7 before its route ECO stage
+     - −0.051 (func and bist, 2 endpoints)
+     - −0.053
+     - +0.055 (fast)
+     - 0
+     - LVS 22 of 22, gatesim 16 of 16, IR 1.38% and 1.20%, antenna pass, no routing marker
+     - 2.99 mm die
+     - `signoff-8 <signoff-8.rst>`_

@@ -20,7 +20,9 @@ three hours and the layout changed while it ran:
    * - signoff-8p
      - 69cb1be, route-7 (build/pass7, before the route ECO stage)
      - every check but bench, coverage and mutants (``-j 4``)
-     - see below
+     - LVS 22 of 22, gatesim 16 of 16, IR, power, grid, crossings, electrical, rtl, equiv and
+       antenna pass; slack fails by 0.051 ns at 2 endpoints, the figure of route repair's own
+       extraction; no routing rule marker
    * - signoff-9p
      - a0d115a, route-7 with its route ECO stage (build/pass7e)
      - every timing, layout, equivalence and rtl check (``-j 3``, 24 min)
@@ -87,3 +89,18 @@ corners, 6.80 cycles at the pads for station M at the slow corner (6 at the port
 signoff-8s, given as BENCH_CYCLES because the partial runs write no report that the check
 reads); and the clock report, on signoff-9p's parasitics, gives CLK flip-flops 3.046 to 4.053 ns
 at the slow corner (1.007 ns spread) and 1.248 to 1.652 ns at the fast corner.
+
+signoff-8p on route-7 before the route ECO stage read the same setup miss as route repair's own
+extraction, to the ps, which is what the route ECO stage was then built on:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.050613 ns (at least 0), u_core.u_station_k.u_front.phase$_DFF_PN0_/Q to u_core.u_station_k.u_front.u_cache.tag_pair[10]$_DFFE_PN0P_/D; 2 of 38928 endpoints miss, by 0.05303 ns in all
+   PASS  lvs          22 of 22 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   Percentage drop  : 1.38 % (VDD), 1.20 % (VSS), at the workload's power, against 1.6 %
+
+The route ECO stage changed 2 cells' sizes and 10 nets' wires, so LVS, gate-level simulation, IR
+and DRC of route-7 stand for the final layout only as far as those changes leave them; none of the
+four was run on the final layout itself.
