@@ -326,8 +326,8 @@ it, and they name those runs.
      - setup +0.031 ns (func and bist, slow), hold +0.029 ns (scan, fast)
      - signoff-9p
    * - DRC, LVS and antenna on the final GDS
-     - antenna passes on the final GDS; LVS passes on route-7 before its route ECO stage; DRC as
-       recorded in signoff-8
+     - antenna passes on the final GDS; DRC (0 markers) and LVS pass on route-7 before its route
+       ECO stage
      - signoff-9p, signoff-8p
    * - Static IR drop of VDD and VSS at the peak workload's power
      - VDD 1.38%, VSS 1.20% against 1.6% (route-7 before its route ECO stage)

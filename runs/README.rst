@@ -434,6 +434,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - −0.053
      - +0.055 (fast)
      - 0
-     - LVS 22 of 22, gatesim 16 of 16, IR 1.38% and 1.20%, antenna pass, no routing marker
+     - DRC 0, LVS 22 of 22, gatesim 16 of 16, IR 1.38% and 1.20%, antenna pass, no routing
+       marker
      - 2.99 mm die
      - `signoff-8 <signoff-8.rst>`_

@@ -20,9 +20,9 @@ three hours and the layout changed while it ran:
    * - signoff-8p
      - 69cb1be, route-7 (build/pass7, before the route ECO stage)
      - every check but bench, coverage and mutants (``-j 4``)
-     - LVS 22 of 22, gatesim 16 of 16, IR, power, grid, crossings, electrical, rtl, equiv and
-       antenna pass; slack fails by 0.051 ns at 2 endpoints, the figure of route repair's own
-       extraction; no routing rule marker
+     - DRC 0 markers (main and extra rules, density), LVS 22 of 22, gatesim 16 of 16, IR, power,
+       grid, crossings, electrical, rtl, equiv and antenna pass; slack fails by 0.051 ns at 2
+       endpoints, the figure of route repair's own extraction; no routing rule marker (2 h 32 min)
    * - signoff-9p
      - a0d115a, route-7 with its route ECO stage (build/pass7e)
      - every timing, layout, equivalence and rtl check (``-j 3``, 24 min)
@@ -97,6 +97,7 @@ extraction, to the ps, which is what the route ECO stage was then built on:
 
    fail setup/func/slow_1p08V_125C: -0.050613 ns (at least 0), u_core.u_station_k.u_front.phase$_DFF_PN0_/Q to u_core.u_station_k.u_front.u_cache.tag_pair[10]$_DFFE_PN0P_/D; 2 of 38928 endpoints miss, by 0.05303 ns in all
    PASS  lvs          22 of 22 items passed
+   PASS  drc          3 of 3 items passed
    PASS  gatesim      16 of 16 items passed
    PASS  ir           2 of 2 items passed
    Percentage drop  : 1.38 % (VDD), 1.20 % (VSS), at the workload's power, against 1.6 %
@@ -104,3 +105,7 @@ extraction, to the ps, which is what the route ECO stage was then built on:
 The route ECO stage changed 2 cells' sizes and 10 nets' wires, so LVS, gate-level simulation, IR
 and DRC of route-7 stand for the final layout only as far as those changes leave them; none of the
 four was run on the final layout itself.
+
+The record check of signoff-8p stopped with an error, since runs/signoff.csv holds no row for the
+design: the next full run is to be made with ``--record`` and its row committed. The goals check
+of both partial runs stopped on the bench figures, which a run without the bench does not measure.
