@@ -158,19 +158,33 @@ check-layout-faults: spares
 	@echo "the layout check fails on every planted fault"
 
 # the whole sign-off from a clean checkout: every stage, the command, and the own checks with their
-# fault runs; every part runs, and the target fails if any of them did
-OWN_CHECKS := check-floorplan check-layout clock-report check-bd-latency sim-scan sim-reset sim-bist
+# fault runs, then the metal-only change and its own sign-off; every part runs, and the target fails
+# if any of them did. SIGNOFF_FLAGS passes --record (or --release) to the release's run.
+SIGNOFF_FLAGS ?=
+LATE_CHECKS := clock-report check-bd-latency
+OWN_CHECKS := check-floorplan check-layout sim-scan sim-reset sim-bist
 OWN_FAULTS := check-floorplan-faults check-layout-faults check-bd-latency-faults sim-faults pinout-faults
-.PHONY: signoff
-signoff: final
-	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) || status=1; \
+.PHONY: signoff signoff-release
+signoff: signoff-release
+	@$(MAKE) --no-print-directory eco-signoff || { echo "eco-signoff failed"; exit 1; }
+
+# the release: the command runs in the background while the views and the own checks that don't
+# read its reports run beside it; the clock report (its parasitics) and the beam-detect latency
+# (its bench figure) follow it
+signoff-release: final
+	@status=0; mkdir -p build; \
+	{ $(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN).log 2>&1; \
+		echo $$? > build/signoff_$(DESIGN).rc; } & \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \
+		$(MAKE) --no-print-directory $$check DATABASE=$(BUILD)/6_final.odb || { echo "$$check failed"; status=1; }; \
+	done; \
+	wait; tail -5 build/signoff_$(DESIGN).log; \
+	test "$$(cat build/signoff_$(DESIGN).rc 2>/dev/null)" = 0 || { echo "the release's sign-off failed, see build/signoff_$(DESIGN).log"; status=1; }; \
+	for check in $(LATE_CHECKS); do \
 		$(MAKE) --no-print-directory $$check DATABASE=$(BUILD)/6_final.odb CLOCK_SPEF=build/signoff/$(DESIGN)/parasitics \
 			|| { echo "$$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "eco-signoff failed"; status=1; }; \
 	exit $$status
 
 clean:
