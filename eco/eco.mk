@@ -24,10 +24,11 @@ eco-design: eco-synth
 
 # spares rewired on the released routed database, and only the touched nets routed again; an
 # attempt whose routes leave a marker on the change, or a changed net over the antenna ratio, is
-# made again without the spares concerned
+# made again, with the released nets that the marker names routed again too, or else without the
+# spares concerned
 eco: $(BUILD)/6_final.odb
 	@mkdir -p $(ECO)
-	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3; do env ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')
+	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/reroute.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3 4; do env ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')
 	@grep "^eco:" $(ECO)/7_eco.log
 
 # The change's GDS is the released one with the top cell's wiring on Metal1 to Metal5 streamed

@@ -477,7 +477,37 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [expr {[llength $touched] - [llength $rerouted]}] tie nets keep their released wire, [llength $rerouted] nets routed again"
+# released signal nets that met the change's routes in an earlier attempt are routed again beside
+# it; a pin taken off and put back marks the net for the incremental global router
+set kept_ties [expr {[llength $touched] - [llength $rerouted]}]
+set released_again 0
+if {[file exists $eco/reroute.txt]} {
+    set file [open $eco/reroute.txt]
+    set reroute_names [lsort -unique [split [string trim [read $file]] \n]]
+    close $file
+    foreach name $reroute_names {
+        set net [$block findNet $name]
+        if {$name eq "" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $touched} {
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        set inst [$iterm getInst]
+        set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch [lindex $held 0]
+        $net setDoNotTouch [lindex $held 1]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted $net
+        incr released_again
+        puts "eco: released net $name routed again, after it met the change's routes in an earlier attempt"
+    }
+}
+puts "eco: $kept_ties tie nets keep their released wire, [llength $rerouted] nets routed again, $released_again of them released nets beside the change"
 global_route -end_incremental -congestion_report_file $eco/reports/congestion_eco.rpt
 foreach net $rerouted {
     if {![llength [$net getGuides]] && [llength [$net getITerms]] > 1} {

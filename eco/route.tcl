@@ -155,17 +155,39 @@ set markers [dict create]
 foreach {- kind sources x1 y1 x2 y2 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
     dict set markers [list $kind [lsort $sources] $x1 $y1 $x2 $y2 $layer] 1
 }
+# A marker between a touched net and a released signal net that this attempt held as it was is
+# mended by routing that net again as well, with the same spares, in the next attempt
+# (reroute.txt). A marker whose other side is a touched net, a supply, a clock, or a net already
+# routed again moves the change off the spares beside it.
 set violations [dict size $markers]
 set own 0
 set avoid {}
+set reroute {}
 foreach marker [dict keys $markers] {
     lassign $marker kind sources x1 y1 x2 y2 layer
     set mine 0
+    set others {}
+    foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact $names $name] < 0} {
+            set other [$block findNet $name]
+            if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+                lappend others $name
+            } else {
+                lappend others ""
+            }
+        } elseif {![regexp {^net:} $source]} {
+            lappend others ""
+        }
+    }
     foreach source $sources {
         if {![regexp {^net:(.*)$} $source -> name] || [lsearch -exact $names $name] < 0} {
             continue
         }
         set mine 1
+        if {[llength $others] && "" ni $others} {
+            lappend reroute {*}$others
+            continue
+        }
         foreach iterm [[$block findNet $name] getITerms] {
             set box [[$iterm getInst] getBBox]
             if {[string match spare_* [[$iterm getInst] getName]]
@@ -207,12 +229,16 @@ foreach entry [lrange [split [string map {"\nNet: " "\x01"} "\n$report"] \x01] 1
 }
 
 set avoid [lsort -unique $avoid]
+set reroute [lsort -unique $reroute]
 puts "eco_route: $violations routing violations, $own on touched nets, $antennas nets over the antenna ratio, $over of them touched"
 if {$own || $over} {
     set file [open $eco/avoid.txt a]
     puts $file [join $avoid \n]
     close $file
-    error "eco_route: $own violations and $over antenna nets on touched nets; spares left out of the next attempt: $avoid"
+    set file [open $eco/reroute.txt a]
+    puts $file [join $reroute \n]
+    close $file
+    error "eco_route: $own violations and $over antenna nets on touched nets; spares left out of the next attempt: $avoid; released nets routed again in it: $reroute"
 }
 
 # The routes go out through this block's DEF, whose wiring statements follow the wire encoder:
