@@ -82,12 +82,14 @@ eco-report: eco
 eco-gatesim: eco
 	OUT=$(ECO)/gatesim sh eco/run_flag_tests.sh $(ECO)/7_eco.v
 
-# the change's sign-off: the command on its own configuration, then the XOR, its fault run and
-# the slack of the changed paths; every part runs, and the target fails if any of them did
+# the change's sign-off: the command on its own configuration, then the XOR, its fault run,
+# the slack of the changed paths and the flag tests on its netlist; every part runs, and the
+# target fails if any of them did.
+# SIGNOFF_FLAGS passes --record (or --release) to its run, as to the release's
 eco-signoff: eco-design eco-gds
 	@status=0; \
-	$(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) || status=1; \
-	for check in eco-xor eco-xor-fault eco-report; do \
+	$(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	for check in eco-xor eco-xor-fault eco-report eco-gatesim; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
