@@ -276,3 +276,93 @@ disabled and enabled again while its first requests wait at REQ_READY. A disable
 miss queue, so the requests must still leave and their fills be accepted, and STATE must show the
 page start waiting until the last of them is in. Both cases run from the sign-off configuration's
 extra bench.
+
+Engineering change review
+-------------------------
+
+The underrun flag change (Soroti-RCU interface specification, Underrun flag) was worked through
+before its scripts were written, as concrete cases on the released netlist and its spare groups.
+Each row is a way the change could have failed, the rule that the specification or the ECO stage
+adopts against it, and the test or run that shows it. The runs are recorded in runs/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The station events are active low in the released netlist (the increment logic gives
+       not ``miss[b]`` for four of the eight FIFOs). A spare flip-flop resets to 0, so a flop that
+       held the inverted event would set the flag in the first cycle after every reset.
+     - high
+     - The event is held in its true polarity: the spares rebuild ``miss[0] | miss[1]`` before the
+       flip-flop (eco/README.rst, Gates to build).
+     - The flag run (``+test=flag``): a register read in the first cycle after each reset ends
+       finds bit 0 clear, on the patched RTL and on the change's netlist (``make eco-gatesim``).
+   * - E-2
+     - A clearing write and a new underrun meet in one cycle. With the clear taking priority the
+       underrun would be lost while its counter counts it.
+     - high
+     - The set takes priority when t + d = w, and IRQ stays high (interface specification,
+       Underrun flag).
+     - The flag run's order check, with clearing writes at random phases against a starved
+       station; it fails on eco/fault_clear_wins.patch.
+   * - E-3
+     - An event taken from a change of the counter stops at 65535, so a saturated FIFO would no
+       longer set the flag.
+     - medium
+     - The event is the FIFO's miss, which still occurs once the counter holds.
+     - eco/underrun_saturation_tb.sv, through the saturation of both counters; it fails on
+       eco/fault_saturated_event.patch.
+   * - E-4
+     - The spare groups tie every input low, RESET_B included, so a spare flip-flop used as it was
+       left would stay in reset and the flag would never set.
+     - high
+     - Each new flip-flop takes the reset net of the nearest released flip-flop of the same
+       station in the CLK domain.
+     - The flag run on the change's netlist (every station sets the flag), and the crossings
+       check of the change's sign-off.
+   * - E-5
+     - The events cross up to 1.2 mm of the die to the status register. Driven by a spare
+       flip-flop alone, the slow corner's wire delay and slew would eat the cycle.
+     - medium
+     - The event is registered at its station and repeated by spare buffers no more than 170 um
+       apart.
+     - ``make eco-report`` (slack of every changed path at the slow and fast corners) and the
+       timing check of the change's sign-off, at the same uncertainty and OCV.
+   * - E-6
+     - Beam 0 of a station never underruns alone at the ports, so an event wired to a wrong beam 0
+       net would pass the bench.
+     - medium
+     - Open as a bench weakness. Equivalence of the change's netlist with the synthesized patched
+       RTL must cover the four beam 0 events.
+     - The equiv check of the change's sign-off (files.synth is the patched RTL's netlist).
+   * - E-7
+     - A spare whose output pin lies under a released Metal2 wire can only be reached through
+       that wire, and the router shorts to it.
+     - medium
+     - Such spares are passed over where seen, and a marker between the change and a released
+       signal net routes that net again with the same spares in the next attempt.
+     - The ECO stage's own routing report (no marker on the change), and DRC and LVS of the
+       change's whole GDS in its sign-off.
+   * - E-8
+     - An antenna repair by diode, or fill redone over the whole die, would change the layers
+       below Metal1 and need new base masks.
+     - high
+     - Antenna misses fail the attempt and move the change off the spares concerned (metal
+       only); only the metal fill around the changed wires is redone, and Activ and GatPoly fill stay
+       as released.
+     - ``make eco-xor`` (every layer below Metal1 that the kit's layer table names equals the
+       released GDS) and ``make eco-xor-fault`` (it fails on one planted Activ shape).
+   * - E-9
+     - The new flip-flops are not on a scan chain, so the chains keep their released lengths and
+       scan cannot test the added logic.
+     - low
+     - Accepted: chains, pins and pin order stay as released ([frozen] keeps them). The added
+       logic is tested only functionally, by the flag run.
+     - The frozen check of the change's sign-off. ``make sim-scan`` was not run on the change's
+       netlist.
