@@ -33,24 +33,10 @@ eco: $(BUILD)/6_final.odb
 
 # The change's GDS is the released one with the top cell's wiring on Metal1 to Metal5 streamed
 # from the change's DEF, the released seal ring, and metal fill redone around the changed wires.
+# It is streamed again only when its inputs' content changes, as a stage of the flow is.
 eco-gds: eco
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-		--output $(ECO)/klayout.lyt --reference-dir $(ECO) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-		--lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=soroti_chip -rd in_def=$(ECO)/7_eco.def -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= \
-		-rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_io.gds \
-			$(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
-			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds \
-			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
-		-rd seal_file=$(BUILD)/sealring.gds -rd out_file=$(ECO)/7_merged.gds -r $(FLOW_HOME)/util/def2stream.py \
-		> $(ECO)/7_eco_gds.log 2>&1 || { tail -20 $(ECO)/7_eco_gds.log; exit 1; }
-	klayout -zz -r eco/fill.py -rd released_gds=$(BUILD)/6_final.gds -rd released_merged=$(BUILD)/6_merged.gds \
-		-rd eco_merged=$(ECO)/7_merged.gds -rd out_gds=$(ECO)/7_eco.gds >> $(ECO)/7_eco_gds.log 2>&1 \
-		|| { tail -20 $(ECO)/7_eco_gds.log; exit 1; }
+	$(call stage,$(ECO)/7_eco.gds,$(ECO)/7_eco.def $(BUILD)/6_final.gds $(BUILD)/6_merged.gds $(BUILD)/sealring.gds \
+		eco/stream.sh eco/fill.py,env ECO=$(ECO) BUILD=$(BUILD) PYTHON_EXE=$(PYTHON_EXE) sh eco/stream.sh)
 	@grep "^eco fill:" $(ECO)/7_eco_gds.log
 
 # every layer below Metal1 that the kit's layer table names equals the released GDS
