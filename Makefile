@@ -195,9 +195,11 @@ unit:
 	sh tests/unit/run_front_units.sh
 	sh tests/unit/run_back_units.sh
 
-# sign-off of the sources: lock, design, bench and mutants
+# sign-off of the sources: lock, design, bench and mutants, with BENCH_THREADS cores; its mutant
+# models take most of CI's time, since the flow through global placement ends in about 12 minutes
+BENCH_THREADS ?= $(NUM_THREADS)
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(BENCH_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # the test command: sources and unit tests beside the flow through global placement, its early
 # sign-off and the floorplan check
