@@ -364,5 +364,6 @@ adopts against it, and the test or run that shows it. The runs are recorded in r
      - low
      - Accepted: chains, pins and pin order stay as released ([frozen] keeps them). The added
        logic is tested only functionally, by the flag run.
-     - The frozen check of the change's sign-off. ``make sim-scan`` was not run on the change's
-       netlist.
+     - The frozen check of the change's sign-off, and ``make eco-scan`` (the scan shift of
+       ``make sim-scan`` on the change's netlist: four chains of 4,696 to 4,697 flip-flops, as
+       stitched, in run eco-1).

@@ -4,7 +4,7 @@ ECO_PATCH := eco/underrun_flag.patch
 ECO_RTL = $(addprefix $(ECO)/src/,$(RTL))
 PYTHON_EXE ?= python3
 
-.PHONY: eco-synth eco-design eco eco-gds eco-xor eco-xor-fault eco-report eco-gatesim eco-signoff
+.PHONY: eco-synth eco-design eco eco-gds eco-xor eco-xor-fault eco-report eco-gatesim eco-scan eco-signoff
 
 # the patched RTL, synthesized as the release was, for equivalence with the change's netlist
 eco-synth:
@@ -68,14 +68,18 @@ eco-report: eco
 eco-gatesim: eco
 	OUT=$(ECO)/gatesim sh eco/run_flag_tests.sh $(ECO)/7_eco.v
 
+# scan shift through every chain of the change's netlist: the chains keep their released lengths
+eco-scan: eco
+	NETLIST=$(ECO)/7_eco.v CHAINS=$(BUILD)/reports/scan_chains.txt GATESIM=$(ECO)/gatesim sh scripts/sim_scan.sh
+
 # the change's sign-off: the command on its own configuration, then the XOR, its fault run,
-# the slack of the changed paths and the flag tests on its netlist; every part runs, and the
+# the slack of the changed paths, the flag tests and the scan shift on its netlist; every part runs, and the
 # target fails if any of them did.
 # SIGNOFF_FLAGS passes --record (or --release) to its run, as to the release's
 eco-signoff: eco-design eco-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	for check in eco-xor eco-xor-fault eco-report eco-gatesim; do \
+	for check in eco-xor eco-xor-fault eco-report eco-gatesim eco-scan; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -67,5 +67,9 @@ C on ``_045894_`` and ``_046353_`` (both active low), registered in spare_37_2_d
 in spare_164_1_dfrbpq_1. Each flip-flop takes the reset net of the nearest released flip-flop of
 its station.
 
+The scan shift simulation of ``make sim-scan`` ran on the change's netlist (7_eco.v, with the
+released chain report): chains 0 to 3 shift 4,696, 4,696, 4,696 and 4,697 flip-flops as stitched,
+9,906 shift cycles, built in 168 s. ``make eco-scan`` now runs it in the change's sign-off.
+
 Not covered by this run: whole-chip DRC, LVS, timing and the flag tests on the change's netlist.
-Those are the change's sign-off (runs/README.rst, signoff-10e).
+Those are the change's sign-off (runs/README.rst).
