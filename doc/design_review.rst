@@ -95,7 +95,7 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        one value, and the enable's own paths and the capture cycle went untimed.
      - medium
      - Scan mode holds only TEST_MODE at 1, and SCAN_EN is an input timed against CLK at 40 ns.
-     - The scan-mode constraints in ``make early`` on the placed database, and run signoff-9p on
+     - The scan-mode constraints in ``make early`` on the placed database, and run signoff-10 on
        the final layout, whose constraint and slack checks pass in scan mode (setup +2.126 ns,
        hold +0.029 ns).
    * - DR-9
@@ -129,7 +129,7 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
      - Sign-off's timing on extracted parasitics (run signoff-1). The read paths from the band
        SRAMs to their capture flip-flops meet, the worst with 1.11 ns to spare (station C, bank 1);
        the paths after the capture registers, through the
-       interpolators, missed by up to 1.37 ns there. In run signoff-9p every setup path of the
+       interpolators, missed by up to 1.37 ns there. In run signoff-10 every setup path of the
        final layout meets (+0.031 ns in func and bist).
    * - DR-13
      - The locked cell ceiling of 62,000 is twice the planned 31,000, and with the size check's

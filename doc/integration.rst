@@ -306,9 +306,9 @@ on a database with planted faults, and fails unless each fault is reported.
 Open items
 ----------
 
-The chip is not signed off. The figures below come from route-7 with its route ECO stage (build
-folder pass7e, made by ``make final`` at the commit named in the README) and the sign-off runs of
-it, and they name those runs.
+Release 1.0 is the chip at the commit that the README names. Its sign-off run, signoff-10, read
+the final layout (route-7 with its route ECO stage, build folder pass7e) with every check and gave
+SIGNOFF OPEN, with one tool row open. The figures below name their runs.
 
 .. list-table::
    :header-rows: 1
@@ -318,29 +318,30 @@ it, and they name those runs.
      - Run
    * - Database of the views and of the pinout and chain tables
      - route-7 with its route ECO stage
-     - route-7
+     - route-7, signoff-10
    * - Sign-off verdict
-     - none: no single run read the final layout with every check
-     - signoff-8s, signoff-8p, signoff-9p, signoff-9r
+     - SIGNOFF OPEN: 28 checks pass; routing:top_layer stays open as a tool row, since the check
+       counts the bond pads' signal pins on TopMetal2 (no signal wire lies above Metal5)
+     - signoff-10
    * - Setup and hold slack in func, scan and bist at the slow and fast corners
      - setup +0.031 ns (func and bist, slow), hold +0.029 ns (scan, fast)
-     - signoff-9p
+     - signoff-10
    * - DRC, LVS and antenna on the final GDS
-     - antenna passes on the final GDS; DRC (0 markers) and LVS pass on route-7 before its route
-       ECO stage
-     - signoff-9p, signoff-8p
+     - DRC 0 markers with density, LVS 22 of 22, 0 antenna nets
+     - signoff-10
    * - Static IR drop of VDD and VSS at the peak workload's power
-     - VDD 1.38%, VSS 1.20% against 1.6% (route-7 before its route ECO stage)
-     - signoff-8p
+     - VDD 1.38%, VSS 1.20% against 1.6%
+     - signoff-10
    * - Beam detect to the first pixel clock edge at the pads
      - 6.80 cycles beyond the programmed delay (station M, slow corner), at most 7
-     - route-7 (check-bd-latency)
+     - signoff-10 (check-bd-latency)
    * - Decap in every 200 um window
      - every window at 8% or more, the least 8.7%
-     - route-7 (check-layout)
+     - signoff-10 (check-layout)
    * - Memory BIST on the final netlist
-     - passes (sim-bist)
-     - route-7
+     - all twelve SRAMs pass (sim-bist)
+     - signoff-10
    * - Underrun flag (metal-only change)
-     - not routed clean on this database: 1 Metal2 spacing marker after three attempts
-     - route-7
+     - routes clean on the released database with 39 spare cells, XOR below Metal1 clean; its own
+       sign-off is recorded in runs/README.rst
+     - eco-1

@@ -896,7 +896,7 @@ the last misses are taken by a route ECO stage. It extracts the repaired databas
 its own, reads those parasitics in a second session on the unextracted database, sizes cells and
 swaps pins to a setup margin of 0.03 ns without new buffers, legalizes the changed cells only and
 routes only their nets, and keeps every other wire. On route-7 it sized 2 cells, routed 10 nets
-with 0 violations and met setup by 0.031 ns at sign-off (signoff-9p).
+with 0 violations and met setup by 0.031 ns at sign-off (signoff-9p, and signoff-10 with every check).
 
 Each memory data output, address input and BIST address and data input has a buffer of its own
 just outside the memory's 40 um halo, inserted after global placement. Without them the nets ran

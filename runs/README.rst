@@ -438,3 +438,37 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        marker
      - 2.99 mm die
      - `signoff-8 <signoff-8.rst>`_
+   * - eco-1
+     - the metal-only underrun flag change on the final layout (``make eco`` and its GDS, XOR and
+       slack report), with released nets beside a marker routed again
+     - +1.790 on the changed paths (station M's event), chip +0.031
+     - 0
+     - +0.282 on the changed paths (fast), chip +0.054
+     -
+     - 0 markers on the change in its second attempt, 0 antenna nets; XOR below Metal1 0
+       differences on 18 layers
+     - 39 spare cells, 0 cells added or moved
+     - `eco-1 <eco-1.rst>`_
+   * - signoff-10
+     - the release's sign-off: every check on the final layout in one run (``make
+       signoff-release`` from a fresh clone at a2b3394, every stage found up to date), with the
+       views and the own checks
+     - +0.031 in func and bist; scan +2.126
+     - 0
+     - +0.054 (fast, func and bist), +0.029 (fast, scan)
+     - 0
+     - SIGNOFF OPEN, only the tool row routing:top_layer; DRC 0 markers, LVS 22 of 22, antenna 0
+       nets, gatesim 16 of 16, rtl 7 of 7, IR 1.38% and 1.20%; own checks and fault runs pass
+     - 3.09 mm², 61.7%; die 2.99 mm as frozen
+     - `signoff-10 <signoff-10.rst>`_
+   * - ci-3
+     - CI's test command (``.ci/run`` with an empty HOME) at 2f546e3, beside the end of
+       signoff-10
+     -
+     -
+     -
+     -
+     - passes in 1,657 s; mutants 1,655 s, of which the mutant model's largest C++ file compiles
+       for 24 minutes
+     -
+     - `ci-3 <ci-3.rst>`_
