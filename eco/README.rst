@@ -238,5 +238,6 @@ synthesized patched RTL must cover the four beam 0 events.
 On the frozen RTL with the patches, every run of design.json, the flag run and the saturation
 bench pass, and each case of the table above fails as listed. On the released final netlist the
 workload run passes and the flag run fails, as it must before the change. The bench builds in about
-5 minutes on RTL and 9 minutes on the netlist, with two threads. The netlist of the change has not
-been run yet.
+5 minutes on RTL and 9 minutes on the netlist, with two threads. On the change's netlist of run
+eco-1 (7_eco.v), ``make eco-gatesim`` passes every run of design.json and the flag run (9 of 9,
+built in 304 s, run in 350 s), and ``make eco-scan`` shifts all four chains as stitched.

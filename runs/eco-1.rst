@@ -71,5 +71,10 @@ The scan shift simulation of ``make sim-scan`` ran on the change's netlist (7_ec
 released chain report): chains 0 to 3 shift 4,696, 4,696, 4,696 and 4,697 flip-flops as stitched,
 9,906 shift cycles, built in 168 s. ``make eco-scan`` now runs it in the change's sign-off.
 
-Not covered by this run: whole-chip DRC, LVS, timing and the flag tests on the change's netlist.
-Those are the change's sign-off (runs/README.rst).
+``make eco-gatesim`` ran the chip testbench on the change's netlist (the same database, copied
+into the change's sign-off folder with its stage hash, at commit 640a4eb): workload, resets, bist,
+packets, config, beamdetect, underrun, cache and flag all pass, built in 304 s and run in 350 s.
+The saturation bench needs the RTL and was left out, as the runner prints.
+
+Not covered by this run: whole-chip DRC, LVS and timing of the change. Those are the change's
+sign-off (runs/README.rst).
