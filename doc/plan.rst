@@ -867,8 +867,14 @@ Balancing the gated branches
 A balancing step for the gated branches is written to follow the root delay at the end of the
 clock stage. Each round it gives every gate whose flip-flops arrive more than 0.08 ns before the
 ungated flip-flops' mean one sg13g2_buf_2 at its clock input, for at most six rounds, on placement
-estimates. Delay can only be added, so the branches of four and five levels stay late. The clock
-stage does not call the step yet, and it has not been run through the chain.
+estimates. Delay can only be added, so the branches of four and five levels stay late.
+
+Run cts-5 called the step on release 1.0's placement and ran the chain through global routing. It
+added 540 buffers and took the flip-flops' spread at the slow corner from 0.987 to 0.649 ns on
+global routes, and the hold delay cells after global routing from 4,812 to 2,255. Setup at global
+routing moved from −0.225 to −0.283 ns, with the total from −4.267 to −0.989 ns. The clock stage of
+release 1.0 does not call the step, because the release's database is built without it, and the
+step has not been taken through detailed routing and sign-off.
 
 Timing closure
 --------------

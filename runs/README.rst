@@ -472,3 +472,14 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        for 24 minutes
      -
      - `ci-3 <ci-3.rst>`_
+   * - cts-5
+     - the balancing step for the gated clock branches on route-7r's placement, through global
+       routing (flow copy not committed)
+     - −0.283 at global routing (−0.225 without the step)
+     - −0.989
+     - +0.065 (fast)
+     - 0
+     - not run
+     - 151,123 instances (153,321 without the step), 2,255 hold delay cells (4,812); CLK spread
+       0.649 ns at the slow corner (0.987)
+     - `cts-5 <cts-5.rst>`_
