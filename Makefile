@@ -195,8 +195,7 @@ unit:
 	sh tests/unit/run_front_units.sh
 	sh tests/unit/run_back_units.sh
 
-# sign-off of the sources: lock, design, bench and mutants, with BENCH_THREADS cores; its mutant
-# models take most of CI's time, since the flow through global placement ends in about 12 minutes
+# sign-off of the sources: lock, design, bench, mutants and coverage, with BENCH_THREADS cores
 BENCH_THREADS ?= $(NUM_THREADS)
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(BENCH_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench

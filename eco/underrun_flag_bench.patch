@@ -299,11 +299,11 @@
    // lines ending a few pixels into a block with a slow sender, and FIFOs kept nearly full on hits
    task automatic test_cache();
      station_setup setup;
-@@ -1339,6 +1584,7 @@
-     power_on();
+@@ -1449,6 +1694,7 @@
+     // directly, the tests and every task they call make one coroutine that g++ takes minutes to compile.
      case (test_name)
-       "workload": test_workload();
-+      "flag": test_flag();
-       "resets": test_resets();
-       "bist": test_bist();
-       "packets": test_packets();
+       "workload": fork test_workload(); join
++      "flag": fork test_flag(); join
+       "resets": fork test_resets(); join
+       "bist": fork test_bist(); join
+       "packets": fork test_packets(); join

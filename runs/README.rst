@@ -483,3 +483,14 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 151,123 instances (153,321 without the step), 2,255 hold delay cells (4,812); CLK spread
        0.649 ns at the slow corner (0.987)
      - `cts-5 <cts-5.rst>`_
+   * - ci-4
+     - sources' sign-off (lock, design, bench, mutants, coverage) at 6 threads, before and after
+       the bench's tests became separate functions
+     -
+     -
+     -
+     -
+     - 1,630 s before, 364 s after; same mutants caught by the same runs; flow through global
+       placement 696 s at 4 threads
+     -
+     - `ci-4 <ci-4.rst>`_

@@ -1444,17 +1444,20 @@ module soroti_tb;
     #1;
     note($sformatf("test %s, seed %0d, CLK %0.3f ns", test_name, seed, clk_period));
     power_on();
+
+    // each test runs in a fork of its own, so that Verilator emits it as a separate function. Called
+    // directly, the tests and every task they call make one coroutine that g++ takes minutes to compile.
     case (test_name)
-      "workload": test_workload();
-      "resets": test_resets();
-      "bist": test_bist();
-      "packets": test_packets();
-      "config": test_config();
-      "beamdetect": test_beamdetect();
-      "underrun": test_underrun();
-      "cache": test_cache();
-      "shared_miss": test_shared_miss();
-      "disable_requests": test_disable_requests();
+      "workload": fork test_workload(); join
+      "resets": fork test_resets(); join
+      "bist": fork test_bist(); join
+      "packets": fork test_packets(); join
+      "config": fork test_config(); join
+      "beamdetect": fork test_beamdetect(); join
+      "underrun": fork test_underrun(); join
+      "cache": fork test_cache(); join
+      "shared_miss": fork test_shared_miss(); join
+      "disable_requests": fork test_disable_requests(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!run_finished) begin
