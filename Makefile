@@ -172,7 +172,7 @@ signoff: signoff-release
 # read its reports run beside it; the clock report (its parasitics) and the beam-detect latency
 # (its bench figure) follow it
 signoff-release: final
-	@status=0; mkdir -p build; \
+	@status=0; mkdir -p build; rm -f build/signoff_$(DESIGN).rc; \
 	{ $(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN).log 2>&1; \
 		echo $$? > build/signoff_$(DESIGN).rc; } & \
 	$(MAKE) --no-print-directory views || status=1; \

@@ -72,14 +72,17 @@ eco-gatesim: eco
 eco-scan: eco
 	NETLIST=$(ECO)/7_eco.v CHAINS=$(BUILD)/reports/scan_chains.txt GATESIM=$(ECO)/gatesim sh scripts/sim_scan.sh
 
-# the change's sign-off: the command on its own configuration, then the XOR, its fault run,
-# the slack of the changed paths, the flag tests and the scan shift on its netlist; every part runs, and the
-# target fails if any of them did.
+# the change's sign-off: the command on its own configuration in the background, and beside it the
+# XOR, its fault run, the slack of the changed paths, the flag tests and the scan shift on its
+# netlist; every part runs, and the target fails if any of them did.
 # SIGNOFF_FLAGS passes --record (or --release) to its run, as to the release's
 eco-signoff: eco-design eco-gds
-	@status=0; \
-	$(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; mkdir -p build; rm -f build/signoff_soroti_eco.rc; \
+	{ $(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > build/signoff_soroti_eco.log 2>&1; \
+		echo $$? > build/signoff_soroti_eco.rc; } & \
 	for check in eco-xor eco-xor-fault eco-report eco-gatesim eco-scan; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
+	wait; tail -5 build/signoff_soroti_eco.log; \
+	test "$$(cat build/signoff_soroti_eco.rc 2>/dev/null)" = 0 || { echo "the change's sign-off failed, see build/signoff_soroti_eco.log"; status=1; }; \
 	exit $$status
