@@ -494,3 +494,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        placement 696 s at 4 threads
      -
      - `ci-4 <ci-4.rst>`_
+   * - ci-5
+     - CI's test command (``.ci/run`` with an empty HOME) at 41e580a, beside route repair of
+       route-7r
+     -
+     -
+     -
+     -
+     - passes in 622 s; mutants 426 s, bench 135 s, coverage 140 s
+     -
+     - `ci-5 <ci-5.rst>`_
