@@ -504,3 +504,25 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - passes in 622 s; mutants 426 s, bench 135 s, coverage 140 s
      -
      - `ci-5 <ci-5.rst>`_
+   * - route-7r
+     - the release's chain rebuilt from an empty build folder (``make grt NUM_THREADS=4``, ``make
+       final NUM_THREADS=8``) at 19bb38e, 2 h 48 min
+     - +0.036 after the route ECO stage (route repair −0.055)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 router violations; figures equal route-7's up to detailed routing, and differ from route
+       repair on (route-7: +0.031, route repair −0.051)
+     - 89,191 logic cells
+     - `route-7r <route-7r.rst>`_
+   * - eco-2
+     - the metal-only underrun flag change on route-7r, with its XOR, slack report and netlist
+       simulations
+     - +1.717 on the changed paths (station M's event), chip +0.037
+     - 0
+     - +0.285 on the changed paths (fast), chip +0.056
+     -
+     - 0 markers on the change in its second attempt, 0 antenna nets; XOR below Metal1 0
+       differences on 18 layers
+     - 39 spare cells, 0 cells added or moved
+     - `eco-2 <eco-2.rst>`_
