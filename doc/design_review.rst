@@ -323,7 +323,7 @@ adopts against it, and the test or run that shows it. The runs are recorded in r
        left would stay in reset and the flag would never set.
      - high
      - Each new flip-flop takes the reset net of the nearest released flip-flop of the same
-       station in the CLK domain.
+       station in the CLK domain whose branch can take one more load (E-10).
      - The flag run on the change's netlist (every station sets the flag), and the crossings
        check of the change's sign-off.
    * - E-5
@@ -367,3 +367,18 @@ adopts against it, and the test or run that shows it. The runs are recorded in r
      - The frozen check of the change's sign-off, and ``make eco-scan`` (the scan shift of
        ``make sim-scan`` on the change's netlist: four chains of 4,696 to 4,697 flip-flops, as
        stitched, in run eco-1).
+   * - E-10
+     - A reset branch buffered to the fanout limit of 8 goes over it when a new flip-flop is
+       hung on it. The first sign-off of the change on route-7r found three (gain5294, gain6368
+       and gain6906 at 9).
+     - medium
+     - The new flip-flop takes the nearest branch with fewer than 8 loads, and the stage stops
+       when none is left.
+     - The electrical check (fanout in every mode and corner) of the change's sign-off.
+   * - E-11
+     - A tie net that kept its released wire less the branches to the spares' inputs was encoded
+       again as separate pieces, which the extraction reads as a net in pieces. The first
+       sign-off of the change on route-7r found 19 such tie nets without full parasitics.
+     - medium
+     - Every touched tie net is routed again whole.
+     - The parasitics check of the change's sign-off.

@@ -182,7 +182,8 @@ flag in the first cycle after every reset.
 
 Here qC to qK are the outputs of the four new flip-flops. The spares stage ties every input of a
 spare cell to a tie-low cell, RESET_B included, so each flip-flop used must get its RESET_B from the
-CLK domain's reset (the reset net of a nearby flip-flop of the same station) as well as its D. Its
+CLK domain's reset (the reset net of a nearby flip-flop of the same station, on a branch with fewer
+than 8 loads so that its buffer stays within the fanout limit) as well as its D. Its
 clock is already wired to a leaf of CLK's register tree through the group's clock buffer. The new
 flip-flops are not on a scan chain, so the chains and their lengths stay as released.
 

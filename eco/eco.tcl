@@ -227,259 +227,19 @@ foreach inst $used {
 }
 close $file
 
-# A tie net that only lost spare inputs to the change keeps its released wire, less the branches
-# to those inputs. Routed again whole, such a net was laid against the next tie net of its group.
-# It is routed again when a kept shape would still meet a pin of the change.
-proc wire_shapes {net} {
-    set path [odb::new_dbWirePath]
-    set item [odb::new_dbWirePathShape]
-    set walker [odb::new_dbWirePathItr]
-    set shapes {}
-    $walker begin [$net getWire]
-    while {[$walker getNextPath $path]} {
-        while {[$walker getNextShape $item]} {
-            set shape [odb::dbWirePathShape_shape_get $item]
-            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            if {[$shape isVia]} {
-                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                set point [odb::dbWirePathShape_point_get $item]
-                lappend shapes [list [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] $box \
-                    [list via $via [$point getX] [$point getY]]]
-            } else {
-                lappend shapes [list [list [[$shape getTechLayer] getName]] $box [list wire [$shape getTechLayer] {*}$box]]
-            }
-        }
-    }
-    return $shapes
-}
-
-proc meets {a b} {
-    lassign $a layers_a box_a
-    lassign $b layers_b box_b
-    lassign $box_a ax1 ay1 ax2 ay2
-    lassign $box_b bx1 by1 bx2 by2
-    if {$ax1 > $bx2 || $bx1 > $ax2 || $ay1 > $by2 || $by1 > $ay2} {
-        return 0
-    }
-    foreach layer $layers_a {
-        if {$layer in $layers_b} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc pin_shape {iterm {halo 0} {layers Metal1}} {
-    set box [$iterm getBBox]
-    return [list $layers [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
-}
-
-# shapes reached from the first pin over the kept shapes, and whether they reach every pin
-proc reached {kept links touches pins} {
-    set seen [dict create]
-    set front [lmap index $kept {expr {[lindex $pins 0] in [dict get $touches $index] ? $index : [continue]}}]
-    foreach index $front {
-        dict set seen $index 1
-    }
-    while {[llength $front]} {
-        set next {}
-        foreach index $front {
-            foreach other [dict get $links $index] {
-                if {$other in $kept && ![dict exists $seen $other]} {
-                    dict set seen $other 1
-                    lappend next $other
-                }
-            }
-        }
-        set front $next
-    }
-    set all 1
-    foreach pin $pins {
-        set found 0
-        foreach index [dict keys $seen] {
-            if {$pin in [dict get $touches $index]} {
-                set found 1
-                break
-            }
-        }
-        set all [expr {$all && $found}]
-    }
-    return [list [dict keys $seen] $all]
-}
-
-# The shapes of a wire that still join the pins once the branches to the gone pins are taken off,
-# a shape at a time while the pins stay joined. Empty when the wire did not join the pins.
-proc prune {shapes pins gone} {
-    set count [llength $shapes]
-    set links [dict create]
-    set touches [dict create]
-    for {set i 0} {$i < $count} {incr i} {
-        dict set links $i {}
-        dict set touches $i {}
-        for {set p 0} {$p < [llength $pins]} {incr p} {
-            if {[meets [lindex $shapes $i] [lindex $pins $p]]} {
-                dict lappend touches $i $p
-            }
-        }
-    }
-    for {set i 0} {$i < $count} {incr i} {
-        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-            if {[meets [lindex $shapes $i] [lindex $shapes $j]]} {
-                dict lappend links $i $j
-                dict lappend links $j $i
-            }
-        }
-    }
-    set pin_indices {}
-    for {set p 0} {$p < [llength $pins]} {incr p} {
-        lappend pin_indices $p
-    }
-    set kept {}
-    for {set i 0} {$i < $count} {incr i} {
-        lappend kept $i
-    }
-    if {![lindex [reached $kept $links $touches $pin_indices] 1]} {
-        return {}
-    }
-
-    set queue {}
-    foreach index $kept {
-        foreach pin $gone {
-            if {[meets [lindex $shapes $index] $pin]} {
-                lappend queue $index
-                break
-            }
-        }
-    }
-    while {[llength $queue]} {
-        set queue [lassign $queue index]
-        if {$index ni $kept || [llength [dict get $touches $index]]} {
-            continue
-        }
-        set trial [lsearch -all -inline -not -exact $kept $index]
-        if {[lindex [reached $trial $links $touches $pin_indices] 1]} {
-            set kept $trial
-            lappend queue {*}[dict get $links $index]
-        }
-    }
-    return [lsort -integer [lindex [reached $kept $links $touches $pin_indices] 0]]
-}
-
-proc trim_wire {net lost change} {
-    set shapes [wire_shapes $net]
-    set count [llength $shapes]
-    set gone [lmap iterm $lost {pin_shape $iterm}]
-    set kept [prune $shapes [lmap iterm [$net getITerms] {pin_shape $iterm}] $gone]
-    if {![llength $kept]} {
-        return "its wire does not join its pins"
-    }
-
-    foreach index $kept {
-        foreach pin [concat $gone $change] {
-            if {[meets [lindex $shapes $index] $pin]} {
-                return "its wire stays beside a pin of the change"
-            }
-        }
-    }
-
-    # the kept shapes encoded again, wires by their centre lines and other shapes as patches
-    set wire [$net getWire]
-    odb::dbWire_destroy $wire
-    set expected {}
-    set failed [catch {
-        set encoder [odb::new_dbWireEncoder]
-        $encoder begin [odb::dbWire_create $net]
-        foreach index $kept {
-            lassign [lindex $shapes $index] layers box item
-            lappend expected [list $layers $box]
-            if {[lindex $item 0] eq "via"} {
-                lassign $item - via x y
-                $encoder newPath [$via getBottomLayer] ROUTED
-                $encoder addPoint $x $y
-                if {[string match *dbTechVia* $via]} {
-                    $encoder addTechVia $via
-                } else {
-                    $encoder addVia $via
-                }
-                continue
-            }
-            lassign $item - layer x1 y1 x2 y2
-            set width [$layer getWidth]
-            $encoder newPath $layer ROUTED
-            if {$y2 - $y1 == $width && $x2 - $x1 > $width} {
-                set y [expr {($y1 + $y2) / 2}]
-                $encoder addPoint [expr {$x1 + $width / 2}] $y
-                $encoder addPoint [expr {$x2 - $width / 2}] $y
-            } elseif {$x2 - $x1 == $width && $y2 - $y1 > $width} {
-                set x [expr {($x1 + $x2) / 2}]
-                $encoder addPoint $x [expr {$y1 + $width / 2}]
-                $encoder addPoint $x [expr {$y2 - $width / 2}]
-            } else {
-                set x [expr {($x1 + $x2) / 2}]
-                set y [expr {($y1 + $y2) / 2}]
-                $encoder addPoint $x $y
-                $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
-            }
-        }
-        $encoder end
-    } message]
-    if {$failed} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        return "its kept shapes were not encoded ($message)"
-    }
-    set encoded [lmap shape [wire_shapes $net] {lrange $shape 0 1}]
-    if {[lsort $encoded] ne [lsort $expected]} {
-        odb::dbWire_destroy [$net getWire]
-        return "its kept shapes were not encoded as they were"
-    }
-    puts "eco: tie net [$net getName] keeps [llength $kept] of $count released shapes"
-    return ""
-}
-
-# pins of the change, with a margin for the router's access to them
-set change {}
-foreach inst $used {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && $net in $touched && ![string match spare_*_tie* [$net getName]]} {
-            lappend change [pin_shape $iterm [dbu 0.4] {Metal1 Metal2}]
-        }
-    }
-}
-
-# routing of the other touched nets: their wires go, the router takes them from new global routes
+# routing of the touched nets: their wires go, the router takes them from new global routes. A
+# tie net that lost spare inputs is routed again whole too, since its released wire less those
+# branches gave the extraction a net in pieces.
 set rerouted {}
 foreach net $touched {
-    set name [$net getName]
-    set wire [$net getWire]
-    if {[string match spare_*_tie* $name] && $wire ne "NULL" && [dict exists $pins_before $name]} {
-        set lost {}
-        foreach pin [dict get $pins_before $name] {
-            lassign [split $pin /] inst_name mterm_name
-            if {$pin ni [net_pins $net]} {
-                lappend lost [[$block findInst $inst_name] findITerm $mterm_name]
-            }
-        }
-        if {[llength [net_pins $net]] + [llength $lost] == [llength [dict get $pins_before $name]]} {
-            set reason [trim_wire $net $lost $change]
-            if {$reason eq ""} {
-                continue
-            }
-            puts "eco: tie net $name routed again, $reason"
-            set wire [$net getWire]
-        }
-    }
     lappend rerouted $net
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
+
 # released signal nets that met the change's routes in an earlier attempt are routed again beside
 # it; a pin taken off and put back marks the net for the incremental global router
-set kept_ties [expr {[llength $touched] - [llength $rerouted]}]
 set released_again 0
 if {[file exists $eco/reroute.txt]} {
     set file [open $eco/reroute.txt]
@@ -507,7 +267,7 @@ if {[file exists $eco/reroute.txt]} {
         puts "eco: released net $name routed again, after it met the change's routes in an earlier attempt"
     }
 }
-puts "eco: $kept_ties tie nets keep their released wire, [llength $rerouted] nets routed again, $released_again of them released nets beside the change"
+puts "eco: [llength $rerouted] nets routed again, $released_again of them released nets beside the change"
 global_route -end_incremental -congestion_report_file $eco/reports/congestion_eco.rpt
 foreach net $rerouted {
     if {![llength [$net getGuides]] && [llength [$net getITerms]] > 1} {

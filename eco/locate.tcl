@@ -89,12 +89,23 @@ proc support {net {limit 32}} {
 }
 
 # The reset pin of the released flip-flop nearest a point among those whose reset comes from the
-# same source, through buffers, as a given net. Taking the nearest branch keeps the spare's new
-# reset wire short, where a far one gave the spare's own gate an antenna ratio over the limit.
-proc nearest_reset {net point} {
+# same source, through buffers, as a given net, on a branch that can take one more load within the
+# fanout limit (8). Taking the nearest branch keeps the spare's new reset wire short, where a far
+# one gave the spare's own gate an antenna ratio over the limit.
+proc loads_of {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc nearest_reset {net point {fanout_limit 8}} {
     set source [source_net $net]
     set nearest Inf
-    set best $net
+    set best NULL
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match spare_* [$inst getName]] || ![is_sequential $inst]} {
             continue
@@ -104,10 +115,13 @@ proc nearest_reset {net point} {
             continue
         }
         set length [distance [center_of $inst] $point]
-        if {$length < $nearest && [source_net $candidate] eq $source} {
+        if {$length < $nearest && [source_net $candidate] eq $source && [loads_of $candidate] < $fanout_limit} {
             set nearest $length
             set best $candidate
         }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no branch of reset [$net getName] can take another load"
     }
     return $best
 }
