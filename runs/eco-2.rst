@@ -4,8 +4,9 @@ eco-2: the underrun flag on the rebuilt final layout
 ``make eco NUM_THREADS=4`` and ``make eco-gds`` ran the metal-only change (Soroti-RCU interface
 specification, Underrun flag) on route-7r, the release's chain rebuilt from an empty build folder,
 at commit 1233b95. ``make eco-signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` then ran the XOR, its
-fault run, the slack report and both netlist simulations beside the change's sign-off
-(signoff-10e). The stage and its GDS took 8 minutes.
+fault run, the slack report and both netlist simulations beside the change's sign-off. The stage
+and its GDS took 8 minutes. The sign-off failed two checks and was stopped after 32 minutes, with
+DRC, LVS, routing, IR, rtl and mutants unfinished (below); eco-3 carries the fixes.
 
 route-7r places every cell where route-7 did, so the stage took the same 39 spare cells as eco-1.
 Its first attempt left two Metal2 shorts, each reported twice, between the change's repeater nets
@@ -57,3 +58,26 @@ same two nets and a third, net13741, whose wire route-7r's route repair had laid
 
 The flag tests ran with the bench whose tests are separate functions (run ci-4). The saturation
 case needs the modulator's RTL and runs only on the patched RTL.
+
+The change's sign-off
+---------------------
+
+It passed lock, design, size, structure, bench, placement, antenna, equiv, crossings, coverage,
+frozen (7 of 7), grid, gatesim (18 of 18), power, corners, slack (60 of 60), exceptions, clocks,
+constrained and sdc, and failed two checks::
+
+    FAIL  parasitics   0 of 3 items passed, 1070 s
+            fail slow_1p08V_125C: 19 of 123091 loaded nets have no or partial parasitics (unrouted or open?): spare_165_tie824_net, spare_164_tie817_net, spare_152_tie758_net, spare_150_tie749_net, spare_150_tie748_net and 14 more
+    FAIL  electrical   19 of 28 items passed, 1070 s
+            fail fanout/func/slow_1p08V_125C: 3 pins over; worst gain5294/X 9 (at most 8), gain6368/X 9 (at most 8)
+
+The fanout misses are the reset branches that three of the new flip-flops joined (net5293,
+net6367 and net6905, each already at 8 loads, and gain6906 the third). The stage took the nearest
+branch of the same reset source without counting its loads, and its own slack report only looked
+at the change's cells. It now takes the nearest branch with fewer than 8 loads.
+
+The 19 tie nets are those that kept their released wire less the branches to the spares' inputs,
+with more than one shape left. The stage encoded the kept shapes again as separate paths, one a
+shape, without junctions between them, so the extraction found each such net in pieces. Tie nets
+that kept a single shape, or were routed again, were read whole. Every touched tie net is now
+routed again whole.
