@@ -4,7 +4,7 @@ ECO_PATCH := eco/underrun_flag.patch
 ECO_RTL = $(addprefix $(ECO)/src/,$(RTL))
 PYTHON_EXE ?= python3
 
-.PHONY: eco-synth eco-design eco eco-gds eco-xor eco-xor-fault eco-report eco-gatesim eco-scan eco-signoff
+.PHONY: eco-synth eco-design eco eco-gds eco-xor eco-xor-fault eco-report eco-gatesim eco-layout eco-scan eco-signoff
 
 # the patched RTL, synthesized as the release was, for equivalence with the change's netlist
 eco-synth:
@@ -68,19 +68,23 @@ eco-report: eco
 eco-gatesim: eco
 	OUT=$(ECO)/gatesim sh eco/run_flag_tests.sh $(ECO)/7_eco.v
 
+# decap, spares, keep-out, signal layers and die size on the change's database
+eco-layout: eco
+	$(MAKE) --no-print-directory check-layout DATABASE=$(ECO)/7_eco.odb
+
 # scan shift through every chain of the change's netlist: the chains keep their released lengths
 eco-scan: eco
 	NETLIST=$(ECO)/7_eco.v CHAINS=$(BUILD)/reports/scan_chains.txt GATESIM=$(ECO)/gatesim sh scripts/sim_scan.sh
 
 # the change's sign-off: the command on its own configuration in the background, and beside it the
-# XOR, its fault run, the slack of the changed paths, the flag tests and the scan shift on its
-# netlist; every part runs, and the target fails if any of them did.
+# XOR, its fault run, the slack of the changed paths, the flag tests, the layout check and the
+# scan shift on its netlist; every part runs, and the target fails if any of them did.
 # SIGNOFF_FLAGS passes --record (or --release) to its run, as to the release's
 eco-signoff: eco-design eco-gds
 	@status=0; mkdir -p build; rm -f build/signoff_soroti_eco.rc; \
 	{ $(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > build/signoff_soroti_eco.log 2>&1; \
 		echo $$? > build/signoff_soroti_eco.rc; } & \
-	for check in eco-xor eco-xor-fault eco-report eco-gatesim eco-scan; do \
+	for check in eco-xor eco-xor-fault eco-report eco-gatesim eco-layout eco-scan; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	wait; tail -5 build/signoff_soroti_eco.log; \
