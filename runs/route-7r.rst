@@ -71,6 +71,9 @@ route-7r's detailed-routing database with the same eight threads, which would sh
 routing repeats itself, was stopped by the kernel for want of memory beside the change's sign-off
 (it had the lowest priority), 12 minutes into its routing; it has not been repeated.
 
+``make pinout`` on the rebuilt final database wrote the same pinout and chain tables as on route-7's
+(only the database path in the file's first line differs).
+
 The rebuilt final layout is therefore not the one that signoff-10 signed off. Release 1.0 keeps
 signoff-10's figures for route-7's layout; the rebuilt layout has not had a sign-off of its own
 and is the base of the metal-only change's sign-off (signoff-10e).
