@@ -33,3 +33,29 @@ settled it in the second attempt::
    * - Metal fill removed around the changed wires (Metal2 to Metal5)
      - 270, 521, 252 and 133 shapes; 7 added on Metal4; Metal1 unchanged
      - 250, 425, 191 and 88; 0 added
+   * - XOR below Metal1 with the rebuilt release's GDS
+     - 18 layers drawn, 0 differ, 62 s; the fault run fails on one planted Activ shape
+     - 18 layers, 0 differ
+   * - Setup, slow corner, changed paths (flow's extraction)
+     - worst +1.719 ns (station M's event flip-flop); ``irq_status[0]`` +3.236 ns; chip +0.037 ns
+     - +1.717 ns; +3.212 ns; chip +0.037 ns
+   * - Hold, fast corner, changed paths
+     - worst +0.254 ns (station K's event flip-flop); chip +0.056 ns
+     - +0.285 ns; chip +0.056 ns
+   * - Slew, capacitance and fanout on the change's cells
+     - 0 violations at either corner
+     - 0 (but three reset buffers it loaded at fanout 9)
+   * - Chip testbench and flag run on the change's netlist
+     - 9 of 9 pass (built in 136 s, run in 176 s)
+     - 9 of 9
+   * - Scan shift through the change's netlist
+     - four chains of 4,696, 4,696, 4,696 and 4,697 flip-flops, as stitched
+     - the same
+   * - Layout check on the change's database (``make check-layout``)
+     - passes: decap 12.02% with the least window at 8.7%, spares 2.63% within 117.2 um, keep-out
+       clear, no signal wire above Metal5, die 2,992 um as frozen
+     - not run
+
+The results from the XOR to the scan shift came from ``make eco-signoff`` at 2f79f19, beside the
+change's sign-off (signoff-10e). The layout check ran by hand on the same database and has since
+joined ``make eco-signoff`` as ``eco-layout``.
