@@ -246,8 +246,8 @@ if {[file exists $eco/reroute.txt]} {
     set reroute_names [lsort -unique [split [string trim [read $file]] \n]]
     close $file
     foreach name $reroute_names {
-        set net [$block findNet $name]
-        if {$name eq "" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $touched} {
+        set net [find_net $name]
+        if {$name eq "" || ![reroutable $net] || $net in $touched} {
             continue
         }
         set iterm [lindex [$net getITerms] 0]
@@ -319,6 +319,83 @@ if {[llength $unrouted]} {
 }
 global_connect
 check_placement -verbose
+
+# The routes checked again on the whole chip around the change, since the cropped session held
+# the released wires as special wires and missed spacing markers against them (eco-2). A marker
+# on a touched net fails the attempt as the cropped session's do: a released signal net beside it
+# is routed again in the next attempt, and other neighbours move the change off the spares there.
+set x1 Inf
+set y1 Inf
+set x2 -Inf
+set y2 -Inf
+foreach net $rerouted {
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set x1 [expr {min($x1, [$box xMin])}]
+        set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+    }
+}
+set margin [dbu 20.0]
+drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+    -output_file $eco/reports/eco_chip_drc.rpt -marker_name eco_chip
+set file [open $eco/reports/eco_chip_drc.rpt]
+set report [read $file]
+close $file
+set names [lmap net $rerouted {$net getName}]
+set markers [dict create]
+foreach {- kind sources mx1 my1 mx2 my2 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+    dict set markers [list $kind [lsort $sources] $mx1 $my1 $mx2 $my2 $layer] 1
+}
+set own 0
+set avoid {}
+set reroute {}
+foreach marker [dict keys $markers] {
+    lassign $marker kind sources mx1 my1 mx2 my2 layer
+    set mine {}
+    set others {}
+    foreach source $sources {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+            lappend others ""
+        } elseif {$name in $names} {
+            lappend mine $name
+        } elseif {[reroutable [find_net $name]]} {
+            lappend others $name
+        } else {
+            lappend others ""
+        }
+    }
+    if {![llength $mine]} {
+        continue
+    }
+    incr own
+    puts "eco_chip: marker $kind on $layer at ($mx1, $my1) - ($mx2, $my2) between [join $sources {, }]"
+    if {[llength $others] && "" ni $others} {
+        lappend reroute {*}$others
+        continue
+    }
+    foreach name $mine {
+        foreach iterm [[find_net $name] getITerms] {
+            set box [[$iterm getInst] getBBox]
+            if {[string match spare_* [[$iterm getInst] getName]]
+                    && [um [$box xMin]] <= $mx2 + 2.0 && [um [$box xMax]] >= $mx1 - 2.0
+                    && [um [$box yMin]] <= $my2 + 2.0 && [um [$box yMax]] >= $my1 - 2.0} {
+                lappend avoid [[$iterm getInst] getName]
+            }
+        }
+    }
+}
+puts "eco_chip: [dict size $markers] markers around the change, $own on touched nets"
+if {$own} {
+    set file [open $eco/avoid.txt a]
+    puts $file [join [lsort -unique $avoid] \n]
+    close $file
+    set file [open $eco/reroute.txt a]
+    puts $file [join [lsort -unique $reroute] \n]
+    close $file
+    error "eco_chip: $own markers on touched nets; spares left out of the next attempt: [lsort -unique $avoid]; released nets routed again in it: [lsort -unique $reroute]"
+}
 
 write_db $eco/7_eco.odb
 write_def $eco/7_eco.def

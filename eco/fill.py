@@ -52,6 +52,31 @@ for number, datatype in sorted(pairs):
     if index is not None:
         top.shapes(target).insert(changed.top_cell().shapes(index))
 
+# The stream places every via as an instance of a via cell (VIA_*), so the top cell's via
+# instances are the change's too: released vias left in place would join pins that the change
+# separates, and the change's new vias would be missing.
+placed = [inst.cell_inst.dup() for inst in top.each_inst() if not inst.cell.name.startswith("VIA_")]
+top.clear_insts()
+for array in placed:
+    top.insert(array)
+via_cells = {}
+via_count = 0
+for inst in changed.top_cell().each_inst():
+    name = inst.cell.name
+    if not name.startswith("VIA_"):
+        continue
+    if name not in via_cells:
+        cell = layout.cell(name)
+        if cell is None:
+            cell = layout.create_cell(name)
+            cell.copy_tree(inst.cell)
+        via_cells[name] = cell.cell_index()
+    array = inst.cell_inst.dup()
+    array.cell_index = via_cells[name]
+    top.insert(array)
+    via_count += 1
+print(f"eco fill: {via_count} via instances of {len(via_cells)} kinds from the change's stream")
+
 # areas kept free of metal fill, as the release's fill keeps them
 memories = db.Region()
 for instance in top.each_inst():

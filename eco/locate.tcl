@@ -1,3 +1,19 @@
+# a net by the name that a report prints, whose brackets the database may hold escaped
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+# A released net that may be routed again beside the change: a signal net, or the clock leaf of a
+# spare group, whose wire the frozen clock tree does not hold.
+proc reroutable {net} {
+    return [expr {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || [string match spare_*_clock* [$net getName]])}]
+}
+
 proc is_sequential {inst} {
     return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }

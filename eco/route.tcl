@@ -1,5 +1,6 @@
 source flow/soroti/setup.tcl
 source flow/lib/common.tcl
+source eco/locate.tcl
 set_thread_count $threads
 
 set eco [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "$build/eco"}]
@@ -169,8 +170,7 @@ foreach marker [dict keys $markers] {
     set others {}
     foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact $names $name] < 0} {
-            set other [$block findNet $name]
-            if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+            if {[reroutable [find_net $name]]} {
                 lappend others $name
             } else {
                 lappend others ""
@@ -188,7 +188,7 @@ foreach marker [dict keys $markers] {
             lappend reroute {*}$others
             continue
         }
-        foreach iterm [[$block findNet $name] getITerms] {
+        foreach iterm [[find_net $name] getITerms] {
             set box [[$iterm getInst] getBBox]
             if {[string match spare_* [[$iterm getInst] getName]]
                     && [um [$box xMin]] <= $x2 + 2.0 && [um [$box xMax]] >= $x1 - 2.0
@@ -217,7 +217,7 @@ foreach entry [lrange [split [string map {"\nNet: " "\x01"} "\n$report"] \x01] 1
     incr over
     set spares {}
     if {![string match spare_*_tie* $name]} {
-        foreach iterm [[$block findNet $name] getITerms] {
+        foreach iterm [[find_net $name] getITerms] {
             if {[string match spare_* [[$iterm getInst] getName]]} {
                 lappend spares [[$iterm getInst] getName]
             }

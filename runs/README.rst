@@ -523,6 +523,19 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - +0.285 on the changed paths (fast), chip +0.056
      -
      - 0 markers on the change in its second attempt, 0 antenna nets; XOR below Metal1 0
-       differences on 18 layers
+       differences on 18 layers; its sign-off failed parasitics (19 tie nets in pieces) and
+       electrical (3 reset buffers at fanout 9) and was stopped
      - 39 spare cells, 0 cells added or moved
      - `eco-2 <eco-2.rst>`_
+   * - eco-3
+     - the change with eco-2's fixes (reset branch with room under the fanout limit, tie nets
+       routed again whole), its side checks and its sign-off
+     - +1.719 on the changed paths, chip +0.037
+     - 0
+     - +0.254 on the changed paths (fast), chip +0.056
+     -
+     - sign-off: parasitics, electrical, slack and 20 more pass; routing fails on 12 Metal2
+       spacing markers beside spares' pins, LVS on 479 vias missing from the change's GDS (84
+       opens, 3 shorts); stopped before DRC ended
+     - 39 spare cells, 0 cells added or moved
+     - `eco-3 <eco-3.rst>`_

@@ -57,5 +57,35 @@ settled it in the second attempt::
      - not run
 
 The results from the XOR to the scan shift came from ``make eco-signoff`` at 2f79f19, beside the
-change's sign-off (signoff-10e). The layout check ran by hand on the same database and has since
+change's sign-off (below). The layout check ran by hand on the same database and has since
 joined ``make eco-signoff`` as ``eco-layout``.
+
+The change's sign-off
+---------------------
+
+``signoff run signoff/soroti_eco.toml -j 8 --record`` passed every check that eco-2's try had
+failed or not reached up to the layout: parasitics (3 of 3), electrical (28 of 28), slack (60 of
+60), clocks, ir, macros, mutants (96.7% and 90%, the same survivors) and the rest of eco-2's list.
+The routing check's top_layer item stood open as the tool row. Two checks failed, and the run was
+stopped 48 minutes in, with DRC and the record unfinished::
+
+    FAIL  routing      4 of 6 items passed, 2420 s
+            fail rules/Metal_Spacing/Metal2: 12 in .../routing/violations.txt: _036711_ and eco_underrun_any_c_6 at 1497.600 2035.085 um, _045894_ and _047297_ at 927.360 2340.845 um, ...
+    FAIL  lvs          19 of 22 items passed, 2522 s
+            fail gds/wires: 479 shapes of the database are missing from the GDS: Via1_XY at (2348.64, 1108.38), ...
+            fail opens: 84 opens: _045894_ is in 3 pieces, the smallest with wire23306/A (1016.64, 2341.71), ...
+            fail shorts: 3 shorts: net16365 [spare_164_1_dfrbpq_1/RESET_B (2342.64, 1109.43)] with eco_underrun_k [spare_164_1_dfrbpq_1/D (2342.64, 1109.43)], ...
+
+The LVS misses come from the change's GDS. The stream places every via as an instance of a via
+cell (VIA_Via1_XY and the like), and eco/fill.py took only the top cell's shapes on Metal1 to
+Metal5 from the change's stream. The change's new vias were therefore missing (479, hence the 84
+opens), and the released vias of the spares' tie nets stayed, joining pins that the change
+separates (the 3 shorts, each between two inputs of a spare that had shared one tie net). The XOR
+below Metal1 could not see this. The top cell's via instances are now taken from the change's
+stream as well.
+
+The 12 spacing markers lie on the database itself: ``drt::check_drc`` on the whole chip around
+the change found the same 12 in 81 s. Each is between a touched net and a released wire near a
+spare's pin. The cropped routing session holds the released wires as special wires and reported
+0 markers against them. The stage now checks the whole chip around the change after writing the
+routes back, and a marker there fails the attempt in the same way as one in the cropped session.
