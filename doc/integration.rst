@@ -341,7 +341,12 @@ SIGNOFF OPEN, with one tool row open. The figures below name their runs.
    * - Memory BIST on the final netlist
      - all twelve SRAMs pass (sim-bist)
      - signoff-10
+   * - Layout that make builds from an empty build folder
+     - equal to route-7's through detailed routing; route repair's routing of the whole chip
+       differs (setup +0.036 ns after the route ECO stage); no sign-off of its own
+     - route-7r
    * - Underrun flag (metal-only change)
-     - routes clean on the released database with 39 spare cells, XOR below Metal1 clean; its own
-       sign-off is recorded in runs/README.rst
-     - eco-1
+     - built from 39 spare cells, XOR below Metal1 clean, flag and scan tests pass on its netlist;
+       not signed off: its sign-off found LVS and spacing misses of the change's GDS and routes,
+       which the stage now mends, and has not yet run to its end
+     - eco-1, eco-3
