@@ -1,0 +1,43 @@
+eco-4: the underrun flag with the whole-chip check and the change's vias
+=========================================================================
+
+``make eco NUM_THREADS=4`` and ``make eco-gds`` ran the change on route-7r at commit fc6ac13, with
+eco-3's two fixes: the stage checks its routes on the whole chip around the change after writing
+them back, and the change's GDS takes the top cell's via instances from its stream. A first run
+of this version, before a name with brackets could be found again and before a spare group's
+clock leaf could be routed again, ended its fourth attempt with 2 markers of those two kinds; the
+stage now handles both. The second run took 30 minutes and four attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cropped session
+     - Whole chip around the change
+   * - 1
+     - 4 markers (net6642, net9456) and 1 against the next tie net of group 114
+     - not reached
+   * - 2
+     - 0
+     - 12 spacing markers on Metal2, each between a touched net and a released wire beside a
+       spare's pin
+   * - 3
+     - 0, with those 11 released nets and the spare group 114's clock leaf routed again
+     - 3 markers against three more released nets
+   * - 4
+     - 0
+     - 0
+
+The last attempt routed 106 nets: the 89 touched nets and 17 released nets beside the change.
+Whole-chip markers that involve no touched net are left as released, and there were none within
+the change's area. The new flip-flops take their reset from net16404, net16418, net16434 and
+net16365 as in eco-3.
+
+The GDS now holds 1,068,050 via instances of 28 kinds from the change's stream. Metal fill was
+removed around the changed wires as before (Metal2 287, Metal3 567, Metal4 286 and Metal5 125
+shapes, 7 added on Metal4, Metal1 unchanged).
+
+Routing released nets again each time the whole-chip check found a marker beside them took four
+attempts, the stage's limit. The cropped session holds the released wires as special wires, and
+its router does not keep its spacing rules against them; holding the wires near the change as
+regular fixed wires would avoid the cascade, and is not tried yet.
