@@ -39,5 +39,5 @@ shapes, 7 added on Metal4, Metal1 unchanged).
 
 Routing released nets again each time the whole-chip check found a marker beside them took four
 attempts, the stage's limit. The cropped session holds the released wires as special wires, and
-its router does not keep its spacing rules against them; holding the wires near the change as
-regular fixed wires would avoid the cascade, and is not tried yet.
+its router did not keep its spacing rules against them. Holding the wires near the change in
+another form might avoid the cascade; that has not been tried.
