@@ -69,7 +69,8 @@ cause is not known. Its repair found the same 4 endpoints and 35 nets as route-7
 difference lies in the routing of the whole chip that follows. A second run of route repair on
 route-7r's detailed-routing database with the same eight threads, which would show whether that
 routing repeats itself, was stopped by the kernel for want of memory beside the change's sign-off
-(it had the lowest priority), 12 minutes into its routing; it has not been repeated.
+(it had the lowest priority), 12 minutes into its routing. A second try beside a later sign-off
+of the change was stopped in the same way. The question stays open.
 
 ``make pinout`` on the rebuilt final database wrote the same pinout and chain tables as on route-7's
 (only the database path in the file's first line differs).
