@@ -347,6 +347,6 @@ SIGNOFF OPEN, with one tool row open. The figures below name their runs.
      - route-7r
    * - Underrun flag (metal-only change)
      - built from 39 spare cells, XOR below Metal1 clean, flag and scan tests pass on its netlist;
-       not signed off: its sign-off found LVS and spacing misses of the change's GDS and routes,
-       which the stage now mends, and has not yet run to its end
-     - eco-1, eco-3
+       not signed off: the last try passed 28 checks, LVS among them, and did not reach the end
+       of routing and DRC
+     - eco-1, eco-3, eco-4

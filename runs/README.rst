@@ -539,3 +539,14 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        opens, 3 shorts); stopped before DRC ended
      - 39 spare cells, 0 cells added or moved
      - `eco-3 <eco-3.rst>`_
+   * - eco-4
+     - the change with the whole-chip check of its routes and the change's vias in its GDS, and
+       its sign-off (not ended)
+     - +1.712 on the changed paths, chip +0.037
+     - 0
+     - +0.254 on the changed paths (fast), chip +0.056
+     -
+     - stage: 0 markers on the whole chip around the change after four attempts; sign-off: 28
+       checks pass including lvs (22 of 22), parasitics and electrical; routing and DRC not ended
+     - 39 spare cells, 0 cells added or moved
+     - `eco-4 <eco-4.rst>`_

@@ -41,3 +41,24 @@ Routing released nets again each time the whole-chip check found a marker beside
 attempts, the stage's limit. The cropped session holds the released wires as special wires, and
 its router did not keep its spacing rules against them. Holding the wires near the change in
 another form might avoid the cascade; that has not been tried.
+
+The change's sign-off
+---------------------
+
+``make eco-signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` started at 18:24 on this database. Its
+side checks pass: the XOR below Metal1 (18 layers drawn, 0 differ, 90 s) and its fault run, the
+slack of the changed paths (setup +1.712 ns at station M's event flip-flop, hold +0.254 ns, chip
++0.037 and +0.056 ns, 0 slew, capacitance or fanout misses on the change's cells), the chip
+testbench with the flag run on the change's netlist (9 of 9), the layout check on the change's
+database (signal wires, keep-out, decap, spares and die all pass) and the scan shift through the
+four chains as stitched.
+
+``signoff run signoff/soroti_eco.toml`` passed every check that had ended when this record was
+written, 1 h 30 min in: lock, design, size, structure, bench, antenna, crossings, equiv,
+coverage, frozen (7 of 7), gatesim (18 of 18), placement, grid, macros, power, parasitics (3 of
+3), electrical (28 of 28), corners, slack (60 of 60), ir, exceptions, constrained, clocks, sdc,
+mutants, rtl (7 of 7) and lvs (22 of 22, where eco-3 had 84 opens and 3 shorts). The routing
+check's rule tiles had finished and written an empty list of rule markers (12 in eco-3), but its
+line was not yet printed. DRC was still running its longest deck (extra0), which took close to
+three hours in earlier runs, so the run cannot end before the session does. It has no verdict,
+and the change is not signed off.
