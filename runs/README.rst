@@ -550,3 +550,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        checks pass including lvs (22 of 22), parasitics and electrical; routing and DRC not ended
      - 39 spare cells, 0 cells added or moved
      - `eco-4 <eco-4.rst>`_
+   * - route-7s
+     - the release's chain rebuilt again from an empty build folder at 54ee724 (``make grt
+       NUM_THREADS=4``, ``make final NUM_THREADS=8``); ended by a machine restart in route repair
+     - −0.172 at global routing (route-7: −0.225)
+     - −1.504 (−4.267)
+     - +0.079 (fast), +0.260 (slow)
+     - 0
+     - 0 router violations after detailed routing; figures equal route-7's up to the spare groups
+     - 89,191 logic cells
+     - `route-7s <route-7s.rst>`_
