@@ -560,3 +560,14 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 0 router violations after detailed routing; figures equal route-7's up to the spare groups
      - 89,191 logic cells
      - `route-7s <route-7s.rst>`_
+   * - route-7t
+     - the release's chain rebuilt a third time from an empty build folder at 54ee724, with a copy
+       run through route repair beside it, 2 h 35 min
+     - +0.034 after the route ECO stage (route repair −0.030)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 router violations; equal to route-7 through detailed routing; the copy repeated every
+       stage's figures and steps; route repair differs from route-7's and route-7r's
+     - 89,191 logic cells
+     - `route-7t <route-7t.rst>`_
