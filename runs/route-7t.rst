@@ -80,7 +80,9 @@ routing; and route-7s parted already at global routing. Each session ran on a ma
 kind, and the records hold nothing that tells the hosts apart. The thread counts were the same in
 every run, so the difference is not the thread count; its cause is not known.
 
-So a layout that make rebuilds from an empty build folder is not route-7's, though it is built
-from the same committed files, and its figures differ by some picoseconds. route-7t's layout meets
-setup and hold on the flow's extraction after its route ECO stage (+0.034 and +0.050 ns). Its
-sign-off and the metal-only change built on it are recorded in their own runs.
+So a layout that make rebuilds from an empty build folder is not route-7's, though it is built from
+the same committed files, and its figures differ by some picoseconds. route-7t's layout meets setup
+and hold on the flow's extraction after its route ECO stage (+0.034 and +0.050 ns). ``make pinout``
+on its final database wrote the same pinout and chain tables as on route-7's (only the database path
+in the file's first line differs). Its sign-off and the metal-only change built on it are recorded
+in their own runs.
