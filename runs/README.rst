@@ -571,3 +571,14 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        stage's figures and steps; route repair differs from route-7's and route-7r's
      - 89,191 logic cells
      - `route-7t <route-7t.rst>`_
+   * - signoff-11
+     - ``make signoff-release`` on route-7t's layout beside the change's sign-off, at the lowest
+       memory priority; stopped by the kernel for memory 66 minutes in
+     - +0.034 (func and bist)
+     - 0
+     - +0.023 (scan, fast)
+     -
+     - 16 checks had passed (lvs 22 of 22, slack 60 of 60); no verdict; own checks and views pass,
+       the latency check failed for want of the report
+     -
+     - `signoff-11 <signoff-11.rst>`_
