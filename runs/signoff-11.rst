@@ -62,7 +62,9 @@ layout check (decap 12.02%, least window 8.7%; spares 2.63%, farthest flip-flop 
 signal wire above Metal5; die 2,992 um), scan shift through the four chains (9,906 shift cycles),
 the four-state reset check (no control output unknown in 453 samples), memory BIST on the final
 netlist, and each fault run. The beam-detect latency check failed, since it reads the bench figure
-from the command's report, which the stopped run did not write. The clock report was not run.
+from the command's report, which the stopped run did not write. The clock report ran on the
+command's parasitics, written before the stop: CLK reaches its 18,221 flip-flops in 3.073 to
+4.063 ns at the slow corner (spread 0.990 ns) and its 12 memories in 3.089 to 3.429 ns.
 
 So route-7t's layout has no sign-off. A sign-off of the release and one of the change side by side
 need more than this machine's 47 GB, as in signoff-10.
