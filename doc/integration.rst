@@ -342,11 +342,13 @@ SIGNOFF OPEN, with one tool row open. The figures below name their runs.
      - all twelve SRAMs pass (sim-bist)
      - signoff-10
    * - Layout that make builds from an empty build folder
-     - equal to route-7's through detailed routing; route repair's routing of the whole chip
-       differs (setup +0.036 ns after the route ECO stage); no sign-off of its own
-     - route-7r
+     - equal to route-7's through detailed routing, and repeated run to run on one machine;
+       route repair's routing of the whole chip differs between sessions (route-7t: setup
+       +0.034 ns, scan hold +0.023 ns on the command's extraction); no complete sign-off of its
+       own (signoff-11 stopped for memory after 16 passing checks)
+     - route-7r, route-7t, signoff-11
    * - Underrun flag (metal-only change)
-     - built from 39 spare cells, XOR below Metal1 clean, flag and scan tests pass on its netlist;
-       not signed off: the last try passed 28 checks, LVS among them, and did not reach the end
-       of routing and DRC
-     - eco-1, eco-3, eco-4
+     - built from 38 or 39 spare cells, XOR below Metal1 clean, flag and scan tests pass on its
+       netlist; not signed off: the try on route-7r passed 28 checks, LVS among them, and did not
+       reach the end of routing and DRC; the try on route-7t is in its record
+     - eco-1, eco-3, eco-4, eco-5
