@@ -582,3 +582,14 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        the latency check failed for want of the report
      -
      - `signoff-11 <signoff-11.rst>`_
+   * - eco-5
+     - the change on route-7t, with the stage's limit raised to eight routing attempts, its side
+       checks and its sign-off
+     - +1.672 on the changed paths, chip +0.035
+     - 0
+     - +0.281 on the changed paths (fast), chip +0.050
+     -
+     - stage: 0 markers on the whole chip around the change in the sixth attempt; XOR below
+       Metal1 0 differences on 18 layers; sign-off: see the record
+     - 38 spare cells, 0 cells added or moved
+     - `eco-5 <eco-5.rst>`_

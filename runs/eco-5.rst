@@ -46,3 +46,23 @@ Metal4, Metal1 unchanged).
 The cascade of released nets routed again is the one that eco-4 describes: the cropped session
 holds the released wires as special wires, and its router does not keep its spacing rules against
 them. It converged here in six attempts, against four on route-7r.
+
+The change's sign-off
+---------------------
+
+``make eco-signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` started at 01:53 on this database, at
+commit 1b180af. Its side checks pass: the XOR below Metal1 (18 layers drawn, 0 differ, 67 s) and
+its fault run; the slack of the changed paths (setup +1.672 ns at station M's event flip-flop
+spare_114_0, the others +3.15 to +3.39 ns; hold +0.281 ns at spare_164_1 and more elsewhere;
+chip +0.035 and +0.050 ns; 0 slew, capacitance or fanout misses on the change's cells); the chip
+testbench with the flag run on the change's netlist (9 of 9); the layout check on the change's
+database (signal wires, keep-out, decap 12.02% with the least window 8.7%, spares 2.63%, die);
+and the scan shift through the four chains as stitched (9,906 shift cycles).
+
+For its first 70 minutes it ran beside the release's sign-off try signoff-11, which the kernel
+stopped for memory at 01:58; this run went on.
+
+``signoff run signoff/soroti_eco.toml`` had passed, 24 minutes in: lock, design, size, structure,
+bench (14 of 14), antenna, placement, crossings, equiv, coverage, frozen (7 of 7), grid, power,
+gatesim (18 of 18), parasitics, electrical (28 of 28), corners, slack (60 of 60), macros, ir,
+constrained, clocks, sdc and exceptions.
