@@ -59,10 +59,10 @@ testbench with the flag run on the change's netlist (9 of 9); the layout check o
 database (signal wires, keep-out, decap 12.02% with the least window 8.7%, spares 2.63%, die);
 and the scan shift through the four chains as stitched (9,906 shift cycles).
 
-For its first 70 minutes it ran beside the release's sign-off try signoff-11, which the kernel
-stopped for memory at 01:58; this run went on.
+The release's sign-off try signoff-11 ran beside the change's stage, and beside this run for its
+first five minutes, until the kernel stopped it for memory at 01:58; this run went on.
 
-``signoff run signoff/soroti_eco.toml`` had passed, 24 minutes in: lock, design, size, structure,
+``signoff run signoff/soroti_eco.toml`` had passed, 22 minutes in: lock, design, size, structure,
 bench (14 of 14), antenna, placement, crossings, equiv, coverage, frozen (7 of 7), grid, power,
 gatesim (18 of 18), parasitics, electrical (28 of 28), corners, slack (60 of 60), macros, ir,
 constrained, clocks, sdc and exceptions.
