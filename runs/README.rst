@@ -579,7 +579,8 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - +0.023 (scan, fast)
      -
      - 16 checks had passed (lvs 22 of 22, slack 60 of 60); no verdict; own checks and views pass,
-       the latency check failed for want of the report
+       the latency check failed for want of the report; a partial run then passed gatesim, grid,
+       macros, ir and exceptions, routing open on the tool row only; DRC not run
      -
      - `signoff-11 <signoff-11.rst>`_
    * - eco-5

@@ -66,5 +66,15 @@ from the command's report, which the stopped run did not write. The clock report
 command's parasitics, written before the stop: CLK reaches its 18,221 flip-flops in 3.073 to
 4.063 ns at the slow corner (spread 0.990 ns) and its 12 memories in 3.089 to 3.429 ns.
 
-So route-7t's layout has no sign-off. A sign-off of the release and one of the change side by side
+A partial run followed, at 02:44, beside the change's sign-off and again at the lowest memory
+priority: ``signoff run signoff/soroti.toml -j 6 --only grid,gatesim,macros,ir,routing,exceptions
+--out build/signoff-7t``, the layout checks that the stopped run had not ended but DRC. It ended
+in 22 minutes with SIGNOFF PARTIAL: gatesim 16 of 16, grid 11 of 11, macros 11 of 11, ir 2 of 2
+(VDD 1.38%, VSS 1.20% against 1.6%), exceptions 3 of 3, and routing 5 of 6 with only the tool row
+top_layer open (0 router violations, 8.61 m of wire).
+
+Between the two runs every check of the configuration has passed on route-7t's layout but these:
+DRC, not run (its extra rules take over three hours); mutants, rtl, clocks, sdc and constrained,
+not run on this layout (they read the RTL and constraints, which equal signoff-10's); and the
+goals, levels and fault runs, which only a whole run makes. So route-7t's layout has no sign-off. A sign-off of the release and one of the change side by side
 need more than this machine's 47 GB, as in signoff-10.
