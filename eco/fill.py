@@ -32,6 +32,14 @@ def top_shapes(source, number, datatype):
     return db.Region(source.top_cell().shapes(index))
 
 
+def all_shapes(source, number, datatype, box):
+    """The layer's shapes touching box, in the top cell and the cells below it, vias' pads among them."""
+    index = source.find_layer(number, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(source.top_cell().begin_shapes_rec_touching(index, box))
+
+
 released = db.Layout()
 released.read(released_merged)
 changed = db.Layout()
@@ -87,9 +95,10 @@ seal = db.Region(top.begin_shapes_rec(layout.layer(39, 4)))
 frame = seal.bbox() if not seal.is_empty() else top.bbox()
 trans = db.Region(top.begin_shapes_rec(layout.layer(26, 0)))
 
-# Metal fill within 0.5 um of a new wire goes, and the area around every changed wire is filled
-# again with the release's squares on its 5 um lattice. Metal1 is only cleared, since its fill
-# keeps out of the standard cells.
+# Metal fill within 0.5 um of a new wire or via pad goes, and the area around every changed wire is
+# filled again with the release's squares on its 5 um lattice, clear of wires and of the pads of
+# the via cells, whose metal lies below the top cell. Metal1 is only cleared, since its fill keeps
+# out of the standard cells.
 squares = {"Metal2": 4.2, "Metal3": 3.4, "Metal4": 3.0, "Metal5": 3.0}
 pitch = nm(5.0)
 for name, number in metals.items():
@@ -101,13 +110,16 @@ for name, number in metals.items():
     if difference.is_empty():
         print(f"eco fill: {name:8s} unchanged, {fill.count()} fill shapes kept")
         continue
-    removed = fill.interacting((after - before).sized(nm(0.5)))
+    reach = difference.sized(nm(5.0)).bbox()
+    before_all = all_shapes(released, number, 0, reach)
+    after_all = all_shapes(layout, number, 0, reach)
+    removed = fill.interacting((after - before).sized(nm(0.5)) + (after_all - before_all).sized(nm(0.5)))
     kept = fill - removed
     added = db.Region()
     if name in squares:
         area = difference.sized(nm(5.0)).merged()
         pins = top_shapes(layout, number, 2)
-        blocked = (after.sized(nm(0.5)) + pins.sized(nm(0.5)) + kept.sized(nm(0.5))
+        blocked = ((after + after_all).sized(nm(0.5)) + pins.sized(nm(0.5)) + kept.sized(nm(0.5))
                    + top_shapes(layout, number, 23) + top_shapes(layout, number, 24) + top_shapes(layout, 160, 0)
                    + memories.sized(nm(0.5)) + trans.sized(nm(1.05)))
         free = area - blocked
