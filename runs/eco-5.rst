@@ -62,7 +62,30 @@ and the scan shift through the four chains as stitched (9,906 shift cycles).
 The release's sign-off try signoff-11 ran beside the change's stage, and beside this run for its
 first five minutes, until the kernel stopped it for memory at 01:58; this run went on.
 
-``signoff run signoff/soroti_eco.toml`` had passed, 22 minutes in: lock, design, size, structure,
-bench (14 of 14), antenna, placement, crossings, equiv, coverage, frozen (7 of 7), grid, power,
-gatesim (18 of 18), parasitics, electrical (28 of 28), corners, slack (60 of 60), macros, ir,
-constrained, clocks, sdc and exceptions.
+``signoff run signoff/soroti_eco.toml`` ended at 03:31, after 1 h 38 min, with **SIGNOFF FAIL**:
+28 checks passed, among them frozen (7 of 7), gatesim (18 of 18), slack (60 of 60), electrical
+(28 of 28), ir, lvs (22 of 22), rtl (7 of 7), mutants and goals (7 of 7: 0 cells added, 0 moved);
+routing was open on the tool row top_layer alone (0 router violations); and drc failed on one
+marker, its longest deck (extra0) having taken 5,534 s::
+
+    FAIL  drc          3 of 4 items passed, 6122 s
+            fail rule/M4Fil.c: 1 of '5.18. M4Fil.c : Min. Metal4:filler space to Metal4 is 0.42 um'
+            at (2212.96, 1239.99) in soroti_chip
+
+Diagnosis. At that point a Metal4 fill square that the change's fill step had added,
+(2210.0, 1240.0) to (2213.0, 1243.0) um, lay 0.015 um above the Metal4 pad of a supply via array
+(VIA_via3_4_5000_440 and VIA_via4_5_5000_440, (2212.925, 1239.695) to (2217.635, 1239.985) um).
+The step kept new squares 0.5 um from the top cell's wires, but a via's pads lie in its via cell
+below the top cell, so the step did not see them. The released GDS of route-7t holds a fill piece
+at the same place, (2210.0, 1240.0) to (2214.0, 1244.0) um, as close to the same pad; the change
+had removed it, since it lay within 0.5 um of a changed wire. Whether the release's own DRC marks
+it is not known, as no DRC ran on route-7t's released GDS (signoff-11); route-7's GDS passed DRC
+in signoff-10.
+
+Fix (eco/fill.py, commit e922104): fill within 0.5 um of a new via pad is removed as well, and new
+squares keep 0.5 um from every shape of the layer in and below the top cell, vias' pads included.
+``make eco-gds`` streamed the GDS again: Metal2 346, Metal3 546, Metal4 285 and Metal5 99 fill
+shapes removed, none added, and the square above is gone.
+
+The change's sign-off ran again on that GDS with ``make eco-signoff SIGNOFF_FLAGS=--record
+NUM_THREADS=8`` from 03:55; the first run's figures were not kept in runs/signoff.csv.
