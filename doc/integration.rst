@@ -350,5 +350,7 @@ SIGNOFF OPEN, with one tool row open. The figures below name their runs.
    * - Underrun flag (metal-only change)
      - built from 38 or 39 spare cells, XOR below Metal1 clean, flag and scan tests pass on its
        netlist; not signed off: the try on route-7r passed 28 checks, LVS among them, and did not
-       reach the end of routing and DRC; the try on route-7t is in its record
+       reach the end of routing and DRC; the try on route-7t failed DRC on one fill marker of
+       the change's fill step (since mended), with 28 checks passed and routing open on the tool
+       row alone
      - eco-1, eco-3, eco-4, eco-5
