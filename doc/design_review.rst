@@ -382,3 +382,12 @@ adopts against it, and the test or run that shows it. The runs are recorded in r
      - medium
      - Every touched tie net is routed again whole.
      - The parasitics check of the change's sign-off.
+   * - E-12
+     - Metal fill redone around the changed wires can land closer than the fill spacing (0.42 um
+       on Metal4, M4Fil.c) to a via's pad, whose metal lies in its via cell below the top cell.
+       The change's first sign-off on route-7t found one such square, 0.015 um from a supply
+       via's pad (run eco-5).
+     - medium
+     - The fill step clears fill within 0.5 um of every new wire and via pad, and keeps new
+       squares 0.5 um from every shape of the layer in and below the top cell.
+     - The DRC check of the change's sign-off on its whole GDS (run eco-5, second run).
