@@ -348,9 +348,8 @@ SIGNOFF OPEN, with one tool row open. The figures below name their runs.
        own (signoff-11 stopped for memory after 16 passing checks)
      - route-7r, route-7t, signoff-11
    * - Underrun flag (metal-only change)
-     - built from 38 or 39 spare cells, XOR below Metal1 clean, flag and scan tests pass on its
-       netlist; not signed off: the try on route-7r passed 28 checks, LVS among them, and did not
-       reach the end of routing and DRC; the try on route-7t failed DRC on one fill marker of
-       the change's fill step (since mended), with 28 checks passed and routing open on the tool
-       row alone
+     - built on route-7t from 38 spare cells, XOR below Metal1 clean, flag and scan tests pass
+       on its netlist; its sign-off gave SIGNOFF OPEN with only the tool row routing:top_layer
+       pending, after a first run had failed DRC on one fill marker of the change's fill step
+       (since mended); its base layout route-7t has no complete sign-off of its own
      - eco-1, eco-3, eco-4, eco-5

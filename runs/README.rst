@@ -592,6 +592,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - stage: 0 markers on the whole chip around the change in the sixth attempt; XOR below
        Metal1 0 differences on 18 layers; first sign-off SIGNOFF FAIL on one M4Fil.c marker (a
-       fill square 0.015 um from a supply via's pad), fill step mended and sign-off run again
+       fill square 0.015 um from a supply via's pad), fill step mended; second sign-off
+       SIGNOFF OPEN, only the tool row routing:top_layer pending
      - 38 spare cells, 0 cells added or moved
      - `eco-5 <eco-5.rst>`_

@@ -89,3 +89,18 @@ shapes removed, none added, and the square above is gone.
 
 The change's sign-off ran again on that GDS with ``make eco-signoff SIGNOFF_FLAGS=--record
 NUM_THREADS=8`` from 03:55; the first run's figures were not kept in runs/signoff.csv.
+
+The second run ended after 1 h 39 min (03:55 to 05:34, with its side checks) with the verdict line::
+
+    SIGNOFF OPEN soroti_eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+DRC passed on the mended GDS (3 of 3 items, 5,918 s, 0 markers); the 1,103 markers where a bond pad meets its I/O
+cell (Pad.fR) are the kit's and not counted, as in every earlier run. Every other check passed as
+in the first run, and routing stayed open on the tool row top_layer alone, which signoff/pending
+lists. Its side checks passed again on the mended GDS (XOR 18 layers, 0 differ, and its fault
+run; changed paths; flag tests 9 of 9; layout; scan shift). ``--record`` wrote its figures to
+runs/signoff.csv (rows soroti_eco). Short excerpts of the report are in runs/eco-5-report.rst.
+
+So the metal-only change on route-7t is signed off to the same standard as release 1.0:
+SIGNOFF OPEN with only the tool row pending. Its base, route-7t's released layout, has had no
+complete sign-off of its own (signoff-11), and the change was built on it, not on route-7's.
