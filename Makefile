@@ -7,6 +7,14 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
+# Thread counts of the layout stages are pinned: a stage repeats exactly only at a fixed count, and
+# these are the counts that built the recorded layouts (route-7t), whatever NUM_THREADS says.
+PLACE_THREADS := 4
+ROUTE_THREADS := 8
+ECO_THREADS := 4
+# the sign-off command's jobs
+SIGNOFF_THREADS ?= 8
+
 export BUILD NUM_THREADS RTL
 export QT_QPA_PLATFORM := offscreen
 
@@ -56,45 +64,45 @@ synth:
 	@tail -1 $(BUILD)/reports/synth_cells.txt
 
 floorplan: synth
-	$(call stage,$(BUILD)/2_floorplan.odb,$(FLOORPLAN_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/floorplan.tcl)
+	$(call stage,$(BUILD)/2_floorplan.odb,$(FLOORPLAN_INPUTS),env NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/floorplan.tcl)
 
 place: floorplan
-	$(call stage,$(BUILD)/3_place.odb,$(PLACE_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/place.tcl)
+	$(call stage,$(BUILD)/3_place.odb,$(PLACE_INPUTS),env NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/place.tcl)
 	@grep "^placed:" $(BUILD)/3_place.log
 
 # legalized global placement without repair, for CI's checks
 gpl: floorplan
-	$(call stage,$(BUILD)/3_gpl.odb,$(GPL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/global_place.tcl)
+	$(call stage,$(BUILD)/3_gpl.odb,$(GPL_INPUTS),env NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/global_place.tcl)
 
 cts: place
-	$(call stage,$(BUILD)/4_cts.odb,$(CTS_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/cts.tcl)
+	$(call stage,$(BUILD)/4_cts.odb,$(CTS_INPUTS),env NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/cts.tcl)
 	@grep "^cts:" $(BUILD)/4_cts.log
 
 scan-hold: cts
-	$(call stage,$(BUILD)/4_scan.odb,$(SCAN_HOLD_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/scan_hold.tcl)
+	$(call stage,$(BUILD)/4_scan.odb,$(SCAN_HOLD_INPUTS),env NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/scan_hold.tcl)
 	@grep "^scan_hold:" $(BUILD)/4_scan.log
 
 spares: scan-hold
-	$(call stage,$(BUILD)/4_spares.odb,$(SPARES_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/spares.tcl)
+	$(call stage,$(BUILD)/4_spares.odb,$(SPARES_INPUTS),env NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/spares.tcl)
 	@grep "^spares:\|^decap:" $(BUILD)/4_spares.log
 
 grt: spares
-	$(call stage,$(BUILD)/5_1_grt.odb,$(GRT_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/global_route.tcl)
+	$(call stage,$(BUILD)/5_1_grt.odb,$(GRT_INPUTS),env NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/global_route.tcl)
 	@grep "^grt:" $(BUILD)/5_1_grt.log
 
 route: grt
-	$(call stage,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route.tcl)
+	$(call stage,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/lib/route.tcl)
 
 route-repair: route
-	$(call stage,$(BUILD)/5_2_repair.odb,$(REPAIR_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route_repair.tcl)
+	$(call stage,$(BUILD)/5_2_repair.odb,$(REPAIR_INPUTS),env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/lib/route_repair.tcl)
 	@grep "^route_repair:\|^routed:" $(BUILD)/5_2_repair.log
 
 # sizing of the last setup misses on the routed database, and routing of their nets alone
 route-eco: route-repair
-	$(call stage,$(BUILD)/5_3_eco.odb,$(ECO_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/route_eco.tcl)
+	$(call stage,$(BUILD)/5_3_eco.odb,$(ECO_INPUTS),env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/lib/route_eco.tcl)
 
 final: route-eco
-	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/lib/final.tcl)
+	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/lib/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,$(GDS_INPUTS),sh flow/lib/stream.sh)
 
 # the small layout picture of the records, from the finishing stage's picture
@@ -165,15 +173,25 @@ LATE_CHECKS := clock-report check-bd-latency
 OWN_CHECKS := check-floorplan check-layout sim-scan sim-reset sim-bist
 OWN_FAULTS := check-floorplan-faults check-layout-faults check-bd-latency-faults sim-faults pinout-faults
 .PHONY: signoff signoff-release
-signoff: signoff-release
-	@$(MAKE) --no-print-directory eco-signoff || { echo "eco-signoff failed"; exit 1; }
+# The change is built beside the release's sign-off (its stage reads only the final database), and
+# its own sign-off follows the release's, since two sign-offs side by side need more memory than
+# the machine has. The wall time is printed at the end.
+signoff: final
+	@start=$$(date +%s); status=0; mkdir -p build; rm -f build/eco_build.rc; \
+	{ $(MAKE) --no-print-directory eco-design eco-gds > build/eco_build.log 2>&1; echo $$? > build/eco_build.rc; } & \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	wait; tail -3 build/eco_build.log; \
+	test "$$(cat build/eco_build.rc 2>/dev/null)" = 0 || { echo "the change's stage failed, see build/eco_build.log"; status=1; }; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "eco-signoff failed"; status=1; }; \
+	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min from the final database, status $$status"; \
+	exit $$status
 
 # the release: the command runs in the background while the views and the own checks that don't
 # read its reports run beside it; the clock report (its parasitics) and the beam-detect latency
 # (its bench figure) follow it
 signoff-release: final
 	@status=0; mkdir -p build; rm -f build/signoff_$(DESIGN).rc; \
-	{ $(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN).log 2>&1; \
+	{ $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_$(DESIGN).log 2>&1; \
 		echo $$? > build/signoff_$(DESIGN).rc; } & \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \

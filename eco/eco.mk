@@ -25,11 +25,11 @@ eco-design: eco-synth
 # spares rewired on the released routed database, and only the touched nets routed again; an
 # attempt whose routes leave a marker on the change, or a changed net over the antenna ratio, is
 # made again, with the released nets that the marker names routed again too, or else without the
-# spares concerned. On route-7t's layout the markers went 5, 11, 4 and 2 in four attempts, so the
+# spares concerned. On route-7t's layout the markers went 5, 11, 4, 2, 2 and 0 in six attempts (eco-5), so the
 # stage makes up to eight.
 eco: $(BUILD)/6_final.odb
 	@mkdir -p $(ECO)
-	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/reroute.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3 4 5 6 7 8; do env ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')
+	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/reroute.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3 4 5 6 7 8; do env NUM_THREADS=$(ECO_THREADS) ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')
 	@grep "^eco:" $(ECO)/7_eco.log
 
 # The change's GDS is the released one with the top cell's wiring on Metal1 to Metal5 streamed
@@ -83,7 +83,7 @@ eco-scan: eco
 # SIGNOFF_FLAGS passes --record (or --release) to its run, as to the release's
 eco-signoff: eco-design eco-gds
 	@status=0; mkdir -p build; rm -f build/signoff_soroti_eco.rc; \
-	{ $(SIGNOFF) run signoff/soroti_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > build/signoff_soroti_eco.log 2>&1; \
+	{ $(SIGNOFF) run signoff/soroti_eco.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) > build/signoff_soroti_eco.log 2>&1; \
 		echo $$? > build/signoff_soroti_eco.rc; } & \
 	for check in eco-xor eco-xor-fault eco-report eco-gatesim eco-layout eco-scan; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
