@@ -77,10 +77,15 @@ Diagnosis. At that point a Metal4 fill square that the change's fill step had ad
 (VIA_via3_4_5000_440 and VIA_via4_5_5000_440, (2212.925, 1239.695) to (2217.635, 1239.985) um).
 The step kept new squares 0.5 um from the top cell's wires, but a via's pads lie in its via cell
 below the top cell, so the step did not see them. The released GDS of route-7t holds a fill piece
-at the same place, (2210.0, 1240.0) to (2214.0, 1244.0) um, as close to the same pad; the change
-had removed it, since it lay within 0.5 um of a changed wire. Whether the release's own DRC marks
-it is not known, as no DRC ran on route-7t's released GDS (signoff-11); route-7's GDS passed DRC
-in signoff-10.
+whose bounding box is (2210.0, 1240.0) to (2214.0, 1244.0) um; the change had removed it, since it
+lay within 0.5 um of a changed wire.
+
+Correction, read after this run: the released piece is not a square. The release's fill step sees
+the via cells' pads and cut a notch into the piece 0.5 um around the pad (its corner at
+(2212.425, 1240.485) um); the first reading took the piece's bounding box for its shape. A
+separation check of Metal4 fill against Metal4 at 0.42 um over (2150, 1180) to (2280, 1300) um
+finds no pair in route-7t's released GDS, nor in the mended change's GDS. So the release's fill
+step has no such fault there.
 
 Fix (eco/fill.py, commit e922104): fill within 0.5 um of a new via pad is removed as well, and new
 squares keep 0.5 um from every shape of the layer in and below the top cell, vias' pads included.
