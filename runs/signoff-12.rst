@@ -63,7 +63,7 @@ wire above Metal5; utilization 61.7%; die 2,992 um as frozen); scan shift throug
 BIST on the final netlist (12 of 12 SRAMs pass); every fault run; the clock report on the run's
 parasitics (CLK flip-flops 3.073 to 4.063 ns at the slow corner, spread 0.990 ns; memories 3.089
 to 3.429 ns); and the beam-detect latency at the pads (58.73, 59.14, 57.65 and 57.67 ns for C, M,
-Y and K at the slow corner, 6.75 to 6.80 CLK cycles, against 7).
+Y and K at the slow corner, 6.63 to 6.80 CLK cycles, against 7).
 
 What it decided: route-7t, the layout that make rebuilt from the release's files in an empty build
 folder, has a complete sign-off of its own to the release's standard (SIGNOFF OPEN with the tool
