@@ -300,3 +300,19 @@ sim-faults:
 	$(call gate_fault,sim_reset,gate_reset_irq,^IRQ unknown in [1-9])
 	$(call gate_fault,sim_bist,gate_bist_stuck_bit,^SRAM 3 .*: fail)
 	@echo PASS
+
+# The spares stage run twice from the same database in two build folders whose paths differ in
+# length, which moves the process's heap: the two databases must be equal byte for byte. Object
+# handles hold heap addresses, so an order taken from them shows here (run signoff-13's record).
+REPEAT := build/repeat
+.PHONY: check-repeat
+check-repeat: scan-hold
+	@rm -rf $(REPEAT) && mkdir -p $(REPEAT)/a/soroti $(REPEAT)/a_folder_with_a_much_longer_name/b/soroti
+	@for dir in $(REPEAT)/a/soroti $(REPEAT)/a_folder_with_a_much_longer_name/b/soroti; do \
+		cp $(BUILD)/4_scan.odb $$dir/ && \
+		env BUILD=$$dir NUM_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit flow/lib/spares.tcl \
+			> $$dir/spares.log 2>&1 || { tail -5 $$dir/spares.log; echo "check-repeat: the spares stage failed in $$dir"; exit 1; }; \
+	done
+	@a=$$(sha256sum < $(REPEAT)/a/soroti/4_spares.odb); b=$$(sha256sum < $(REPEAT)/a_folder_with_a_much_longer_name/b/soroti/4_spares.odb); \
+	if [ "$$a" = "$$b" ]; then echo "check-repeat: PASS, the spares stage wrote equal databases in both folders"; \
+	else echo "check-repeat: FAIL, the spares stage wrote different databases in the two folders"; exit 1; fi

@@ -427,9 +427,15 @@ for {set round 1} {1} {incr round} {
                 [expr {[$core xMin] + round(($i + ($k + 0.5) / $count) * $bin)}]
         }
     }
+    # Rows are taken in the database's order. The array's keys are the rows' object handles, which
+    # hold heap addresses, so the order of its names changed with the process's memory layout, and
+    # with it the names and order of the inserted cells and then every routing result (route-7,
+    # route-7r, route-7t and signoff-13's layout differ from detailed routing on for that alone).
     set added 0
-    foreach row [array names places] {
-        incr added [insert_decap $row [lsort -integer $places($row)]]
+    foreach row [$block getRows] {
+        if {[info exists places($row)]} {
+            incr added [insert_decap $row [lsort -integer $places($row)]]
+        }
     }
     puts "decap: round $round, $short windows under 8.5%, $added decap cells put into the rows of [array size wanted] bins"
 
