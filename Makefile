@@ -12,8 +12,9 @@ RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 PLACE_THREADS := 4
 ROUTE_THREADS := 8
 ECO_THREADS := 4
-# the sign-off command's jobs
-SIGNOFF_THREADS ?= 8
+# the sign-off command's jobs: six, since at eight the release's run reached the machine's 47 GB
+# (signoff-13); at six its longest DRC deck still starts minutes into the run (signoff-12)
+SIGNOFF_THREADS ?= 6
 
 export BUILD NUM_THREADS RTL
 export QT_QPA_PLATFORM := offscreen
@@ -175,13 +176,17 @@ OWN_FAULTS := check-floorplan-faults check-layout-faults check-bd-latency-faults
 .PHONY: signoff signoff-release
 # The change is built beside the release's sign-off (its stage reads only the final database), and
 # its own sign-off follows the release's, since two sign-offs side by side need more memory than
-# the machine has. The wall time is printed at the end.
+# the machine has. The change's build runs first in line for the kernel's memory killer: in
+# signoff-13 the release's sign-off at eight jobs and the change's stage beside it reached 46 GB and
+# the kernel stopped the sign-off. Should the build be stopped so, eco-signoff builds the change
+# again after the release's sign-off. The wall time is printed at the end.
 signoff: final
 	@start=$$(date +%s); status=0; mkdir -p build; rm -f build/eco_build.rc; \
-	{ $(MAKE) --no-print-directory eco-design eco-gds > build/eco_build.log 2>&1; echo $$? > build/eco_build.rc; } & \
+	{ echo 1000 > /proc/self/oom_score_adj; \
+		$(MAKE) --no-print-directory eco-design eco-gds > build/eco_build.log 2>&1; echo $$? > build/eco_build.rc; } & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	wait; tail -3 build/eco_build.log; \
-	test "$$(cat build/eco_build.rc 2>/dev/null)" = 0 || { echo "the change's stage failed, see build/eco_build.log"; status=1; }; \
+	test "$$(cat build/eco_build.rc 2>/dev/null)" = 0 || echo "the change's stage beside the release's sign-off failed (build/eco_build.log); eco-signoff builds it again"; \
 	$(MAKE) --no-print-directory eco-signoff || { echo "eco-signoff failed"; status=1; }; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min from the final database, status $$status"; \
 	exit $$status
