@@ -1,0 +1,52 @@
+signoff-13: one make signoff from a clean checkout, failed on memory and on the change's stage
+==============================================================================================
+
+``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` ran in a fresh clone of commit fa535c3 in
+/work/clean with an empty build folder under /var/cache, from 06:06 to 10:07 (4 h 1 min), and
+ended with exit status 2. The chain to the GDS (route-8) took 2 h 39 min. Then, as the target
+then read, the release's sign-off ran at eight jobs with the views and own checks beside it, and
+the change's stage ran beside them.
+
+What failed:
+
+- The release's sign-off. At 09:10, 24 minutes in, the kernel stopped the command's own process
+  for want of memory; the machine's use had reached 46.3 GB (sampled every 30 s), with the DRC
+  decks, the LVS extraction, the change's stage and the own checks running. A global routing run
+  of bfd1127's layout, started beside it at the lowest memory priority, had been stopped first, at
+  08:58. 23 checks had passed by then (lock, design, size, structure, bench, equiv, coverage,
+  placement, antenna, gatesim, power, crossings, grid, parasitics, electrical, corners, slack,
+  macros, ir, constrained, sdc, exceptions, clocks). The deck processes went on without their
+  parent and were stopped by hand at 09:20. The own checks and views passed, the clock report
+  ran (CLK flip-flops 3.052 to 4.058 ns at the slow corner), and the beam-detect latency check
+  failed for want of the command's report.
+- The change's stage. On route-8's layout its eight routing attempts ended with 13, 5, then 1
+  marker on touched nets, and the last marker stayed through every later attempt: Metal2 spacing
+  at (2073.02, 1468.00) um between the change's net ``eco_underrun_any_k_4`` (station K's event
+  towards the interrupt register) and a clock net of station Y's engine
+  (``clknet_4_12__leaf_...u_line_delta2.gated_clk``). The stage routes again only released signal
+  nets that a marker names, and leaves out a spare only when the marker lies within 2 um of it; a
+  clock net is not routed again, and the marker lies on the wire far from any spare, so the
+  attempts that followed had nothing new to try and repeated the marker. ``make eco-signoff``
+  built the stage again, as the target does, with the same result, and did not run.
+
+So the target gave no verdict for either part. Its wall time to that point was 82 min from the
+final database.
+
+From 09:20 to 10:30 a second ``signoff run`` of the release ran in the build folder of route-7t:
+``make -n signoff`` in the working checkout, meant to print the target, ran its recursive make
+lines, and so the command itself. It was stopped at 10:30 and decided nothing, but it loaded the
+machine beside the change's stage; it did not change any database (the stages' hashes are as
+before).
+
+Changes that follow from it:
+
+- make signoff's sign-off runs use six jobs (SIGNOFF_THREADS), as signoff-12 did (peak 41.7 GB
+  beside a routing run, 1 h 43 min), and the change's build beside the release's sign-off runs at
+  the lowest memory priority, so that the kernel stops it before the sign-off; eco-signoff then
+  builds it again.
+- The change's stage has no way out of a marker between a changed net and a net that it must not
+  route again, away from every spare. That is listed as open; the stage has not been changed in
+  this session.
+
+route-8's release sign-off was then run on its own (``make signoff-release SIGNOFF_THREADS=6`` in
+/work/clean, from 10:31), recorded below when it ends.
