@@ -596,3 +596,36 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        SIGNOFF OPEN, only the tool row routing:top_layer pending
      - 38 spare cells, 0 cells added or moved
      - `eco-5 <eco-5.rst>`_
+   * - signoff-12
+     - ``make signoff-release`` on route-7t's layout, six jobs, beside route-8's chain, 1 h 43 min
+     - +0.034 (func and bist)
+     - 0
+     - +0.023 (scan, fast)
+     -
+     - SIGNOFF OPEN, 29 checks pass, only the tool row routing:top_layer pending; DRC 0 markers,
+       LVS 22 of 22; own checks and views pass
+     - 89,191 logic cells
+     - `signoff-12 <signoff-12.rst>`_
+   * - route-8
+     - the chain from a clean checkout at fa535c3 (the first part of signoff-13), 2 h 39 min
+     - +0.035 after the route ECO stage (route repair −0.036)
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 router violations; equal to route-7t through global routing by its log, different from
+       detailed routing on; cause found: the spare-groups stage's decap order followed heap
+       addresses (fixed in bfd1127, make check-repeat)
+     - 89,191 logic cells
+     - `route-8 <route-8.rst>`_
+   * - signoff-13
+     - ``make signoff`` from a clean checkout: route-8, then the release's sign-off at eight jobs
+       with the change's stage beside it
+     -
+     -
+     -
+     -
+     - no verdict: the release's sign-off stopped by the kernel at 46 GB after 23 passing checks;
+       the change's stage stalled on one Metal2 spacing marker beside a clock net in all eight
+       attempts
+     -
+     - `signoff-13 <signoff-13.rst>`_
