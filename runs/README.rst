@@ -626,6 +626,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - no verdict: the release's sign-off stopped by the kernel at 46 GB after 23 passing checks;
        the change's stage stalled on one Metal2 spacing marker beside a clock net in all eight
-       attempts
+       attempts; the release's sign-off run again alone: SIGNOFF OPEN, 29 pass, tool row only,
+       setup +0.035, hold +0.027 ns, DRC 0
      -
      - `signoff-13 <signoff-13.rst>`_
