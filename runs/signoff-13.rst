@@ -16,7 +16,7 @@ What failed:
   08:58. 23 checks had passed by then (lock, design, size, structure, bench, equiv, coverage,
   placement, antenna, gatesim, power, crossings, grid, parasitics, electrical, corners, slack,
   macros, ir, constrained, sdc, exceptions, clocks). The deck processes went on without their
-  parent and were stopped by hand at 09:20. The own checks and views passed, the clock report
+  parent and were stopped at 09:20. The own checks and views passed, the clock report
   ran (CLK flip-flops 3.052 to 4.058 ns at the slow corner), and the beam-detect latency check
   failed for want of the command's report.
 - The change's stage. On route-8's layout its eight routing attempts ended with 13, 5, then 1
