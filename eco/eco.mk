@@ -26,10 +26,11 @@ eco-design: eco-synth
 # attempt whose routes leave a marker on the change, or a changed net over the antenna ratio, is
 # made again, with the released nets that the marker names routed again too, or else without the
 # spares concerned. On route-7t's layout the markers went 5, 11, 4, 2, 2 and 0 in six attempts (eco-5), so the
-# stage makes up to eight.
+# stage makes up to eight. On route-8's layout it stalled on one marker against a clock net's patch,
+# which the routing session didn't hold; it now reads the released patches from the DEF.
 eco: $(BUILD)/6_final.odb
 	@mkdir -p $(ECO)
-	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/reroute.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3 4 5 6 7 8; do env NUM_THREADS=$(ECO_THREADS) ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')
+	$(call stage,$(ECO)/7_eco.odb,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(SETUP) eco/eco.tcl eco/locate.tcl eco/route.tcl,sh -c 'rm -f $(ECO)/avoid.txt $(ECO)/reroute.txt $(ECO)/7_eco_route.log; for attempt in 1 2 3 4 5 6 7 8; do env NUM_THREADS=$(ECO_THREADS) ECO_BUILD=$(ECO) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit eco/eco.tcl && exit 0; done; exit 1')
 	@grep "^eco:" $(ECO)/7_eco.log
 
 # The change's GDS is the released one with the top cell's wiring on Metal1 to Metal5 streamed

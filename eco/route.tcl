@@ -71,6 +71,58 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
 }
 
+# The router's patches (the RECT items of a wire) are not among the shapes that the wire path
+# iterator gives, and odb's Tcl interface can't decode them, so they are read from the released
+# DEF: without them this session missed spacing to the released wires' patches, which the check of
+# the whole chip then found (route-8: a clock net's Metal2 patch 0.17 um from a changed wire, the
+# same in every attempt). Touched nets are routed again and keep none of theirs.
+set tech [ord::get_db_tech]
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} [exec head -c 4096 $build/6_final.def] -> units] || $units != [$tech getDbUnitsPerMicron]} {
+    error "eco_route: the released DEF's units differ from the database's"
+}
+set patch_lines [exec awk {
+    /^NETS / {f = 1; next}
+    /^END NETS/ {f = 0}
+    !f {next}
+    /^    - / {name = $2; gsub(/\\/, "", name); next}
+    / RECT \( / {
+        for (i = 1; i <= NF; i++) {
+            if ($i != "RECT") continue
+            if ($(i - 6) != "NEW" && $(i - 6) != "ROUTED" || $(i - 4) != "(" || $(i - 1) != ")" || $(i + 1) != "(" || $(i + 6) != ")") {
+                print "UNPARSED " $0; next
+            }
+            print name, $(i - 5), $(i - 3) + $(i + 2), $(i - 2) + $(i + 3), $(i - 3) + $(i + 4), $(i - 2) + $(i + 5)
+        }
+    }
+} $build/6_final.def]
+array set patches {}
+set patches_read 0
+set patches_near 0
+foreach line [split $patch_lines \n] {
+    if {[string match UNPARSED* $line]} {
+        error "eco_route: a patch of the released DEF is not read: $line"
+    }
+    lassign $line name layer px1 py1 px2 py2
+    incr patches_read
+    set owner [find_net $name]
+    if {$owner eq "NULL"} {
+        error "eco_route: patch of $name, a net that the database doesn't hold"
+    }
+    if {[info exists on_change($owner)] || ![near $px1 $py1 $px2 $py2]} {
+        continue
+    }
+    set layer_obj [$tech findLayer $layer]
+    if {$layer_obj eq "NULL"} {
+        error "eco_route: patch of $name on unknown layer $layer"
+    }
+    lappend patches($owner) [list $layer_obj $px1 $py1 $px2 $py2]
+    incr patches_near
+}
+if {!$patches_read} {
+    error "eco_route: no patch read from $build/6_final.def"
+}
+puts "eco_route: $patches_read patches in the released DEF, $patches_near of them on held nets near the change"
+
 # other signal nets: their shapes near the change as special wires, the rest removed
 set path [odb::new_dbWirePath]
 set item [odb::new_dbWirePathShape]
@@ -111,6 +163,9 @@ foreach net [$block getNets] {
             }
         }
         odb::dbWire_destroy $wire
+    }
+    if {[info exists patches($net)]} {
+        lappend shapes {*}$patches($net)
     }
     if {![llength $shapes]} {
         odb::dbNet_destroy $net
