@@ -391,3 +391,14 @@ adopts against it, and the test or run that shows it. The runs are recorded in r
      - The fill step clears fill within 0.5 um of every new wire and via pad, and keeps new
        squares 0.5 um from every shape of the layer in and below the top cell.
      - The DRC check of the change's sign-off on its whole GDS (run eco-5, second run).
+   * - E-13
+     - The stage routes the change in a session cropped to its surroundings, where released
+       wires are held as special wires copied shape by shape. odb's wire path iterator leaves
+       out a wire's patches (the router's RECT items), so the session routed a changed wire
+       0.17 um from a released clock net's Metal2 patch, and each attempt repeated it (route-8's
+       change, signoff-13).
+     - high
+     - The session reads the released patches from the final DEF and holds those near the
+       change; a DEF line that it can't read stops the stage.
+     - The stage's check of the whole chip around the change (0 markers on route-8's stalled
+       state), and DRC of the change's whole GDS in its sign-off (eco-6).

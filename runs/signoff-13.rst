@@ -45,8 +45,8 @@ Changes that follow from it:
   the lowest memory priority, so that the kernel stops it before the sign-off; eco-signoff then
   builds it again.
 - The change's stage has no way out of a marker between a changed net and a net that it must not
-  route again, away from every spare. That is listed as open; the stage has not been changed in
-  this session.
+  route again, away from every spare. That was listed as open in that session; its cause was
+  found in the next (below).
 
 The release's sign-off of route-8 then ran on its own: ``make signoff-release SIGNOFF_THREADS=6
 NUM_THREADS=2`` in /work/clean, from 10:35 to 12:08 (1 h 33 min), every stage up to date, without
@@ -65,3 +65,24 @@ corner) and the beam-detect latency at the pads. Excerpts: `signoff-13-report
 
 So route-8, built by make from a clean checkout, is signed off as released to the same standard
 as route-7t, in a second make run; the change has no converged stage on it.
+
+Cause of the change's stall
+---------------------------
+
+Found after this run, on route-8's databases. The stage routes the changed nets in a session
+cropped to their surroundings, where the released nets near the change are held as special
+wires, copied shape by shape with odb's wire path iterator. That iterator gives a wire's
+segments and vias but not its patches, the RECT items that the router adds (min-area and
+via-enclosure patches; route-8's final DEF holds 241,007 of them). The clock net's wire near the
+marker is a via at (2073.12, 1468.74) um with a Metal2 patch that reaches down to 1468.17 um; the
+cropped session had the via and not the patch, so its router put the changed net's jog 0.17 um
+below it, found no marker, and the check of the whole chip, which sees the patch, did. Each
+attempt repeated the same routes.
+
+Fix (commit 0a6f73f): the routing session reads the released patches from the final DEF (a
+pass of awk over its NETS section; a line it can't read stops the stage) and adds those near the
+change to the held nets' special wires; 23,907 of them lay near route-8's change. The stage
+script run once more from route-8's stalled state (its lists of avoided spares and rerouted nets
+as the eighth attempt left them) with the fix found 0 markers in the cropped session and 0
+markers around the change on the whole chip, and wrote the change's database. The stage from its
+beginning on route-8 with the fix is run eco-6.
