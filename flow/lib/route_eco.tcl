@@ -1,138 +1,17 @@
 source flow/soroti/setup.tcl
-source flow/lib/common.tcl
-source flow/lib/timing.tcl
-source flow/lib/extract.tcl
-set_thread_count $threads
 
-load_corners {slow fast}
-read_db $build/5_2_repair.odb
-read_built_constraints
-source flow/lib/rc.tcl
-source flow/soroti/repair.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_dont_use $dont_use
-
-# the routed database is extracted in a session of its own, so that its wires keep their patches here
-set ::env(EXTRACT_DB) $build/5_2_repair.odb
-set ::env(EXTRACT_SPEF) $build/5_3_eco_in.spef
-exec openroad -no_init -threads $threads -exit flow/lib/extract_db.tcl >@ stdout 2>@ stderr
-read_extracted $build/5_3_eco_in.spef
-report_stage eco_in
-
-# Sizing and pin swaps alone, then, where a miss is left on the new routes' extraction, rounds
-# that may insert buffers too: on route-9's layout sizing met the target on the routed wires'
-# parasitics (+0.036 ns) and missed by 0.071 ns once the 43 changed nets were routed again, on
-# station K's tag path, where an o21ai_1 (no larger size) drives 75 fF at a slew of 1.13 ns.
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-}
-set eco_setup_margin 0.03
-# Slew and load are repaired in every round too: after route repair had routed every net again, a
-# memory's read-enable pin (station C's screen, A_REN) read 0.632 ns against its limit of 0.595
-# (route-9, signoff-14). Pads' board-facing pins are the board's and are left out of the count.
-set eco_electrical_margin 10
-proc electrical_misses {} {
-    set misses 0
-    foreach check {-max_slew -max_capacitance -max_fanout} {
-        with_output_to_variable text {report_check_types $check -violators}
-        foreach line [split $text \n] {
-            if {[string match *VIOLATED* $line] && ![string match pad_* [string trim $line]]} {
-                incr misses
-            }
-        }
-    }
-    return $misses
-}
+# The route ECO in up to three rounds, each a session of its own (route_eco_round.tcl), until
+# setup is met on the extraction of the new routes and no pin off the pads misses its slew, load
+# or fanout limit. Each round reads the database that the last one wrote.
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+file delete $build/5_3_eco.odb $build/5_3_eco_round.txt
 for {set round 1} {$round <= 3} {incr round} {
-    puts "route_eco: round $round"
-    # cells and net pins as routed
-    set before [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    set pins_before [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-
-    # The last setup misses after route repair are a few tens of ps on long cache paths, so cells on
-    # them are sized and their pins swapped, with no new buffer, and only their nets are routed again.
-    global_route -start_incremental
-    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-    if {$round == 1} {
-        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-            -skip_buffer_removal -verbose
-    } else {
-        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
-    }
-    repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
-
-    # only resized and new cells may move while they are legalized
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set legal [expr {![catch detailed_placement]}]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {!$legal} {
-        detailed_placement
-    }
-
-    # nets of changed or moved cells, and nets whose pins changed
-    set touched [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        set name [$net getName]
-        if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-            dict set touched $name $net
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "route_eco: [dict size $touched] nets to route again"
-    global_route -end_incremental -congestion_report_file $reports/congestion_route_eco.rpt
-    detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-    for {set antenna_round 0} {$antenna_round < 3 && [check_antennas -report_file $reports/route_eco_antennas.txt]} {incr antenna_round} {
-        repair_antennas sg13g2_antennanp -iterations 1
-        detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    }
-    check_antennas -report_file $reports/route_eco_antennas.txt
-    global_connect
-    check_placement -verbose
-
-    # extracted in a session of its own, as at the start, so that the wires here keep their patches
-    write_db $build/5_3_eco.odb
-    set ::env(EXTRACT_DB) $build/5_3_eco.odb
-    set ::env(EXTRACT_SPEF) $build/5_3_eco.spef
-    exec openroad -no_init -threads $threads -exit flow/lib/extract_db.tcl >@ stdout 2>@ stderr
-    read_extracted $build/5_3_eco.spef
-    report_stage route_eco
-    set misses [electrical_misses]
-    puts "route_eco: round $round, setup wns [format %.3f [worst_slack -max -scene slow]] ns, $misses slew, load or fanout misses off the pads"
-    if {[worst_slack -max -scene slow] >= 0 && !$misses} {
+    exec env ROUTE_ECO_ROUND=$round $openroad -no_init -threads $threads -exit flow/lib/route_eco_round.tcl >@ stdout 2>@ stderr
+    set file [open $build/5_3_eco_round.txt]
+    lassign [read $file] wns misses
+    close $file
+    if {$wns >= 0 && $misses == 0} {
         break
     }
 }
+puts "route_eco: [expr {min($round, 3)}] rounds, setup wns $wns ns, $misses slew, load or fanout misses off the pads"
