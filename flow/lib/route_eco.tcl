@@ -8,7 +8,7 @@ file delete $build/5_3_eco.odb $build/5_3_eco_round.txt
 for {set round 1} {$round <= 3} {incr round} {
     exec env ROUTE_ECO_ROUND=$round $openroad -no_init -threads $threads -exit flow/lib/route_eco_round.tcl >@ stdout 2>@ stderr
     set file [open $build/5_3_eco_round.txt]
-    lassign [read $file] wns misses
+    lassign [read $file] wns misses -
     close $file
     if {$wns >= 0 && $misses == 0} {
         break

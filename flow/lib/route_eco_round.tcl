@@ -117,12 +117,22 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 foreach pin [electrical_misses $electrical] {
     size_up_driver $pin
 }
+# A later round adds to its margin what the last round lost between the slack that repair reported
+# on the old parasitics and the slack on its new routes' extraction: in route-9f's second round
+# sizing reported +0.033 ns and the new routes gave -0.076 ns, since repair estimates the nets it
+# changes from global routes.
 if {$round == 1} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -verbose
 } else {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+    set file [open $build/5_3_eco_round.txt]
+    lassign [read $file] last_wns - last_paper
+    close $file
+    set margin [expr {$eco_setup_margin + max(0.0, $last_paper - $last_wns)}]
+    puts "route_eco: setup margin [format %.3f $margin] ns, after a loss of [format %.3f [expr {$last_paper - $last_wns}]] ns in the last round"
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 }
+set paper [worst_slack -max -scene slow]
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 
 # only resized and new cells may move while they are legalized
@@ -190,6 +200,6 @@ read_extracted $build/5_3_eco.spef
 report_stage route_eco
 set misses [electrical_misses $reports/route_eco_electrical.txt]
 set file [open $build/5_3_eco_round.txt w]
-puts $file [format "%.4f %d" [worst_slack -max -scene slow] [llength $misses]]
+puts $file [format "%.4f %d %.4f" [worst_slack -max -scene slow] [llength $misses] $paper]
 close $file
 puts "route_eco: round $round, setup wns [format %.3f [worst_slack -max -scene slow]] ns, [llength $misses] slew, load or fanout misses off the pads"
