@@ -1,0 +1,44 @@
+route-9f: the route ECO in rounds on route-9's database
+=======================================================
+
+``make final`` in a second clone (commit b0948f9) whose build folder held a copy of route-9's
+stages up to route repair: make found every stage through route repair up to date by the content
+of its inputs, and ran the route ECO and the finishing stage again (17:15 to 18:04, eight
+threads, beside signoff-14's last quarter hour). No sign-off has read this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair (on the parasitics it starts from)
+     - Nets routed again
+     - Setup on the new routes' extraction (slow)
+     - Slew, load, fanout misses off the pads
+   * - 1
+     - A_REN's driver sized nor2_1 to nor2_2; 9 cells sized, 13 pin swaps, +0.036 ns reported
+     - 46
+     - −0.071 ns, −0.177 ns total
+     - 0
+   * - 2
+     - buffers allowed; 11 pin swaps, none inserted
+     - 22
+     - −0.076 ns, −0.215 ns total
+     - 0
+   * - 3
+     - buffers allowed; 3 cells sized, 10 pin swaps, +0.033 ns reported, none inserted
+     - 24
+     - −0.044 ns, −0.079 ns total
+     - 0
+
+Hold stayed +0.047 ns at the fast corner. The slew miss at station C's screen memory pin is gone
+in the flow's report from the first round. The setup misses left are station K's
+``u_prefetch.block[9]`` (−0.04 ns), ``block[2]`` (−0.03 ns) and ``pair[11]`` (0.00 ns); station
+K's ``tag_pair[10]``, the worst in signoff-14, reads +0.01 ns.
+
+Reading: each round's repair reported slack above its margin, and the new routes took 0.08 to
+0.11 ns of it back. repair_timing estimates the nets that it changes from their global routes,
+while the detailed routes of those nets, fitted between the released wires, are longer; the
+repair never inserted a buffer, since sizing and pin swaps met its target on paper. So a margin
+of 0.03 ns can't converge here. Fix, commit 2cf198f: a later round adds the last round's loss
+(repair's reported slack less the slack on the new routes) to its setup margin, so that round 2
+would repair to about +0.14 ns on paper. Its outcome on the same database is run route-9g.
