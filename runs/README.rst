@@ -630,3 +630,47 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        setup +0.035, hold +0.027 ns, DRC 0
      -
      - `signoff-13 <signoff-13.rst>`_
+   * - eco-6
+     - the change on route-8 at 0a6f73f (the routing session holding the released patches), its
+       side checks and its sign-off at four jobs
+     - +1.683 on the changed paths, chip +0.035
+     - 0
+     - +0.275 on the changed paths (fast), chip +0.027
+     -
+     - stage: 7 markers, then 0 and 0 around the change in two attempts (signoff-13's stall gone);
+       XOR below Metal1 0 differences on 18 layers; SIGNOFF OPEN, 30 pass, only the tool row
+       pending; DRC 0, LVS 22 of 22
+     - 39 spare cells, 0 cells added or moved
+     - `eco-6 <eco-6.rst>`_
+   * - route-9
+     - the chain from a clean checkout at 0a6f73f (the first part of signoff-14), 2 h 32 min; the
+       first layout of the fixed decap order
+     - −0.071 after the route ECO stage (route repair −0.138)
+     - −0.190
+     - +0.047 (fast)
+     - 0
+     - 0 router violations; one memory pin over its slew limit left by route repair
+     - 89,191 logic cells
+     - `route-9 <route-9.rst>`_
+   * - signoff-14
+     - ``make signoff`` from a clean checkout at 0a6f73f: route-9, the release's sign-off at six jobs
+       with the change's build beside it
+     - −0.0707 (func and bist)
+     - −0.190
+     - +0.047 (fast)
+     -
+     - SIGNOFF FAIL: slack and electrical (A_REN slew 0.632 against 0.595) fail, routing open on
+       the tool row, 26 pass, DRC 0, LVS 22 of 22; own checks pass; the change's stage converged
+       in two attempts, its sign-off stopped as it began
+     - 89,191 logic cells
+     - `signoff-14 <signoff-14.rst>`_
+   * - route-9f
+     - the route ECO in three rounds (b0948f9) on route-9's route repair database
+     - −0.044
+     - −0.079
+     - +0.047 (fast)
+     -
+     - no slew, load or fanout miss off the pads; repair inserted no buffer, and each round's new
+       routes took back 0.08 to 0.11 ns of the slack that repair reported
+     - 89,191 logic cells
+     - `route-9f <route-9f.rst>`_

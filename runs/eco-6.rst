@@ -1,5 +1,5 @@
 eco-6: the underrun flag on route-8, with the released patches held in the routing session
-=========================================================================================
+==========================================================================================
 
 ``make eco-design eco-gds BUILD=<route-8's build folder> NUM_THREADS=4`` and then ``make
 eco-signoff`` with the same folder and ``SIGNOFF_THREADS=4`` ran at commit 0a6f73f, from 13:04 to
