@@ -342,14 +342,15 @@ SIGNOFF OPEN, with one tool row open. The figures below name their runs.
      - all twelve SRAMs pass (sim-bist)
      - signoff-10
    * - Layout that make builds from an empty build folder
-     - equal to route-7's through detailed routing, and repeated run to run on one machine;
-       route repair's routing of the whole chip differs between sessions (route-7t: setup
-       +0.034 ns, scan hold +0.023 ns on the command's extraction); no complete sign-off of its
-       own (signoff-11 stopped for memory after 16 passing checks)
-     - route-7r, route-7t, signoff-11
+     - route-7 and route-7t came from a decap order that followed heap addresses (since fixed);
+       route-7t is signed off as released (SIGNOFF OPEN, tool row only, setup +0.034 ns, scan
+       hold +0.023 ns), as is route-8. make's layout with the fixed order (route-9) failed its
+       sign-off on setup (−0.0707 ns, station K's band cache) and one memory pin's slew (A_REN of
+       station C's screen, 0.632 ns against 0.595); the route ECO's rounds reach −0.044 ns with
+       the slew mended in the flow, not yet signed off
+     - signoff-12, signoff-13, signoff-14, route-9f
    * - Underrun flag (metal-only change)
-     - built on route-7t from 38 spare cells, XOR below Metal1 clean, flag and scan tests pass
-       on its netlist; its sign-off gave SIGNOFF OPEN with only the tool row routing:top_layer
-       pending, after a first run had failed DRC on one fill marker of the change's fill step
-       (since mended); its base layout route-7t has no complete sign-off of its own
-     - eco-1, eco-3, eco-4, eco-5
+     - built from 38 or 39 spare cells, XOR below Metal1 clean, flag and scan tests pass on its
+       netlist; signed off (SIGNOFF OPEN, only the tool row routing:top_layer pending) on
+       route-7t and on route-8; on route-9 its stage converged and its sign-off was not run
+     - eco-5, eco-6, signoff-14
