@@ -31,9 +31,11 @@ if {$round == 1} {
     set electrical $reports/route_eco_electrical.txt
 }
 
-# Sizing and pin swaps alone in the first round, and buffers too in later rounds, which route_eco.tcl
-# runs where a miss is left on the new routes' extraction: on route-9's layout sizing met the target
-# on the routed wires' parasitics (+0.036 ns) and missed by 0.071 ns once the 43 changed nets were
+# Sizing and pin swaps only, in every round, which route_eco.tcl runs again where a miss is left on
+# the new routes' extraction. Buffers are not inserted: with the widened margin below, rebuffering
+# on the routed database stopped with RSZ-0074 (no global route tree for a net of station K's
+# cache, route-9g), and at a margin of 0.03 ns it inserted none (route-9f). On route-9's layout
+# sizing met the target on the routed wires' parasitics (+0.036 ns) and missed by 0.071 ns once the 43 changed nets were
 # routed again, on station K's tag path, where an o21ai_1 (no larger size) drives 75 fF at a slew
 # of 1.13 ns. Slew and load are repaired in every round: after route repair had routed every net
 # again, a memory's read-enable pin (station C's screen, A_REN) read 0.632 ns against its limit of
@@ -130,7 +132,8 @@ if {$round == 1} {
     close $file
     set margin [expr {$eco_setup_margin + max(0.0, $last_paper - $last_wns)}]
     puts "route_eco: setup margin [format %.3f $margin] ns, after a loss of [format %.3f [expr {$last_paper - $last_wns}]] ns in the last round"
-    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
 }
 set paper [worst_slack -max -scene slow]
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
