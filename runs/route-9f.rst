@@ -42,3 +42,14 @@ repair never inserted a buffer, since sizing and pin swaps met its target on pap
 of 0.03 ns can't converge here. Fix, commit 2cf198f: a later round adds the last round's loss
 (repair's reported slack less the slack on the new routes) to its setup margin, so that round 2
 would repair to about +0.14 ns on paper. Its outcome on the same database is run route-9g.
+
+route-9g: buffers with the widened margin
+-----------------------------------------
+
+``make final`` at 2cf198f, the same clone and database (18:08 to 18:33). Round 1 repeated
+route-9f's exactly (−0.071 ns, 46 nets). Round 2 took a setup margin of 0.137 ns (0.03 plus the
+0.106 ns lost in round 1) with buffers allowed; repair_timing warned that it could not buffer
+the drivers ``gain3672`` and ``_179733_`` on station K's tag path (RSZ-0075) and then stopped
+with RSZ-0074, no global route tree for a net of the same cone (``_114991_``, driven by
+``_180026_``), and the stage failed. So buffers are not inserted on the routed database at all
+now (commit da6a712): every round sizes and swaps pins only, with the widened margin.
