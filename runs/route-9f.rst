@@ -53,3 +53,39 @@ the drivers ``gain3672`` and ``_179733_`` on station K's tag path (RSZ-0075) and
 with RSZ-0074, no global route tree for a net of the same cone (``_114991_``, driven by
 ``_180026_``), and the stage failed. So buffers are not inserted on the routed database at all
 now (commit da6a712): every round sizes and swaps pins only, with the widened margin.
+
+route-9h: sizing only, with the widened margin
+----------------------------------------------
+
+``make final`` at da6a712, the same clone and database, from 18:34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup margin
+     - Repair (reported)
+     - Nets routed again
+     - Setup on the new routes' extraction (slow)
+   * - 1
+     - 0.030 ns
+     - as route-9f's round 1, +0.036 ns
+     - 46
+     - −0.071 ns
+   * - 2
+     - 0.137 ns
+     - 12 cells sized, 17 pin swaps, +0.092 ns (2 endpoints under the margin)
+     - 58
+     - −0.040 ns
+   * - 3
+     - 0.162 ns
+     - running when this record was written
+     -
+     -
+
+The loss between repair's report and the new routes grew to 0.132 ns in round 2: the more cells
+the round sizes, the more nets it routes again, and each comes back longer. Sizing and pin swaps
+on the routed database have about 0.04 ns left to give here. The cause-level fix lies upstream:
+station K's ``phase`` register reaches its cache through 16 repeaters (2.2 ns) and an
+``o21ai_1`` that drives 75 fF, which placement and route repair set up; no run has changed that
+yet. route-9h's outcome and a sign-off of its database are not recorded.
