@@ -674,3 +674,22 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        routes took back 0.08 to 0.11 ns of the slack that repair reported
      - 89,191 logic cells
      - `route-9f <route-9f.rst>`_
+   * - route-9g
+     - the route ECO at 2cf198f on route-9's route repair database: buffers allowed from round 2
+       with the setup margin widened by round 1's loss
+     -
+     -
+     -
+     -
+     - stage stopped in round 2 with RSZ-0074 (no global route tree for a net of station K's cache)
+     - 89,191 logic cells
+     - `route-9f <route-9f.rst>`_
+   * - route-9h
+     - the route ECO at da6a712: sizing and pin swaps only, margin widened by each round's loss
+     - −0.040 after two of three rounds (round 3 not recorded)
+     -
+     - +0.047 (fast)
+     -
+     - no slew, load or fanout miss off the pads; not signed off
+     - 89,191 logic cells
+     - `route-9f <route-9f.rst>`_
