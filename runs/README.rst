@@ -687,7 +687,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
    * - route-9h
      - the route ECO at da6a712: sizing and pin swaps only, margin widened by each round's loss
      - −0.040 after two of three rounds (round 3 not recorded)
-     -
+     - −0.063
      - +0.047 (fast)
      -
      - no slew, load or fanout miss off the pads; not signed off
