@@ -128,20 +128,21 @@ clock-report:
 		grep "^clock_report" $(BUILD)/clock_report_$$corner.log; \
 	done
 
-# the early sign-off and the floorplan check read the placed database, or with PLACED=gpl the
-# legalized global placement
+# the early sign-off reads the placed database, or with PLACED=gpl the legalized global placement;
+# the floorplan check reads the same unless DATABASE names another, as the release's run does
 PLACED ?= place
 PLACED_DB = $(BUILD)/3_$(PLACED).odb
 
 early: $(PLACED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(PLACED_DB) --out build/signoff-early
 
+check-floorplan check-floorplan-faults: DATABASE = $(PLACED_DB)
 check-floorplan: $(PLACED)
-	CHECK_DB=$(PLACED_DB) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(DATABASE) $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit scripts/check_floorplan.tcl
 
 # the check must fail, item by item, on a database with planted faults
 check-floorplan-faults: $(PLACED)
-	@if CHECK_DB=$(PLACED_DB) CHECK_CASE=tests/cases/floorplan_faults.tcl $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit \
+	@if CHECK_DB=$(DATABASE) CHECK_CASE=tests/cases/floorplan_faults.tcl $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit \
 		scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_faults.log 2>&1; then \
 		echo "the floorplan check passed a faulty database"; exit 1; \
 	fi

@@ -35,15 +35,15 @@ verdict keep_out_settings [expr {$keep_out_size == 300.0 && $keep_out_layers eq 
 verdict macro_settings [expr {$macro_halo >= 40.0 && [llength [lsearch -all -inline -not -regexp $macro_orientations {^(R0|MX)$}]] == 0}] \
     "halo $macro_halo um, orientations $macro_orientations"
 
-# utilization: cells and macros over the core. After the clock tree, spares and decap add about five
-# points, 71% still routed without overflow or violations (run route-1)
+# utilization: cells and macros over the core, filler cells aside. After the clock tree, spares and
+# decap add about five points, 71% still routed without overflow or violations (run route-1)
 set max_utilization 0.68
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore] || [$master isBlock]} {
+    if {([$master isCore] && [$master getType] ne "CORE_SPACER") || [$master isBlock]} {
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
