@@ -201,7 +201,8 @@ Memory BIST through JTAG
 Memory BIST runs March C− at speed on CLK over all twelve SRAMs, the eight band SRAMs in parallel
 and then the four screen SRAMs. CLK must run at 115 MHz during the run. The TAP has a 4-bit
 instruction register, data registers shift least significant bit first, and the IDCODE is
-0x150C2001.
+0x150C2001. Its manufacturer field is 0, since no JEP106 code is assigned, and the chip has no
+boundary-scan register.
 
 .. list-table::
    :header-rows: 1

@@ -168,7 +168,7 @@ Tile port
 ---------
 
 A word is taken on each rising edge of TILE_CLK with TILE_VALID high. Words enter a FIFO of 32
-words that crosses into the CLK domain. TILE_AFULL is 1 while the write side counts 20 or more words
+words that crosses into the CLK domain, and one more waits in the read side's output register. TILE_AFULL is 1 while the write side counts 20 or more words
 in the FIFO (its count lags the read side, so it errs toward full). The sender must stop within 4
 TILE_CLK cycles of seeing TILE_AFULL through its own synchronizer. Words pass an input register
 before the FIFO, and a word already moved to the read side's output register is no longer counted,
@@ -176,7 +176,8 @@ so TILE_AFULL rises two TILE_CLK cycles after the edge that takes the 21st word 
 has not yet read. A word that arrives with the FIFO
 full is dropped and sets IRQ_STATUS.TILE_OVERFLOW.
 
-Packets follow one another without gaps or padding. The first word of a packet is a header whose
+Packets follow one another without gaps or padding. A packet takes effect within 43 CLK cycles of
+the TILE_CLK edge that takes its last word, unless memory BIST holds the parser. The first word of a packet is a header whose
 bits [15:14] give its type. Bits shown as 0 in the formats below are reserved and ignored.
 
 .. list-table::
@@ -269,9 +270,11 @@ even output lines (0, 2, 4 ...) and beam 1 the odd ones. Lines hold LINE_LAST + 
 BD_x passes through a two-stage synchronizer and an edge detector. Call s the CLK edge at which the
 first synchronizer stage samples BD_x high after a low sample. An edge is accepted when the station
 is enabled, the modulator is idle (no line or start delay in progress), the holdoff has run out, and
-(for the first edge of a page) both beam FIFOs are full. Other edges are ignored. A facet counter
-then selects delay D = FACET_DELAY[facet] and counts facets modulo
-FACETS + 1. The first accepted edge of a page is facet 0.
+(for the first edge of a page) both beam FIFOs are full. Other edges are ignored. A line is in
+progress up to the edge that drives its outputs to 0 (s + D + 14 + 18 × LINE_LAST), so the next
+edge can be accepted from s' = that edge − 1. A facet counter then selects delay D =
+FACET_DELAY[facet] and counts facets modulo FACETS + 1. The first accepted edge of a page is facet
+0.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +547,8 @@ it. The code is the number of thresholds that gray exceeds.
 JTAG
 ----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0001. TDO is 0
+The TAP controller and its 4-bit instruction register follow IEEE 1149.1. There is no
+boundary-scan register, and the IDCODE's manufacturer field is 0, since no JEP106 code is assigned. Capture-IR loads 0001. TDO is 0
 outside the Shift-IR and Shift-DR states, because its pad has no tri-state driver.
 
 .. list-table::
@@ -570,7 +574,8 @@ Data registers shift least significant bit first.
 
 MBIST: Update-DR with bit 0 set requests a start. MBIST and STATUS share one snapshot of the
 CLK-domain status, taken at every Update-IR that selects either and every Update-DR while either is
-selected. Until that snapshot completes, MBIST reads RUNNING = 1 and every other bit 0. The snapshot
+selected. Until that snapshot completes, MBIST reads RUNNING = 1 and every other bit 0. While the
+CLK domain is in reset, MBIST reads every bit 0 but REFUSED. The snapshot
 completes within 5 TCK cycles, so a poller spends at least 5 TCK cycles in Run-Test/Idle between an
 Update-DR and the next Capture-DR. The snapshot taken at the Update-DR of a start shows that start's outcome (RUNNING or
 REFUSED). Capture-DR loads [0] RUNNING, [1] DONE, [2] REFUSED,
@@ -584,7 +589,8 @@ STATUS: Capture-DR loads a snapshot of the CLK-domain status taken at the last U
 selected STATUS or the last Update-DR while STATUS was selected. Bit 0 is VALID (the snapshot
 completed), bits [8:1] IRQ_STATUS, then for each station in the order C, M, Y, K: UNDERRUN0 (16),
 UNDERRUN1 (16), FILL_DROPPED (8, saturating) and STATE (4: [0] ENABLE, [1] SCREEN_LOADED, [2] page
-start waiting for fills, [3] commit waiting).
+start waiting for fills, [3] commit waiting, from the COMMIT write until the modulator applies the
+commit or a page start absorbs it).
 
 Memory BIST
 -----------

@@ -270,7 +270,8 @@ Units
    * - JTAG TAP
      - ``jtag_tap``
      - TCK
-     - IEEE 1149.1 TAP with handshake synchronizers to and from CLK
+     - TAP controller and instruction register after IEEE 1149.1 (no boundary-scan register), with
+       handshake synchronizers to and from CLK
 
 Memories
 --------
@@ -1075,6 +1076,12 @@ and 65 data words.
    * - tile port load, 804 / 1,002
      - 80%
 
+At the peak workload lines follow back to back, each beam-detect edge coming as soon as the
+modulator is idle. A line of n pixels can touch n/64 + 1 column blocks, so at the steepest skew the
+four stations need about 80% × (1 + 64/n) of the tile port, more than its capacity for lines under
+256 pixels. The target of no underrun is therefore stated for lines of 4,096 pixels and more (81% of
+the port), which include a page-width line at 600 dpi (about 5,000 pixels).
+
 When all four stations enter a block together, their twelve requests (three beats each, 52 ns a
 request) are outstanding at once. The tile store answers the first within 2 us and sends the rest
 back to back, so the last strip ends 2.0 + 12 x 0.67 = 10.0 us after the requests. The prefetch
@@ -1187,6 +1194,31 @@ count falls below 20, the FIFO still holds at least 15 words. A sender with the 
 needs about 100 ns to resume, in which the fill path takes at most 12 words. The fill path therefore
 does not run dry at the restart.
 
+A packet's last word reaches its effect within a bounded number of CLK cycles, counted from the
+TILE_CLK edge that takes it into the input register. The parser takes one word a CLK cycle unless
+memory BIST holds it, so each word that waits ahead costs one cycle, and at most 33 can wait (32 in
+the FIFO and one in the output register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - CLK cycles
+   * - FIFO write on the next TILE_CLK edge, 10 ns
+     - 2
+   * - write pointer synchronizer, one sample lost to a changing bit
+     - 3
+   * - output register load, parser register
+     - 2
+   * - words waiting ahead
+     - 33
+   * - fill path to the bank write and tag (register and screen writes land sooner)
+     - 3
+   * - total
+     - 43
+
+The words ahead drain while the pointer crosses, so the sum is an upper bound.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -1243,7 +1275,7 @@ IR drop
 ~~~~~~~
 
 Static drop must stay under 2% per rail at 1.25 times the power of the peak workload (all four
-stations at full rate under maximum skew with continuous tile fill). Static drop scales with
+stations at full rate under maximum skew with continuous tile fill, lines back to back). Static drop scales with
 current, so at the workload's own power the limit is 2% / 1.25 = 1.6%, the specification's
 ``ir_drop_pct``. The activity comes from the bench's workload run. The chip is flat, so the whole
 1.6% belongs to one level.
