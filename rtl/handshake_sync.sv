@@ -32,6 +32,8 @@ module handshake_sync #(
   logic request_seen;
   logic request_edge;
   logic request_low_seen;
+  logic respond_released;
+  logic request_sampled;
 
   // requesting side
   synchronizer u_ready_sync (
@@ -56,7 +58,6 @@ module handshake_sync #(
   always_ff @(posedge request_clk or negedge request_rst_n) begin
     if (!request_rst_n) begin
       handshake_request <= 1'b0;
-      request_data <= 1'b0;
       queued <= 1'b0;
       queued_command <= 1'b0;
       command_refused <= 1'b0;
@@ -64,7 +65,6 @@ module handshake_sync #(
     end else begin
       if (launch) begin
         handshake_request <= 1'b1;
-        request_data <= pending_command;
         queued <= 1'b0;
         queued_command <= 1'b0;
       end else begin
@@ -93,7 +93,14 @@ module handshake_sync #(
     end
   end
 
-  // the request's data crosses unsynchronized, so it must hold while the request is raised
+  // The request's data crosses unsynchronized, so it changes only at a launch and has no reset.
+  // TRST_N can clear the request while CLK takes the bit, which must then stay as it was.
+  always_ff @(posedge request_clk) begin
+    if (launch) begin
+      request_data <= pending_command;
+    end
+  end
+
   assert property (@(posedge request_clk) disable iff (!request_rst_n)
     handshake_request && $past(handshake_request) |-> request_data == $past(request_data))
     else $error("handshake data changed during a request");
@@ -112,12 +119,19 @@ module handshake_sync #(
     if (!respond_rst_n) begin
       request_seen <= 1'b0;
       request_low_seen <= 1'b0;
+      respond_released <= 1'b0;
+      request_sampled <= 1'b0;
       command_valid <= 1'b0;
       command <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       request_seen <= request_synced;
-      request_low_seen <= request_low_seen || !request_synced;
+
+      // The synchronizer shows its reset value, not the request, for two edges after release. A low
+      // level taken there would let a request held high across the reset start a run.
+      respond_released <= 1'b1;
+      request_sampled <= respond_released;
+      request_low_seen <= request_low_seen || (request_sampled && !request_synced);
       command_valid <= request_edge;
 
       // a request already raised when this side left reset gets a snapshot, never a start

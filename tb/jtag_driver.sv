@@ -15,6 +15,7 @@ module jtag_driver (
 
   real half_period = 50.0;
   event update_ir_entered;
+  event update_dr_entered;
 
   initial begin
     tck = 0;
@@ -49,6 +50,18 @@ module jtag_driver (
   // TAP reset pin; the first TCK cycle after release already moves to Run-Test/Idle
   task automatic reset_by_pin();
     @(negedge tck);
+    trst_n = 0;
+    tms = 1;
+    repeat (3)
+      @(negedge tck);
+    trst_n = 1;
+    tms = 0;
+    @(posedge tck);
+  endtask
+
+  // TAP reset pin dropped a given time after the calling TCK edge rather than on a falling edge
+  task automatic reset_by_pin_after(real delay);
+    #(delay);
     trst_n = 0;
     tms = 1;
     repeat (3)
@@ -116,6 +129,7 @@ module jtag_driver (
       data_out[i] = tdo;
     end
     step(1);
+    -> update_dr_entered;
     step(0);
   endtask
 

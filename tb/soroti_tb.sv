@@ -501,12 +501,85 @@ module soroti_tb;
     finish_run(0, 0, 1);
   endtask
 
+  // MBIST starts whose Update-DR meets RST_N, timed from the falling TCK edge in Update-DR; none may
+  // run after the reset
+  task automatic check_start_at_chip_reset();
+    int offsets[] = '{-40, -25, -10, 5, 20, 35, 50, 65, 80, 95, 110, 125, 140, 200, 320};
+    logic [255:0] data;
+    logic [15:0] result;
+    word_t words[$];
+    u_jtag.select(u_jtag.INSTRUCTION_MBIST);
+    foreach (offsets[i]) begin
+      fork
+        u_jtag.scan_dr(16, 256'h1, data);
+        begin
+          @(u_jtag.update_dr_entered);
+          #(u_jtag.half_period + offsets[i]);
+          rst_n = 0;
+          chip_in_reset = 1;
+          #400;
+          chip_reset_release();
+        end
+      join
+      mbist_read(result);
+      if (result[3:0] != 4'b0000)
+        fail($sformatf("MBIST %h after a start with RST_N falling %0d ns from its Update-DR", result, offsets[i]));
+    end
+
+    // the parser is not held, and no run has ended
+    set_irq_enable(1 << IRQ_PARSE_ERROR);
+    words.push_back(16'h0000);
+    push_packet(words);
+    wait_tile_idle();
+    check_irq(1, "invalid header after starts that met RST_N");
+    check_irq_status(1 << IRQ_PARSE_ERROR, "after starts that met RST_N");
+    clear_irq_status();
+    set_irq_enable(0);
+
+    // the next start runs, and RST_N ends the run
+    u_jtag.mbist_start();
+    mbist_read(result);
+    if (result[3:0] != 4'b0001)
+      fail($sformatf("MBIST %h after a start following the resets", result));
+    chip_reset_assert();
+    #400;
+    chip_reset_release();
+    mbist_read(result);
+    if (result[3:0] != 4'b0000)
+      fail($sformatf("MBIST %h after RST_N during a run", result));
+  endtask
+
+  // TRST_N falls once the start's request has reached the CLK side's synchronizer but before CLK takes
+  // the start bit; the start still runs, and RST_N then ends the run
+  task automatic check_start_at_tap_reset();
+    real delays[] = '{12.0, 16.0};
+    logic [255:0] data;
+    logic [15:0] result;
+    foreach (delays[i]) begin
+      u_jtag.select(u_jtag.INSTRUCTION_MBIST);
+      u_jtag.scan_dr(16, 256'h1, data);
+      u_jtag.reset_by_pin_after(delays[i]);
+      mbist_read(result);
+      if (result[3:0] != 4'b0001)
+        fail($sformatf("MBIST %h after TRST_N fell %0.0f ns after the start left Update-DR", result, delays[i]));
+      chip_reset_assert();
+      #400;
+      chip_reset_release();
+      mbist_read(result);
+      if (result[3:0] != 4'b0000)
+        fail($sformatf("MBIST %h after RST_N during a run", result));
+    end
+  endtask
+
   task automatic test_resets();
     status_t status;
     logic [15:0] result;
     logic [31:0] code;
     realtime release_time;
     int waited;
+
+    check_start_at_chip_reset();
+    check_start_at_tap_reset();
 
     // a STATUS snapshot requested as RST_N falls never completes, even when captured at once
     begin
