@@ -146,10 +146,18 @@ and leave the chip with their data. They clock nothing inside it.
        While either domain is in reset, TILE_AFULL is 1, REQ_VALID, REQ_CLK, IRQ, PIX_CLK_x and
        PIX_DATA_x are 0, and tile words are dropped. After release every register holds its reset
        value: stations disabled, tags invalid, FIFOs empty, counters zero, screens unloaded. The TAP
-       keeps its state and its instruction.
+       keeps its state and its instruction. No MBIST start whose Update-DR ends before RST_N rises
+       runs after the release. Such a start is refused if its Update-DR ends after the TAP has seen
+       the reset, which it does by the fourth rising TCK edge after RST_N falls. An earlier one is
+       discarded without REFUSED, whether its request was still crossing into the CLK domain or its
+       run had begun. A STATUS read while the CLK domain is in reset returns VALID = 0.
    * - TRST_N low
      - Resets the TAP alone: Test-Logic-Reset state, instruction IDCODE. Stations, ports and BIST keep
-       running. A BIST run in progress completes and its result waits for the next MBIST read.
+       running. A BIST run in progress completes and its result waits for the next MBIST read. An
+       MBIST start is dropped if TRST_N falls before the rising TCK edge that ends its Update-DR. If
+       TRST_N falls 12 ns or more after that edge, the start goes ahead as if there had been no TAP
+       reset, so it runs or is refused, and the next MBIST read shows which. In between, either can
+       happen.
 
 The board also resets the tile sender and the tile store with RST_N, so both restart at a packet
 boundary with no request outstanding. A request cut short by reset is discarded by the store.
@@ -160,9 +168,7 @@ in the first REQ_CLK cycle after reset. The TAP accepts TMS in the first TCK cyc
 rises. TRST_N is released without a synchronizer, so its rising edge must either come while TMS is
 high, as IEEE 1149.1 recommends, or lie at least 10 ns from a rising TCK edge. Otherwise the
 controller, whose state synthesis may encode one-hot, can leave Test-Logic-Reset in an undefined
-state. An MBIST start shifted in while the CLK domain is in reset is refused, and a STATUS read at
-that time returns VALID = 0. A start still crossing into the CLK domain when RST_N falls is
-discarded.
+state.
 
 Tile port
 ---------

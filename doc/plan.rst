@@ -362,6 +362,32 @@ The two domains of RST_N leave reset at different times, so the tile port holds 
 until both synchronizers have released. The effect of each reset at the ports is given in the
 Soroti-RCU interface specification, Clocks and resets.
 
+The TAP reaches the CLK domain through one four-phase handshake (``handshake_sync``). At each update
+that asks for a snapshot, the TAP raises a request level with the MBIST start bit beside it. CLK
+takes the request through a synchronizer and the start bit without one, on the synchronized
+request's rising edge, loads the snapshot and raises an acknowledge, which returns through a
+synchronizer of its own. The snapshot also crosses without a synchronizer, because it is held from
+its load until the next request and the TAP reads it only after the synchronized acknowledge.
+
+A request that is still raised when the CLK domain leaves reset was launched before or during the
+reset, so it gets a snapshot and never a start. CLK tells it from a fresh request by having seen no
+low level of the request since the release. The request synchronizer shows its reset value 0, not
+a sample, on the first two CLK edges after release, so a low level counts only from the third edge.
+With the TAP refusing starts once its own synchronizer shows the reset, no start given before RST_N
+rises can run after it.
+
+TRST_N clears the request asynchronously and can do so just as CLK takes the start bit, two to three
+CLK cycles after the request rose. The start bit therefore has no reset and is loaded only when a
+request is launched, so CLK always takes a settled bit, and the TRST_N edge can catch only the
+request's synchronizer, which resolves either way. CLK takes the bit within four CLK cycles of the
+request's rise or not at all, while the next launch must wait at least two TCK cycles after TRST_N
+rises for the CLK domain's ready level to cross again. The first synchronizer stage takes the request
+at the first CLK edge after its rise. The rise and the clear reach that stage over the same wire, so
+TRST_N falling 12 ns after the launching TCK edge leaves 3.3 ns beyond the CLK period for the
+stage's setup and hold time and for the amount by which the TCK input path is slower than that of
+TRST_N. A zero-delay simulation cannot show the metastable sample, so the testbench checks only
+the outcome, with TRST_N falling 12 and 16 ns after the launching edge.
+
 .. list-table::
    :header-rows: 1
 

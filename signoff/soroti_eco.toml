@@ -120,13 +120,13 @@ reason = "the CLK domain's out-of-reset level, which the tile port's write side 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_handshake_sync.handshake_request", "u_core.u_handshake_sync.acknowledge"]
-reason = "the TAP handshake's request (TCK to CLK) and acknowledge (CLK to TCK) are levels held until the other side answers"
+reason = "the TAP handshake's request (TCK to CLK) and acknowledge (CLK to TCK) are levels, held until the other side answers or their own domain's reset clears them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_handshake_sync.request_data"]
 to = ["u_core.command_start"]
-reason = "the BIST start bit is set with the handshake request and held until the acknowledge, and CLK takes it only on the synchronized request's rising edge"
+reason = "the BIST start bit has no reset and is loaded only on the TCK edge that raises the handshake request, so TRST_N, which clears the request, leaves it as it is. CLK takes it only on the synchronized request's rising edge, within four CLK cycles of the rise, and the bit can next change only at a new request, which needs the acknowledge to have fallen or, after TRST_N, the CLK domain's ready level to have crossed again"
 
 [[crossing]]
 scheme = "qualified"
