@@ -303,21 +303,41 @@ Beam FIFOs and underruns
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each beam FIFO holds BEAM_FIFO_DEPTH entries of a 2-bit code, a line-start bit (first pixel of a
-line) and a commit mark (first pixel of the first line after a commit). The modulator keeps a skip
-count for each FIFO, zero at page start, and applies these rules in every CLK cycle:
+line) and a commit mark (first pixel of the first line after a commit). A line's pixel slots are the
+edges that drive its pixels. The modulator is between lines after the edge that drives the last pixel
+of a line and up to the edge that drives pixel 0 of the next. It keeps two counts for each FIFO. The
+due count is the number of line starts that the FIFO still owes up to and including the start of the
+current line, or of the next line when between lines. It is 1 between lines in normal operation and
+0 in a line whose start has been sent. The skip count is the number of the current line's slots, from
+pixel 0 on, whose entries have not yet left the FIFO. Call H the head entry of a FIFO that is not
+empty. At every CLK edge while the station is enabled, at most one of these rules removes H:
 
-1. With skip above zero and the FIFO not empty, the head entry is discarded and skip decreases by
-   one.
-2. After the edge that drives the last pixel of a line and before the edge that drives pixel 0 of
-   the next, with skip at zero, a head entry that is not a line start is discarded.
-3. At the edge that drives pixel i, the head entry is sent and removed when skip is zero, the FIFO
-   is not empty and the head's line-start bit equals (i = 0). Otherwise code 0 is sent and the
-   FIFO's underrun counter increments. Skip then increases by one if the FIFO was empty or skip was
-   above zero (rule 1 removes one entry in the same cycle, so skip is unchanged in that case).
+1. H belongs to an earlier line and is discarded when it is a line start with due above 1, or an
+   entry that is not a line start with due at 1 or above. A discarded line start lowers due by one.
+2. H belongs to the current line and has missed its slot. It is discarded when it is a line start
+   with due at 1, at an edge after the one that drives pixel 0 and not after the one that drives the
+   last pixel, or when it is not a line start, due is 0 and skip is above 0. Such a discard lowers
+   skip by one, and a line start also lowers due to 0.
+3. At the edge that drives pixel i, H is sent and removed when it is pixel i of the current line.
+   For i = 0 that is a line start with due at 1, which then falls to 0. For i above 0 it is an entry
+   that is not a line start with due and skip both at 0. Otherwise code 0 is sent, the FIFO's
+   underrun counter increments and skip increases by one, or stays as it is when rule 2 discards an
+   entry at the same edge.
+4. At the edge that drives the last pixel of a line, due ends one above the value that rules 1 to 3
+   leave, and skip ends at 0.
 
-A code that misses its slot is therefore dropped when it arrives, and one error never shifts a later
-line. Every code 0 that rule 3 sends counts as an underrun. The underrun counters saturate at 65535
-and are cleared only by RST_N. The skip counts are 16 bits wide and saturate.
+Between lines due is at least 1, so the rest of a line that is longer than the modulator's (after a
+deferred commit) is discarded, and the next line start waits at the head for pixel 0. A line missed
+as a whole leaves one more start due and is discarded up to the next line start, whatever its length.
+The pixels that a shorter line lacks are sent as code 0. A code that misses its slot is therefore
+dropped when it arrives, and one error never shifts a later line, whatever line lengths the
+displacement engine and the modulator use.
+
+Every code 0 that rule 3 sends counts as an underrun. The underrun counters saturate at 65535 and are
+cleared only by RST_N. Page start sets each due count to 1 and each skip count to 0. The due counts
+are 16 bits wide and saturate at 65535, which keeps lines in place for up to 65,534 lines missed one
+after another. The skip counts are 13 bits wide and never exceed LINE_LAST, since rule 4 clears them
+at the last pixel of every line.
 
 Registers
 ---------
@@ -384,8 +404,8 @@ counts with the new FACETS and wraps to 0 when it is at or above FACETS. A COMMI
 start is absorbed by the page start.
 
 Page start: when ENABLE goes from 0 to 1, the station waits until no fill of its own is
-outstanding, then clears its tags, beam FIFOs, skip counts and facet counter, loads its staged
-values and starts the first line pair. Enabling a station whose SCREEN_LOADED flag is 0 is refused: ENABLE stays
+outstanding, then clears its tags, beam FIFOs and facet counter, resets its due and skip counts,
+loads its staged values and starts the first line pair. Enabling a station whose SCREEN_LOADED flag is 0 is refused: ENABLE stays
 0 and IRQ_STATUS.ENABLE_REFUSED is set. Disable stops the displacement engine and the laser outputs at once. Requests
 already made are still answered, and their fills are accepted or dropped by the usual rule.
 

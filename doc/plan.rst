@@ -87,9 +87,16 @@ synchronizer input to the PIX_CLK_x output register has at most five register st
 the FIFO read rules and underrun counting are given in the Soroti-RCU interface specification,
 Laser ports.
 
+After an underrun each FIFO is read up to the entry that is due at the modulator's next pixel slot.
+Missed lines are counted apart from missed pixels, in a due count of line starts, because a count of
+pixel slots would discard entries at the modulator's line length while the FIFO can hold lines of
+another length. That is the case when a commit changes LINE_LAST during an underrun, because the
+engine then applies it some lines before the modulator. The skip count of missed pixels covers the
+current line only.
+
 Enabling a station starts a page. The station waits until none of its fills is outstanding, then
-clears its tags, beam FIFOs, skip counts and facet counter, loads its staged registers and starts
-the first line pair. The first beam-detect edge of a page is accepted only with both FIFOs full, so
+clears its tags, beam FIFOs and facet counter, resets its due and skip counts, loads its staged
+registers and starts the first line pair. The first beam-detect edge of a page is accepted only with both FIFOs full, so
 every page begins with the full FIFO cover. A commit is taken by the displacement engine at the
 start of a line pair, and the first entry of each beam's line at that point carries the commit mark.
 The modulator applies the new line length, facet count, holdoff and delays at the beam-detect edge

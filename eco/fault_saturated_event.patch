@@ -1,6 +1,6 @@
 --- a/rtl/facet_modulator.sv
 +++ b/rtl/facet_modulator.sv
-@@ -304,7 +304,7 @@
+@@ -326,7 +326,7 @@
        fifo_release <= '0;
      end else begin
        underrun_event <= miss;

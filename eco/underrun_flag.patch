@@ -9,7 +9,7 @@ diff -ruN a/rtl/facet_modulator.sv b/rtl/facet_modulator.sv
    output logic [15:0]       underrun_count0,
    output logic [15:0]       underrun_count1
  );
-@@ -299,9 +300,11 @@
+@@ -321,9 +322,11 @@
    always_ff @(posedge clk or negedge rst_n)
      if (!rst_n) begin
        underrun_event <= '0;

@@ -77,8 +77,9 @@ module facet_modulator (
   logic             last_phase;
   logic             line_done;
   logic             pixel_edge;
+  logic             last_pixel_edge;
   logic             line_end;
-  logic             between_lines;
+  logic             in_line;
   logic [1:0][1:0]  beam_code;
   logic [1:0]       miss;
   logic [1:0][15:0] underrun_count;
@@ -123,8 +124,10 @@ module facet_modulator (
   assign last_phase = state == LINE && phase == 5'd17;
   assign line_done = pixel_index == current.line_last;
   assign pixel_edge = first_pixel_edge || (last_phase && !line_done);
+  assign last_pixel_edge = first_pixel_edge ? current.line_last == '0
+                                            : last_phase && pixel_index + 13'd1 == current.line_last;
   assign line_end = last_phase && line_done;
-  assign between_lines = (state != LINE || line_done) && !pixel_edge;
+  assign in_line = state == LINE && !line_done;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -257,36 +260,55 @@ module facet_modulator (
 
   // per beam fifo rules
   for (genvar b = 0; b < 2; b++) begin : g_beam
-    logic [15:0] skip;
-    logic        skipping;
+    logic [15:0] due;
+    logic [12:0] skip;
     logic        head_valid;
     logic        head_line_start;
+    logic        start_due;
+    logic        earlier_due;
+    logic        drop_earlier;
     logic        drop_late;
-    logic        drop_stray;
     logic        send;
-    logic        skip_up;
+    logic        start_read;
 
-    assign skipping = skip != '0;
+    // due counts the line starts still owed up to the current line's own, skip the current line's
+    // slots whose entries are still to come
     assign head_valid = !fifo_empty[b];
     assign head_line_start = fifo_head[b][LINE_START];
-    assign drop_late = active && skipping && head_valid;
-    assign drop_stray = active && !skipping && head_valid && !head_line_start && between_lines;
-    assign send = active && pixel_edge && !skipping && head_valid
-                  && head_line_start == first_pixel_edge;
+    assign start_due = due != '0;
+    assign earlier_due = due > 16'd1;
+
+    assign drop_earlier = active && head_valid && (head_line_start ? earlier_due : start_due);
+    assign drop_late = active && head_valid && (head_line_start ? due == 16'd1 && in_line
+                                                                : !start_due && skip != '0);
+    assign send = active && pixel_edge && head_valid
+                  && (first_pixel_edge ? head_line_start && due == 16'd1
+                                       : !head_line_start && !start_due && skip == '0);
     assign miss[b] = active && pixel_edge && !send;
-    assign skip_up = miss[b] && (skipping || !head_valid);
-    assign fifo_read[b] = drop_late || drop_stray || send;
+    assign start_read = fifo_read[b] && head_line_start;
+    assign fifo_read[b] = drop_earlier || drop_late || send;
     assign beam_code[b] = send ? fifo_head[b][1:0] : 2'b00;
 
-    // Skip saturates rather than wraps: a wrap would realign the FIFO to the wrong pixel.
+    // Due saturates rather than wraps: a wrap would realign the FIFO to the wrong line.
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        due <= 16'd1;
+      else if (page_start)
+        due <= 16'd1;
+      else if (last_pixel_edge && !start_read && due != '1)
+        due <= due + 1'b1;
+      else if (start_read && !last_pixel_edge)
+        due <= due - 1'b1;
+
+    // skip never passes LINE_LAST, so it needs no saturation
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         skip <= '0;
-      else if (page_start)
+      else if (page_start || last_pixel_edge)
         skip <= '0;
-      else if (skip_up && !drop_late && skip != '1)
+      else if (miss[b] && !drop_late)
         skip <= skip + 1'b1;
-      else if (drop_late && !skip_up)
+      else if (drop_late && !miss[b])
         skip <= skip - 1'b1;
 
     always_ff @(posedge clk or negedge rst_n)
