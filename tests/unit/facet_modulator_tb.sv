@@ -5,7 +5,7 @@ module facet_modulator_tb #(
 );
 
   localparam int TRACE = 20000;
-  localparam int LINES = 64;
+  localparam int LINES = 80;
   localparam int NEVER = 32'h7fffffff;
 
   logic             clk = 1'b0;
@@ -213,7 +213,8 @@ module facet_modulator_tb #(
     end
     check(errors == 0, $sformatf("%s: line timing and codes", name));
     check(rises == line_last + 1, $sformatf("%s: %0d rises for %0d pixels", name, rises, line_last + 1));
-    check(trace_clock[first + 9] && !trace_clock[first + 8] && trace_data[first] != trace_data[first - 1],
+    check(trace_clock[first + 9] && !trace_clock[first + 8]
+          && (trace_data[first] != trace_data[first - 1] || (missed[0][0] && missed[1][0])),
           $sformatf("%s: pixel 0 nine cycles before the first rise", name));
   endtask
 
@@ -236,6 +237,15 @@ module facet_modulator_tb #(
     return line >= 16 ? 11 : 8;
   endfunction
 
+  // the second page restarts the facets at line 40
+  function automatic int page_delay(int line);
+    if ((line - 40) % 3 == 1)
+      return 21;
+    if ((line - 40) % 3 == 2)
+      return 3;
+    return 11;
+  endfunction
+
   task automatic next_line(inout int s, inout int line, input int gap);
     line++;
     beam_detect_at(s + gap);
@@ -248,11 +258,12 @@ module facet_modulator_tb #(
     int line;
     int end_edge;
     int count_before;
+    int count1_before;
     int unused_s;
 
     for (int k = 0; k < LINES; k++) begin
-      feed_last[k] = k < 16 ? 4 : k < 22 ? 6 : 2;
-      feed_mark[k] = k == 16 || k == 22;
+      feed_last[k] = k < 16 ? 4 : k < 22 ? 6 : k >= 53 && k < 59 ? 9 : 2;
+      feed_mark[k] = k == 16 || k == 22 || k == 53 || k == 59;
     end
     for (int b = 0; b < 2; b++) begin
       feed_line[b] = 0;
@@ -443,6 +454,9 @@ module facet_modulator_tb #(
     for (int b = 0; b < 2; b++) begin
       feed_line[b] = 40;
       feed_pixel[b] = 0;
+      hold_line[b] = '{52, 58, -1};
+      hold_pixel[b] = '{1, 4, -1};
+      hold_release[b] = '{NEVER, NEVER, NEVER};
     end
     @(negedge clk);
     page_start = 1'b0;
@@ -457,9 +471,65 @@ module facet_modulator_tb #(
     line = 40;
     beam_detect_edge(s);
     check_line(s, 11, 2, line, '0, "new page, line 40 at facet 0");
+    for (int k = 41; k < 52; k++) begin
+      next_line(s, line, 260);
+      check_line(s, page_delay(line), 2, line, '0, $sformatf("line %0d", line));
+    end
+
+    // Whole lines missed while the engine's lines grow. Both beams run dry at line 52 pixel 1 and
+    // the engine commits lines of 10 pixels from line 53. Beam 0 is fed again between lines 55 and
+    // 56, beam 1 only in line 56's start delay, so its line start comes after pixel 1's slot.
+    staged_line_last = 13'd9;
+    @(negedge clk);
+    commit_applied = 1'b1;
+    @(negedge clk);
+    commit_applied = 1'b0;
+    count_before = underrun_count0;
+    count1_before = underrun_count1;
+    next_line(s, line, 260);
+    hold_release[0][0] = s + 3 * 260 + 100;
+    hold_release[1][0] = s + 4 * 260 + 7;
+    check_line(s, page_delay(line), 2, line, {32'b110, 32'b110}, "line 52, both beams run dry at pixel 1");
+    for (int k = 53; k < 56; k++) begin
+      next_line(s, line, 260);
+      check_line(s, page_delay(line), 2, line, {32'b111, 32'b111}, $sformatf("line %0d missed", line));
+    end
+    next_line(s, line, 260);
+    check_line(s, page_delay(line), 9, line, {32'b11, 32'd0}, "line 56 in place, new length, beam 1 late");
+    check(underrun_count0 == count_before + 11 && underrun_count1 == count1_before + 13,
+          $sformatf("underrun counts up by %0d and %0d, expected 11 and 13", underrun_count0 - count_before,
+                    underrun_count1 - count1_before));
+    check(commit_blocked == 1'b0, "commit of the grown lines applied");
+
+    // Whole lines missed while the engine's lines shrink: both beams run dry at line 58 pixel 4, the
+    // engine commits lines of 3 pixels from line 59, and both are fed again between lines 60 and 61.
+    staged_line_last = 13'd2;
+    @(negedge clk);
+    commit_applied = 1'b1;
+    @(negedge clk);
+    commit_applied = 1'b0;
+    next_line(s, line, 260);
+    check_line(s, page_delay(line), 9, line, '0, "line 57 exact");
+    count_before = underrun_count0;
+    count1_before = underrun_count1;
+    next_line(s, line, 260);
+    hold_release[0][1] = s + 2 * 260 + 200;
+    hold_release[1][1] = s + 2 * 260 + 200;
+    check_line(s, page_delay(line), 9, line, {32'h3f0, 32'h3f0}, "line 58, both beams run dry at pixel 4");
+    for (int k = 59; k < 61; k++) begin
+      next_line(s, line, 260);
+      check_line(s, page_delay(line), 9, line, {32'h3ff, 32'h3ff}, $sformatf("line %0d missed", line));
+    end
+    next_line(s, line, 260);
+    check_line(s, page_delay(line), 2, line, '0, "line 61 in place, new length");
+    next_line(s, line, 260);
+    check_line(s, page_delay(line), 2, line, '0, "line 62 exact");
+    check(underrun_count0 == count_before + 26 && underrun_count1 == count1_before + 26,
+          $sformatf("underrun counts up by %0d and %0d, expected 26 each", underrun_count0 - count_before,
+                    underrun_count1 - count1_before));
 
     // underrun counters saturate: lines of 8192 pixels with nothing fed after the first 16 codes
-    for (int k = 41; k < LINES; k++)
+    for (int k = 70; k < LINES; k++)
       feed_last[k] = 8191;
     feed_enable[0] = 1'b0;
     feed_enable[1] = 1'b0;
@@ -469,7 +539,7 @@ module facet_modulator_tb #(
     active = 1'b0;
     page_start = 1'b1;
     for (int b = 0; b < 2; b++) begin
-      feed_line[b] = 41;
+      feed_line[b] = 70;
       feed_pixel[b] = 0;
     end
     @(negedge clk);
