@@ -92,7 +92,8 @@
       "+test=config",
       "+test=beamdetect",
       "+test=underrun",
-      "+test=cache"
+      "+test=cache",
+      "+test=commit_starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1431,6 +1431,96 @@ module soroti_tb;
     finish_run();
   endtask
 
+  // Y and K starve behind screen loads for the disabled stations C and M, and commits written after
+  // the loads change their line lengths, Y's from 85 to 186 pixels and K's from 201 to 101. Every
+  // later line pair must print its own codes in place, or 0. The committed curves have no per-line
+  // steps, so only the screen row tells a shifted line from its own. Y's stall is timed to end
+  // between lines: a mark that left within a line would defer the commit and print new codes on a
+  // line of the old length, which the laser model does not predict.
+  task automatic test_commit_starve();
+    station_setup grown;
+    station_setup cut;
+    station_setup filler[2];
+    int loads;
+    int lead;
+    int pair_before[4];
+    int commit_packet;
+    loads = 16;
+    lead = 1000;
+    void'($value$plusargs("loads=%d", loads));
+    void'($value$plusargs("lead=%d", lead));
+
+    // Y walks down the page and misses on every line pair
+    begin
+      station_setup setup;
+      setup = new_setup(2, 84, 19);
+      set_curve(setup, 0.25, 1.0, 0.0, 0.0, 30.5, 1.0 / 32.0, 0.0, 1.0);
+      allow_underrun[2] = 1;
+      load_station(2, setup);
+      grown = setup.copy();
+      grown.line_last = 185;
+      grown.facet_delay = '{28, 22, 40, 16, 8, 8, 8, 8};
+      set_curve(grown, 0.25, 1.0, 0.0, 0.0, 90.5, 1.0 / 32.0, 0.0, 0.0);
+    end
+
+    // K prints the same rows on every line, on more strips than the cache holds
+    begin
+      station_setup setup;
+      setup = new_setup(3, 200, 19);
+      set_curve(setup, 0.625, 1.0, 0.0, 0.0, 47.0, 1.0 / 32.0, 0.0, 0.0);
+      allow_underrun[3] = 1;
+      load_station(3, setup);
+      cut = setup.copy();
+      cut.line_last = 100;
+      cut.facet_delay = '{24, 36, 12, 30, 8, 8, 8, 8};
+    end
+    for (int s = 0; s < 2; s++)
+      filler[s] = new_setup(s, 127, 19);
+    enable_station(2);
+    enable_station(3);
+
+    fork
+      print_pairs(2, 8, 3405);
+      print_pairs(3, 7, 3800);
+      begin
+        while (printing_pair(2) < 0)
+          @(posedge clk);
+        while (cycle < accepted_s(2) + lead)
+          @(posedge clk);
+        pair_before[2] = lines_done(2);
+        pair_before[3] = lines_done(3);
+        for (int n = 0; n < loads; n++)
+          write_screen(n % 2, filler[n % 2]);
+        write_setup(2, grown);
+        write_register(2, ADDRESS_COMMIT, 0);
+        write_register(3, ADDRESS_LINE_LAST, cut.line_last);
+        for (int f = 0; f < 4; f++)
+          write_register(3, ADDRESS_FACET_DELAY + f, cut.facet_delay[f]);
+        write_register(3, ADDRESS_COMMIT, 0);
+        commit_packet = next_packet - 1;
+        `ON_STATION(2, expect_commit(grown, pair_before[2] + 2, pair_before[2] + 6))
+        `ON_STATION(3, expect_commit(cut, pair_before[3] + 2, pair_before[3] + 5))
+        while (last_packet_sent < commit_packet)
+          @(posedge tile_clk);
+        note($sformatf("commits sent %0d cycles after Y's last accepted edge (%0d line pairs done) and %0d after K's (%0d done)",
+                       cycle - accepted_s(2), lines_done(2), cycle - accepted_s(3), lines_done(3)));
+      end
+    join
+
+    for (int s = 2; s < 4; s++) begin
+      string profile;
+      profile = "";
+      for (int n = lines_done(s) - 1; n >= 0; n--)
+        profile = {profile, $sformatf(" %0d", line_zeros(s, n))};
+      note($sformatf("station %0d pixels sent as 0 per line pair:%s", s, profile));
+      if (pixels_zeroed[s][0] + pixels_zeroed[s][1] == 0)
+        fail($sformatf("station %0d: the screen loads caused no underrun", s));
+      if (line_zeros(s, 0) != 0 || line_zeros(s, 1) != 0)
+        fail($sformatf("station %0d: last two line pairs not exact after the stall", s));
+    end
+    finish_run();
+  endtask
+
   string test_name;
   int seed;
 
@@ -1458,6 +1548,7 @@ module soroti_tb;
       "cache": fork test_cache(); join
       "shared_miss": fork test_shared_miss(); join
       "disable_requests": fork test_disable_requests(); join
+      "commit_starve": fork test_commit_starve(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!run_finished) begin
