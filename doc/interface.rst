@@ -526,6 +526,23 @@ y. The source position of a pixel is (x, y) rounded down to 1/32 pixel, giving a
 (the integer parts taken modulo 8192) and fractions fx and fy in 1/32. Row pairs are taken modulo
 4096, so the row below row 8191 is row 0.
 
+The pixel-rate registers are two's complement numbers of the widths below, and each sum wraps at
+its register's width. The column and row are therefore exact modulo 8192 for all register values,
+even where dx and d2x grow beyond the ranges of DX0 and D2X0 along a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - W
+     - F
+   * - x, dx, d2x, y, dy, d2y
+     - 58
+     - 44
+   * - d3x, d3y
+     - 45
+     - 44
+
 Band cache. Bank 0 holds even source rows and bank 1 odd rows. A slot holds one strip: 64 columns of
 one row pair, with word k of the slot holding pixels k and k + 1 of the column block. Pixel (r, c)
 uses column block c div 64, word c mod 64, and row pair r div 2 in bank r mod 2. When r is odd, the

@@ -1157,6 +1157,15 @@ carry 56 fraction bits. With the 44 bits of the pixel rate the same page would d
 commits fresh starting values at least every 6,600 lines. The widths of every register are given in
 the Soroti-RCU interface specification, Registers.
 
+At the pixel rate x, dx and d2x have the 58 bits of X0 and d3x has 45 bits, all with 44 fraction
+bits (Soroti-RCU interface specification, Resampling). Every sum is therefore exact modulo 2^14
+pixels, and the column and row modulo 8192, whatever values the registers reach. dx and d2x need
+that width because they leave the staged ranges of DX0 and D2X0 (magnitudes 8 and 1) along a line where
+d2x or d3x is large, for example with DX0 at 7.9 and D2X0 at 0.05, or with D3X0 at 0.3. d3x does not
+change along a line. Each sum is split into a low and a high half of 29 bits, and the low half's
+carry enters the high half one cycle later, so no pixel-rate adder is wider than 29 bits and a
+carry.
+
 Tile FIFO threshold
 ~~~~~~~~~~~~~~~~~~~
 

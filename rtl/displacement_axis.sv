@@ -27,15 +27,14 @@ module displacement_axis
   output logic [1:0][18:0]    next_start
 );
 
-  // pixel-rate second and third differences keep 44 fraction bits
-  localparam int D2_W = D2X_W - (D2X_F - PIX_F);
+  // dx and d2x are as wide as x, so that every pixel sum is exact modulo 8192 in the position, even
+  // where d2x and d3x carry them beyond their staged ranges
   localparam int D3_W = D3X_W - (D3X_F - PIX_F);
 
   // every pixel add is split at bit LOW and done in two cycles, low half first
   localparam int LOW = 29;
-  localparam int V_H = X_W - LOW;
-  localparam int D1_H = DX_W - LOW;
-  localparam int D2_H = D2_W - LOW;
+  localparam int HIGH = X_W - LOW;
+  localparam int D3_H = D3_W - LOW;
 
   // line registers, widened to whole digits of the line step
   localparam int V_P = (X_W + 3) / 4 * 4;
@@ -121,24 +120,24 @@ module displacement_axis
   assign next_start[0] = line_value_q[X_W-1:PIX_F-5];
   assign next_start[1] = line_value_q[X_W-1:PIX_F-5] + line_increment_q[X_W-1:PIX_F-5];
 
-  // start values of a beam's line, rounded down to 44 fraction bits
+  // start values of a beam's line, rounded down to 44 fraction bits and sign-extended
   logic [X_W-1:0]  line_value;
-  logic [DX_W-1:0] line_delta1;
-  logic [D2_W-1:0] line_delta2;
+  logic [X_W-1:0]  line_delta1;
+  logic [X_W-1:0]  line_delta2;
   logic [D3_W-1:0] line_delta3;
 
   assign line_value = line_value_q[X_W-1:0];
-  assign line_delta1 = line_delta1_q[DX_W-1:0];
-  assign line_delta2 = line_delta2_q[D2X_W-1:D2X_F-PIX_F];
+  assign line_delta1 = {{(X_W - DX_W){line_delta1_q[DX_W-1]}}, line_delta1_q[DX_W-1:0]};
+  assign line_delta2 = {{(X_W - D2X_W + D2X_F - PIX_F){line_delta2_q[D2X_W-1]}}, line_delta2_q[D2X_W-1:D2X_F-PIX_F]};
   assign line_delta3 = line_delta3_q[D3X_W-1:D3X_F-PIX_F];
 
   // pixel-rate registers of both beams
   logic [1:0][LOW-1:0]  value_low;
   logic [1:0][LOW-1:0]  delta1_low;
   logic [1:0][LOW-1:0]  delta2_low;
-  logic [1:0][V_H-1:0]  value_high;
-  logic [1:0][D1_H-1:0] delta1_high;
-  logic [1:0][D2_H-1:0] delta2_high;
+  logic [1:0][HIGH-1:0] value_high;
+  logic [1:0][HIGH-1:0] delta1_high;
+  logic [1:0][HIGH-1:0] delta2_high;
   logic [1:0][D3_W-1:0] delta3;
 
   // pixel step, low half of beam `phase`
@@ -159,35 +158,33 @@ module displacement_axis
 
   // pixel step, high half of the other beam with the carries of its low half
   logic            high_beam;
-  logic [V_H-1:0]  value_step;
-  logic [D1_H-1:0] delta1_step;
-  logic [D2_H-1:0] delta2_step;
+  logic [HIGH-1:0] value_step;
+  logic [HIGH-1:0] delta1_step;
+  logic [HIGH-1:0] delta2_step;
 
   assign high_beam = !phase;
-  assign value_step = value_high[high_beam]
-                    + {{(V_H - D1_H){delta1_high[high_beam][D1_H-1]}}, delta1_high[high_beam]}
-                    + V_H'(pixel_carry[0]);
-  assign delta1_step = delta1_high[high_beam]
-                     + {{(D1_H - D2_H){delta2_high[high_beam][D2_H-1]}}, delta2_high[high_beam]}
-                     + D1_H'(pixel_carry[1]);
-  assign delta2_step = delta2_high[high_beam] + delta3[high_beam][D3_W-1:LOW] + D2_H'(pixel_carry[2]);
+  assign value_step = value_high[high_beam] + delta1_high[high_beam] + HIGH'(pixel_carry[0]);
+  assign delta1_step = delta1_high[high_beam] + delta2_high[high_beam] + HIGH'(pixel_carry[1]);
+  assign delta2_step = delta2_high[high_beam]
+                     + {{(HIGH - D3_H){delta3[high_beam][D3_W-1]}}, delta3[high_beam][D3_W-1:LOW]}
+                     + HIGH'(pixel_carry[2]);
 
   // both beams take their next values from one set of wires
   logic            loading;
   logic [LOW-1:0]  value_low_next;
   logic [LOW-1:0]  delta1_low_next;
   logic [LOW-1:0]  delta2_low_next;
-  logic [V_H-1:0]  value_high_next;
-  logic [D1_H-1:0] delta1_high_next;
-  logic [D2_H-1:0] delta2_high_next;
+  logic [HIGH-1:0] value_high_next;
+  logic [HIGH-1:0] delta1_high_next;
+  logic [HIGH-1:0] delta2_high_next;
 
   assign loading = |load_beam;
   assign value_low_next = loading ? line_value[LOW-1:0] : value_sum[LOW-1:0];
   assign delta1_low_next = loading ? line_delta1[LOW-1:0] : delta1_sum[LOW-1:0];
   assign delta2_low_next = loading ? line_delta2[LOW-1:0] : delta2_sum[LOW-1:0];
   assign value_high_next = loading ? line_value[X_W-1:LOW] : value_step;
-  assign delta1_high_next = loading ? line_delta1[DX_W-1:LOW] : delta1_step;
-  assign delta2_high_next = loading ? line_delta2[D2_W-1:LOW] : delta2_step;
+  assign delta1_high_next = loading ? line_delta1[X_W-1:LOW] : delta1_step;
+  assign delta2_high_next = loading ? line_delta2[X_W-1:LOW] : delta2_step;
 
   for (genvar b = 0; b < 2; b++) begin : g_beam
     logic            clock_low;
@@ -196,9 +193,9 @@ module displacement_axis
     logic [LOW-1:0]  value_low_q;
     logic [LOW-1:0]  delta1_low_q;
     logic [LOW-1:0]  delta2_low_q;
-    logic [V_H-1:0]  value_high_q;
-    logic [D1_H-1:0] delta1_high_q;
-    logic [D2_H-1:0] delta2_high_q;
+    logic [HIGH-1:0] value_high_q;
+    logic [HIGH-1:0] delta1_high_q;
+    logic [HIGH-1:0] delta2_high_q;
     logic [D3_W-1:0] delta3_q;
 
     clock_gate u_gate_low (
@@ -258,9 +255,14 @@ module displacement_axis
     assign delta2_high[b] = delta2_high_q;
     assign delta3[b] = delta3_q;
 
-    // source position to 1/32 pixel, and the first difference to 1/2048
-    assign position[b] = value_high_q[V_H-1:PIX_F-5-LOW];
-    assign slope[b] = delta1_high_q[D1_H-1:PIX_F-11-LOW];
+    // Source position to 1/32 pixel, and the first difference to 1/2048. The slope saturates at 8
+    // pixels a pixel, which is enough for the prefetches that it steers.
+    logic slope_fits;
+
+    assign slope_fits = &delta1_high_q[HIGH-1:PIX_F+3-LOW] || !(|delta1_high_q[HIGH-1:PIX_F+3-LOW]);
+    assign position[b] = value_high_q[HIGH-1:PIX_F-5-LOW];
+    assign slope[b] = slope_fits ? delta1_high_q[PIX_F+3-LOW:PIX_F-11-LOW]
+                                 : {delta1_high_q[HIGH-1], {14{!delta1_high_q[HIGH-1]}}};
   end
 
 endmodule

@@ -257,6 +257,11 @@ module displacement_engine_tb;
                        1.0 + 0.4999 * 2.0 ** -44, -0.4999 * 2.0 ** -44, -0.4999 * 2.0 ** -48, -0.4999 * 2.0 ** -56};
     run_page("worst-case rounding");
 
+    // dx and d2x carried far beyond their staged ranges along the line
+    start_real = '{1000.25, 7.9, 0.05, 0.0, -3.5, -1.0, 0.0, -0.3};
+    increment_real = '{0.5, 0.0, 0.0, 0.0, 1.0, 0.0, 0.0, 0.0};
+    run_page("steep differences");
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
