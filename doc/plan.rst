@@ -58,10 +58,10 @@ stage 0. Beam 0 prints the even output lines and beam 1 the odd ones.
 A beam starts a pixel only while its credit counter is above zero. The counter is loaded with
 BEAM_FIFO_DEPTH at a page start, falls when the beam starts a pixel and rises when the modulator
 removes an entry. It therefore equals the depth less the occupancy and the codes in flight, and a
-FIFO never overfills. A beam that has reached the column block after the other beam's block is held
-until the other beam catches up. The displacement engine starts a new line pair only after both
-beams have finished their previous lines, so that a commit takes effect at the same line pair for
-both beams.
+FIFO never overfills. A beam may lead the other by one column block at most while the other beam
+can catch up (the one-block rule of the band cache protocol). The displacement engine starts a new
+line pair only after both beams have finished their previous lines, so that a commit takes effect
+at the same line pair for both beams.
 
 Bank 0 holds even source rows and bank 1 odd rows. A word holds pixels x and x + 1 of one row, so
 one read of each bank gives the 2x2 neighborhood. The bank address is the strip slot times 64 plus
@@ -115,6 +115,20 @@ entry. A hit frees the entry and reads both banks. A miss keeps the entry and lo
 two cycles later, so a miss holds only its own beam. A fill data word that writes the banks cancels
 that cycle's lookup (no compare, read, in-use update or allocation).
 
+One-block rule. A beam is held while the block of its next pixel lies 2 to 63 blocks to the right
+of the other beam's block (modulo 128) and the other beam has an active line and credit. The other
+beam's block is that of its entry waiting in stage 1, else that of its next pixel. The rule keeps
+the strips that the two beams need within neighboring blocks. A partner without credit moves only
+when the modulator removes an entry, and the modulator starts a page only once both FIFOs are full.
+Where the two lines of a pair lie two blocks apart (for example with IX0 at 130 columns), a hold
+against such a partner would stop the station before its first line, so the leading beam goes on
+until its own FIFO is full. With both stage-1 entries empty the two beams are never held together,
+because each would have to lie two blocks to the right of the other, and a waiting entry leaves on
+its fill, which needs no launch. The modulator takes one code of each beam at a time, so a partner
+with a full FIFO has launched at least as many pixels of the line pair as the leading beam. With
+DX0 positive and IX0 under one block it therefore never lies two blocks behind, and the credit
+condition never releases a beam in printing.
+
 Allocation. At most one slot is allocated a cycle, a demand miss before a prefetch. A victim is not
 pending, carries no in-use bit and is not hit in that cycle. An empty slot is taken first, then a
 strip behind the trailing beam, then any other from a rotating pointer. A demand lookup sets its
@@ -143,7 +157,7 @@ station is disabled and no enable can arrive.
      - Checks
    * - lookup pipeline, cycle by cycle
      - one station, 4 slots, 2 row pairs, 3 blocks a line
-     - 1,116,920
+     - 1,476,435
      - data, ownership, order, both stage-1 entries can always leave
    * - messages
      - 2 stations of 2 slots, 3 strips, 2 pages
@@ -153,10 +167,11 @@ station is disabled and no enable can arrive.
 
 The pipeline model runs the tight case of 2K slots with K = 2. To stay under five minutes it keeps
 one source row per beam through a block, with beam 1 on the same row as beam 0 or the one below,
-limits a prefetch to two strips, and leaves the victim pointer, the fill order and the delays free.
-It leaves out enable, disable, later page starts and BIST, which the message model covers. The
-message model leaves out lookup timing and victim protection (any slot that is not pending may be
-taken), the 65 data words, register packets other than ENABLE, screen loading and the resets.
+limits a prefetch to two strips, and leaves the victim pointer, the fill order, the delays and the
+credit of either beam free in every cycle. It leaves out enable, disable, later page starts and
+BIST, which the message model covers. The message model leaves out lookup timing and victim
+protection (any slot that is not pending may be taken), the 65 data words, register packets other
+than ENABLE, screen loading and the resets.
 Neither model bounds waiting time, which the peak workload of the testbench measures. Each model was
 seen to fail on copies with one rule broken (a pending slot as victim, a lookup during a fill
 write, a launch with the entry still waiting, three slots, in-use bits never cleared, a parser not

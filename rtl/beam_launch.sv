@@ -134,10 +134,12 @@ module beam_launch
   assign column = x_position[phase][17:5];
   assign row = y_position[phase][17:5];
 
-  // A beam may run ahead of the other by one column block at most. The other beam's block is that of its
-  // pixel waiting in stage 1, else that of its next pixel.
+  // A beam may run ahead of the other by one column block at most, but only while the other beam can
+  // step. A partner without credit waits for the modulator, which starts a page only once both FIFOs
+  // are full, so holding against it can stop the station. The other beam's block is that of its pixel
+  // waiting in stage 1, else that of its next pixel.
   assign block_gap = column[12:6] - (other_valid ? other_block : x_position[other][17:11]);
-  assign hold = line_active[other] && !block_gap[6] && block_gap > 7'd1;
+  assign hold = line_active[other] && credit[other] != '0 && !block_gap[6] && block_gap > 7'd1;
 
   assign step = running && enable && line_active[phase] && !entry_full && credit[phase] != '0 && !hold;
 

@@ -107,13 +107,13 @@ begin
   return r = 1 | (b = 1 & r = 2);
 end;
 
--- a beam may run one block ahead of the other, whose block is that of its stage-1 entry, else
--- that of its next pixel
-function hold(b: beam_t): boolean;
+-- a beam may run one block ahead of the other while the other has credit, whose block is that of
+-- its stage-1 entry, else that of its next pixel
+function hold(b: beam_t; other_credit: boolean): boolean;
 var o: beam_t; other: block_t;
 begin
   o := 1 - b;
-  if !beams[o].active then
+  if !beams[o].active | !other_credit then
     return false;
   end;
   if beams[o].entry.valid then
@@ -124,9 +124,9 @@ begin
   return beams[b].block >= other + 2;
 end;
 
-function launch_ready(): boolean;
+function launch_ready(other_credit: boolean): boolean;
 begin
-  return beams[phase].active & !beams[phase].entry.valid & !hold(phase);
+  return beams[phase].active & !beams[phase].entry.valid & !hold(phase, other_credit);
 end;
 
 -- the lookup in stage 1 this cycle is the first of its beam in a new block or line
@@ -206,18 +206,18 @@ begin
   clear_victim();
 end;
 
--- one CLK cycle. credit is the launching beam's FIFO credit. word is a fill data word that
--- writes both banks, 2 for the last of a strip. move places the launching beam's next pixel,
--- 0 in the same block, 1 to ROWS in the next block at row move - 1, the last value ends the
--- line. count and top give the row pairs of the next block at the present slope, armed on a
--- block entry
-ruleset credit: boolean; word: 0..2; move: move_t; count: count_t; top: pair_t do
+-- one CLK cycle. credit and other_credit are the FIFO credits of the launching beam and of the
+-- other beam. word is a fill data word that writes both banks, 2 for the last of a strip. move
+-- places the launching beam's next pixel, 0 in the same block, 1 to ROWS in the next block at row
+-- move - 1, the last value ends the line. count and top give the row pairs of the next block at
+-- the present slope, armed on a block entry
+ruleset credit: boolean; other_credit: boolean; word: 0..2; move: move_t; count: count_t; top: pair_t do
   rule "cycle"
     !choosing_victim
-    & (credit | (move = 0 & launch_ready()))
+    & (credit | (move = 0 & launch_ready(other_credit)))
     & (word = 0 | fill_phase = fill_writing)
     & (move = 0
-       | (credit & launch_ready()
+       | (credit & launch_ready(other_credit)
           & ((move < MOVES - 1 & beams[phase].block < BLOCKS - 1 & row_allowed(phase, move - 1))
              | (move = MOVES - 1 & beams[phase].block = BLOCKS - 1))))
     & (count = 0 ? top = 0 : (top + count <= ROW_PAIRS & entering_possible() & word = 0))
@@ -417,7 +417,7 @@ ruleset credit: boolean; word: 0..2; move: move_t; count: count_t; top: pair_t d
     end;
 
     -- stage 0 launch of beam p
-    step := credit & launch_ready();
+    step := credit & launch_ready(other_credit);
     if step & beams[p].first then
       beams[p].known := false;
       undefine beams[p].looked;
