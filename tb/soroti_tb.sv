@@ -1431,6 +1431,75 @@ module soroti_tb;
     finish_run();
   endtask
 
+  // Lines of a pair two column blocks apart (IX0 of 130 or -135 columns), so that one beam's FIFO
+  // fills while the other beam is still two blocks ahead of it, before the first line can start.
+  // Every line needs strips of its own, so the lines are spaced out to let them arrive in time.
+  bit extremes_done[4] = '{0, 0, 0, 0};
+
+  task automatic print_far_lines(int station_index, real x0, real x_per_line);
+    station_setup setup;
+    setup = new_setup(station_index, 40, 19);
+    set_curve(setup, x0, 1.0 + 0.0004 * (station_index == 0 ? 1.0 : -1.0), 0.0, x_per_line,
+              30.5 + 4.0 * station_index, 1.0 / 32.0, 0.0, 1.0);
+    load_station(station_index, setup);
+    enable_station(station_index);
+    print_pairs(station_index, 3, full_rate_period(setup) + 1500);
+    extremes_done[station_index] = 1;
+  endtask
+
+  // First and second differences that leave their staged ranges along a line of 16 pixels: dx
+  // passes 8 at pixel 2 on the first page, and d2x passes 1 at pixel 4 on the second. The first
+  // edge of a page waits for full FIFOs, which hold five lines of each beam, so every line printed
+  // here is in its FIFO before its edge. The second page keeps the screen of the first, and every
+  // line reads the same rows, to keep the tile port free for the other stations.
+  task automatic print_steep_lines(int station_index, real sign);
+    station_setup setup;
+    int disable_packet;
+    setup = new_setup(station_index, 15, 19);
+    setup.holdoff = 300;
+    set_curve(setup, 2000.25 - 1000.0 * sign, 1.0, 0.0, 0.0, 12.5 + 3.0 * station_index, 1.0 / 32.0, 0.0, 0.0);
+    setup.displacement[1] = to_fixed(7.9 * sign, REGISTER_FRACTION[1]);
+    setup.displacement[2] = to_fixed(0.05 * sign, REGISTER_FRACTION[2]);
+    load_station(station_index, setup);
+    enable_station(station_index);
+    print_pairs(station_index, 3);
+
+    disable_station(station_index);
+    disable_packet = next_packet - 1;
+    while (last_packet_sent < disable_packet)
+      @(posedge tile_clk);
+    wait_cycles(50);
+    setup = setup.copy();
+    setup.epoch = 20;
+    setup.displacement[1] = to_fixed(sign, REGISTER_FRACTION[1]);
+    setup.displacement[2] = 0;
+    setup.displacement[3] = to_fixed(0.3 * sign, REGISTER_FRACTION[3]);
+    setups[station_index] = setup;
+    write_setup(station_index, setup);
+    enable_station(station_index);
+    print_pairs(station_index, 3);
+    extremes_done[station_index] = 1;
+  endtask
+
+  task automatic test_extremes();
+    longint limit;
+    limit = cycle + 30000;
+    fork
+      print_far_lines(0, 40.25, 130.0);
+      print_far_lines(1, 1500.75, -135.0);
+      print_steep_lines(2, 1.0);
+      print_steep_lines(3, -1.0);
+    join_none
+    while (!(extremes_done[0] && extremes_done[1] && extremes_done[2] && extremes_done[3]) && cycle < limit)
+      @(posedge clk);
+    foreach (extremes_done[s])
+      if (!extremes_done[s])
+        fail($sformatf("station %0d: %0d line pairs printed in 30000 cycles", s, lines_done(s)));
+    if (errors > 0)
+      return;
+    finish_run();
+  endtask
+
   string test_name;
   int seed;
 
@@ -1458,6 +1527,7 @@ module soroti_tb;
       "cache": fork test_cache(); join
       "shared_miss": fork test_shared_miss(); join
       "disable_requests": fork test_disable_requests(); join
+      "extremes": fork test_extremes(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!run_finished) begin
