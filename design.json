@@ -93,7 +93,8 @@
       "+test=beamdetect",
       "+test=underrun",
       "+test=cache",
-      "+test=commit_starve"
+      "+test=commit_starve",
+      "+test=extremes"
     ]
   },
   "spec": "doc/interface.rst",
