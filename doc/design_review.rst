@@ -44,8 +44,9 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        had to stay cached needed 12 strips in 8 slots, and beam 0's miss blocked stage 1, so no
        slot was ever freed.
      - high
-     - The beams take turns, the beam in front is held at most one block ahead, a lookup that finds
-       no free slot lets the other beam's lookups pass, and a prefetch without a slot is retried.
+     - The beams take turns, the beam in front is held at most one block ahead while the other
+       beam has credit, a lookup that finds no free slot lets the other beam's lookups pass, and a
+       prefetch without a slot is retried.
      - ``+test=underrun``, with odd starting rows and a stall of all four stations of at least
        30 us that drains every FIFO, then exact lines; the Murphi model of the lookup pipeline
        (deadlock freedom).
@@ -72,8 +73,9 @@ were recomputed as well and held. Their derivations are in the Soroti-RCU plan, 
        twice, the pipeline and the modulator took different line lengths, and a wide start value
        could be torn.
      - medium
-     - FIFO entries carry a line-start bit. A late code is dropped and the FIFO is read up to the
-       next line start. Beam detect is ignored for BD_HOLDOFF cycles after an accepted edge.
+     - FIFO entries carry a line-start bit. A late code is dropped, and the modulator counts
+       missed lines apart from missed pixels, so the FIFO is read up to the start of the line in
+       progress whatever the length of the lines before it. Beam detect is ignored for BD_HOLDOFF cycles after an accepted edge.
        Staged registers take effect only at a page start or through a commit (R2-3).
      - ``+test=beamdetect`` (a bounced edge, edges during the start delay and the line),
        ``+test=underrun`` (an underrun forced by stalling the sender, then exact lines, and a
@@ -160,7 +162,7 @@ specification adopts a fix for each.
        page 2 began with codes of page 1 and could hit on its strips.
      - high
      - Enabling a station starts a page. The station waits for its outstanding fills, then clears
-       its tags, FIFOs, skip counts and facet counter and loads its staged values. The first beam
+       its tags, FIFOs, line and skip counts and facet counter and loads its staged values. The first beam
        detect of a page is accepted only with both FIFOs full.
      - ``+test=config`` (two pages back to back, the second pixel-exact against the model),
        ``+test=disable_requests`` (STATE shows the page start waiting until the fills of the old
