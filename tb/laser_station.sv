@@ -205,7 +205,9 @@ module laser_station #(
     end
     if (page_state == PAGE_UNSURE || !page_started)
       return MAY_ACCEPT;
-    if (line_open || entry.s <= line_end) begin
+    // the modulator is idle from the edge after the one that ends the line, which the accepting
+    // edge s + 2 can be
+    if (line_open || entry.s <= line_end - 2) begin
       reason = "a line or start delay was in progress";
       return MUST_IGNORE;
     end

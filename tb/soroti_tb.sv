@@ -467,19 +467,78 @@ module soroti_tb;
     $finish;
   endtask
 
-  // peak workload: four stations at full rate, one line per 32 pixels
+  function automatic int accepted_lines(int station_index);
+    case (station_index)
+      0: return station[0].u_laser.accepted_total;
+      1: return station[1].u_laser.accepted_total;
+      2: return station[2].u_laser.accepted_total;
+      default: return station[3].u_laser.accepted_total;
+    endcase
+  endfunction
+
+  function automatic int accepted_delay(int station_index);
+    case (station_index)
+      0: return station[0].u_laser.line_delay;
+      1: return station[1].u_laser.line_delay;
+      2: return station[2].u_laser.line_delay;
+      default: return station[3].u_laser.line_delay;
+    endcase
+  endfunction
+
+  // Beam detect as soon as the modulator is idle again: the edge whose first synchronizer sample
+  // falls one cycle before the edge that ends the line. The first edge of a page is repeated until
+  // both FIFOs are full.
+  task automatic print_back_to_back(int station_index, int pairs);
+    int target;
+    int seen;
+    longint next_s;
+    target = accepted_lines(station_index) + pairs;
+    while (accepted_lines(station_index) < target && errors < 20) begin
+      seen = accepted_lines(station_index);
+      pulse(station_index);
+      wait_cycles(60);
+      if (accepted_lines(station_index) == seen) begin
+        if (seen > 0)
+          fail($sformatf("station %0d ignored a beam detect edge as its modulator fell idle", station_index));
+        wait_cycles(340);
+        continue;
+      end
+      next_s = accepted_s(station_index) + accepted_delay(station_index) + LINE_END_OFFSET
+             + PIXEL_CYCLES * setups[station_index].line_last - 1;
+      while (cycle < next_s - 2)
+        @(negedge clk);
+    end
+    `ON_STATION(station_index, wait_idle())
+  endtask
+
+  // Peak workload: four stations at the steepest skew, page-width lines back to back, the tile port
+  // busy with fills first and the store at the slow end of its promise.
   task automatic test_workload();
     int pairs;
-    pairs = 4;
+    pairs = 8;
     void'($value$plusargs("pairs=%d", pairs));
     sender_random_reaction = 1;
-    ready_percent = 75;
     for (int s = 0; s < 4; s++) begin
       station_setup setup;
-      setup = new_setup(s, 383, 1);
-      setup.facet_delay = '{16, 24, 9, 30, 8, 8, 8, 8};
-      setup.holdoff = 4000;
-      set_curve(setup, 0.3 + 0.1 * s, 1.0 - 0.0005 * s, 1.0e-9, 0.01, 20.4 + 5.0 * s + (s == 3 ? 2080.0 : 0.0), 1.0 / 32.0, 0.0, 1.0);
+      real x0;
+      real dx;
+      real y0;
+      real dy;
+      setup = new_setup(s, 4095, 1);
+      setup.holdoff = 0;
+      for (int f = 0; f < 4; f++)
+        setup.facet_delay[f] = 8 + $urandom_range(39, 0);
+      x0 = real'($urandom_range(63, 0)) + real'($urandom_range(1023, 0)) / 1024.0;
+      dx = 0.99 + real'($urandom_range(1000, 0)) / 50000.0;
+      y0 = real'($urandom_range(1023, 0)) / 1024.0;
+      case (s)
+        0: y0 += 20.0 + real'($urandom_range(500, 0));
+        1: y0 += 1000.0;
+        2: y0 += 300.0 + real'($urandom_range(500, 0));
+        default: y0 += 6000.0 + real'($urandom_range(2000, 0));
+      endcase
+      dy = s < 2 ? 1.0 / 32.0 : -1.0 / 32.0;
+      set_curve(setup, x0, dx, 1.0e-10, 0.0, y0, dy, 0.0, 1.0);
 
       // M crosses a 1/32 row step near pixel 256 of every line, where the low words of Y0 decide
       if (s == 1) begin
@@ -489,15 +548,18 @@ module soroti_tb;
       allow_underrun[s] = 1;
       load_station(s, setup);
     end
+    sender_filler = !$test$plusargs("no_filler");
     for (int s = 0; s < 4; s++)
       enable_station(s);
     fork
-      print_pairs(0, pairs);
-      print_pairs(1, pairs);
-      print_pairs(2, pairs);
-      print_pairs(3, pairs);
+      print_back_to_back(0, pairs);
+      print_back_to_back(1, pairs);
+      print_back_to_back(2, pairs);
+      print_back_to_back(3, pairs);
     join
-    note($sformatf("tile port carried %0d words in %0.1f us", tile_words_sent, $realtime / 1000.0));
+    sender_filler = 0;
+    note($sformatf("tile port carried %0d words of packets and %0d filler words in %0.1f us", tile_words_sent,
+                   filler_words_sent, $realtime / 1000.0));
     finish_run(0, 0, 1);
   endtask
 
@@ -1431,6 +1493,55 @@ module soroti_tb;
     finish_run();
   endtask
 
+  // A curve far steeper than printing needs, 1.25 rows a pixel, crosses about 26 row pairs in a
+  // line of 41 pixels, many more strips than a block's slots hold. The station must keep requesting
+  // and print every line, with underruns where the strips come late.
+  task automatic test_steep();
+    station_setup setup;
+    int pairs;
+    int quiet;
+    int requests_seen;
+    int lines_seen;
+    bit printed;
+    pairs = 4;
+    store_latency_ns = 100.0;
+    setup = new_setup(0, 40, 19);
+    set_curve(setup, 10.3, 1.0, 0.0, 0.0, 300.7, -1.25, 0.0, 1.0);
+    allow_underrun[0] = 1;
+    load_station(0, setup);
+    wait_tile_idle();
+    enable_station(0);
+    printed = 0;
+    quiet = 0;
+    requests_seen = 0;
+    lines_seen = 0;
+    fork
+      begin
+        print_pairs(0, pairs);
+        printed = 1;
+      end
+      while (!printed && quiet < 30000) begin
+        @(posedge clk);
+        quiet++;
+        if (requests_taken[0] != requests_seen || lines_checked[0] != lines_seen) begin
+          requests_seen = requests_taken[0];
+          lines_seen = lines_checked[0];
+          quiet = 0;
+        end
+      end
+    join_any
+    note($sformatf("C: %0d requests, %0d line pairs printed, %0d pixels sent as 0", requests_taken[0], lines_checked[0],
+                   pixels_zeroed[0][0] + pixels_zeroed[0][1]));
+    if (!printed) begin
+      fail($sformatf("C stopped: no request and no line for %0d cycles after %0d requests and %0d line pairs", quiet,
+                     requests_taken[0], lines_checked[0]));
+      return;
+    end
+    if (lines_checked[0] != pairs)
+      fail($sformatf("C printed %0d line pairs, expected %0d", lines_checked[0], pairs));
+    finish_run();
+  endtask
+
   string test_name;
   int seed;
 
@@ -1458,6 +1569,7 @@ module soroti_tb;
       "cache": fork test_cache(); join
       "shared_miss": fork test_shared_miss(); join
       "disable_requests": fork test_disable_requests(); join
+      "steep": fork test_steep(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!run_finished) begin
@@ -1469,7 +1581,10 @@ module soroti_tb;
   // watchdog in simulated time, and an early stop once errors pile up
   initial begin
     real limit_us;
-    limit_us = 3000.0;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit_us = name == "workload" ? 8000.0 : 3000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       #(limit_us * 1000.0);

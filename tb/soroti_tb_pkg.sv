@@ -43,6 +43,8 @@ package soroti_tb_pkg;
   bit sender_ignores_afull = 0;
   bit sender_first_word = 0;
   realtime sender_first_word_time = 0;
+  bit sender_filler = 0;
+  longint filler_words_sent = 0;
 
   function automatic void push_packet(word_t words[$], bit from_store = 0);
     foreach (words[i]) begin

@@ -20,6 +20,7 @@ module tile_sender (
   int fill_station;
   int fill_slot;
   bit in_fill = 0;
+  bit in_filler = 0;
   bit trace_fills = $test$plusargs("trace");
 
   initial begin
@@ -49,6 +50,7 @@ module tile_sender (
         tile_queue.delete();
       in_packet = 0;
       in_fill = 0;
+      in_filler = 0;
       gap_left = 0;
       seen_cycles = 0;
       after_reset = 1;
@@ -71,10 +73,14 @@ module tile_sender (
 
       if (gap_left > 0)
         gap_left--;
-      else if ((sender_hold && !in_packet) || tile_queue.size() == 0)
+      else if (sender_hold && !in_packet)
+        ;
+      else if (tile_queue.size() == 0 && !in_filler && !sender_filler)
         ;
       else if (!sender_ignores_afull && afull_seen && seen_cycles > reaction)
         ;
+      else if (in_filler || (!in_packet && tile_queue.size() == 0))
+        send_filler();
       else begin
         send_word();
         if (sender_gap > 0)
@@ -82,6 +88,15 @@ module tile_sender (
       end
     end
   end
+
+  // Register writes to an undefined global address keep the port busy whenever no packet waits.
+  // Queued packets go first, at the next packet boundary.
+  task automatic send_filler();
+    tile_data = in_filler ? 16'($urandom()) : {2'b10, 3'(TARGET_GLOBAL), 3'b000, 8'h80};
+    tile_valid = 1;
+    filler_words_sent++;
+    in_filler = !in_filler;
+  endtask
 
   task automatic send_word();
     tile_word_t entry;

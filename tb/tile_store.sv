@@ -13,8 +13,12 @@ module tile_store (
       word_t words[$];
       wait (store_requests.size() > 0 && rst_n);
       request = store_requests[0];
-      if (request.store_idle && $realtime < request.at + store_latency_ns)
-        #(request.at + store_latency_ns - $realtime);
+
+      // The promise holds for the first word taken at the port. Up to three TILE_CLK cycles pass
+      // from the push to that edge: one to the sender's next edge, one to finish a filler word and
+      // one to the edge that samples the word.
+      if (request.store_idle && $realtime < request.at + store_latency_ns - 30.0)
+        #(request.at + store_latency_ns - 30.0 - $realtime);
       if (!rst_n || store_requests.size() == 0 || store_requests[0].at != request.at)
         continue;
       void'(store_requests.pop_front());
