@@ -92,7 +92,8 @@
       "+test=config",
       "+test=beamdetect",
       "+test=underrun",
-      "+test=cache"
+      "+test=cache",
+      "+test=steep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -76,6 +76,8 @@ module band_cache #(
   logic [1:0][7:0]  in_use;
   logic             trailing_valid;
   logic [6:0]       trailing_block;
+  logic [6:0]       entering_block;
+  logic             entering_line;
 
   logic             use_update;
   logic             use_beam;
@@ -94,7 +96,7 @@ module band_cache #(
   logic [6:0]       allocate_block;
 
   logic             prefetch_arm;
-  logic [1:0]       prefetch_arm_count;
+  logic [2:0]       prefetch_arm_count;
   logic [11:0]      prefetch_arm_pair;
   logic [6:0]       prefetch_arm_block;
 
@@ -188,6 +190,8 @@ module band_cache #(
     .prefetch_arm_block    (prefetch_arm_block),
     .trailing_valid        (trailing_valid),
     .trailing_block        (trailing_block),
+    .entering_block        (entering_block),
+    .entering_line         (entering_line),
     .bank_read             (bank_read),
     .bank0_address         (lookup_address0),
     .bank1_address         (lookup_address1),
@@ -206,12 +210,18 @@ module band_cache #(
   cache_victim u_victim (
     .clk            (clk),
     .rst_n          (rst_n),
+    .clear          (clear),
+    .demand         (demand_want),
     .valid          (tag_valid),
     .pending        (tag_pending),
     .in_use         (in_use),
-    .hit            (use_update ? use_set : 8'h00),
-    .entering       (use_clear),
-    .entering_beam  (use_beam),
+    .lookup         (use_update),
+    .lookup_beam    (use_beam),
+    .lookup_strips  (use_set),
+    .release_use    (use_clear),
+    .entering       (prefetch_arm),
+    .entering_block (entering_block),
+    .entering_line  (entering_line),
     .block          (tag_block),
     .trailing_valid (trailing_valid),
     .trailing_block (trailing_block),

@@ -40,11 +40,13 @@ module cache_lookup (
   output logic [6:0]       allocate_block,
 
   output logic             prefetch_arm,
-  output logic [1:0]       prefetch_arm_count,
+  output logic [2:0]       prefetch_arm_count,
   output logic [11:0]      prefetch_arm_pair,
   output logic [6:0]       prefetch_arm_block,
   output logic             trailing_valid,
   output logic [6:0]       trailing_block,
+  output logic [6:0]       entering_block,
+  output logic             entering_line,
 
   output logic             bank_read,
   output logic [8:0]       bank0_address,
@@ -135,7 +137,7 @@ module cache_lookup (
 
   assign consumed = demand && hit_even && hit_odd;
 
-  // block entry: the beam drops its in-use bits and arms the prefetch of the next block
+  // block entry arms the prefetch of the next block
   logic [1:0]      block_known;
   logic [1:0][6:0] beam_block;
   logic            entering;
@@ -166,18 +168,54 @@ module cache_lookup (
                         ? beam_block[0]
                         : beam_block[1];
 
+  // In-use bits mark the strips of each beam's pixel in stage 1: those found at its lookups, valid or
+  // pending, and its allocation. The pixel's first lookup drops the bits of the pixel before.
+  logic [1:0] looked;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      looked <= '0;
+    else begin
+      if (launch)
+        looked[phase] <= 1'b0;
+      if (demand)
+        looked[lookup_beam] <= 1'b1;
+    end
+
   assign use_update = demand;
   assign use_beam = lookup_beam;
-  assign use_clear = entering;
-  assign use_set = valid_even | valid_odd;
+  assign use_clear = !looked[lookup_beam];
+  assign use_set = (strip_even | strip_odd) & (tag_valid | tag_pending);
 
   // an entry with no next block to fetch arms the first block of its beam's next line
   logic ahead;
 
   assign ahead = current.prefetch_count != '0;
+
+  // The launch predicts the next block's rows from 64 to 128 pixels on. A line's first pixel can lie
+  // anywhere in its block, so there the next block begins sooner, between this pixel's rows and that
+  // range, and the prefetch reaches from this pixel's row pair to the far end of the range.
+  logic        rising;
+  logic [11:0] ahead_last;
+  logic [11:0] widened_first;
+  logic [11:0] widened_span;
+  logic [2:0]  ahead_count;
+  logic [11:0] ahead_pair;
+
+  assign rising = !(12'(current.prefetch_pair - current.pair_odd) >= 12'd2048);
+  assign ahead_last = current.prefetch_pair + 12'(current.prefetch_count) - 12'd1;
+  assign widened_first = rising ? current.pair_odd : current.prefetch_pair;
+  assign widened_span = (rising ? ahead_last : current.pair_even) - widened_first;
+  assign ahead_count = !current.line_start ? {1'b0, current.prefetch_count}
+                     : widened_span > 12'd3 ? 3'd4
+                     : 3'(widened_span) + 3'd1;
+  assign ahead_pair = current.line_start ? widened_first : current.prefetch_pair;
+
   assign prefetch_arm = entering;
-  assign prefetch_arm_count = ahead ? current.prefetch_count : next_line_count;
-  assign prefetch_arm_pair = ahead ? current.prefetch_pair : next_line_pair;
+  assign entering_block = current.block;
+  assign entering_line = current.line_start;
+  assign prefetch_arm_count = ahead ? ahead_count : {1'b0, next_line_count};
+  assign prefetch_arm_pair = ahead ? ahead_pair : next_line_pair;
   assign prefetch_arm_block = ahead ? current.block + 1'b1 : next_line_block;
 
   // a miss takes the odd-bank strip first

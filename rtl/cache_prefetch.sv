@@ -6,7 +6,7 @@ module cache_prefetch (
 
   input  logic             arm,
   input  logic             arm_beam,
-  input  logic [1:0]       arm_count,
+  input  logic [2:0]       arm_count,
   input  logic [11:0]      arm_pair,
   input  logic [6:0]       arm_block,
 
@@ -22,9 +22,9 @@ module cache_prefetch (
   output logic [6:0]       allocate_block
 );
 
-  // per beam: up to three strips of the next block or of the next line's first block, one row pair
+  // per beam: up to four strips of the next block or of the next line's first block, one row pair
   // apart
-  logic [1:0][1:0]  count;
+  logic [1:0][2:0]  count;
   logic [1:0][11:0] pair;
   logic [1:0][6:0]  block;
   logic [1:0]       waiting;

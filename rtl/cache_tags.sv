@@ -24,7 +24,7 @@ module cache_tags (
   output logic [1:0][7:0]  in_use
 );
 
-  // in-use bits of the looking-up beam; entering a block drops the old ones first
+  // in-use bits of the looking-up beam; the first lookup of its next pixel drops the old ones first
   logic [1:0][7:0] in_use_next;
 
   always_comb begin

@@ -548,7 +548,7 @@ module soroti_tb;
       allow_underrun[s] = 1;
       load_station(s, setup);
     end
-    sender_filler = !$test$plusargs("no_filler");
+    sender_filler = 1;
     for (int s = 0; s < 4; s++)
       enable_station(s);
     fork

@@ -407,26 +407,23 @@ module station_front_tb;
     end
 
   // Stage-1 entry of each beam: its launch, the lookups that ran and those that a fill write
-  // cancelled. A valid strip taken as a victim while an entry needs it is logged with the cycle at
-  // which the other beam last dropped its in-use bit on that slot.
+  // cancelled. A valid strip taken as a victim while an entry needs it is logged.
   typedef struct {
     longint cycle;
     int     beam;
     int     row_pair;
     int     block;
     longint launched;
-    longint other_dropped;
     int     lookups;
     int     cancelled;
-    longint consumed;
   } eviction_t;
 
-  eviction_t       evictions [$];
-  longint          entry_launch [2];
-  int              entry_lookups [2];
-  int              entry_cancelled [2];
-  longint          in_use_dropped [2][8];
-  logic [1:0][7:0] in_use_before = '0;
+  eviction_t evictions [$];
+  longint    exposures [$];
+  longint    entry_launch [2];
+  int        entry_lookups [2];
+  int        entry_cancelled [2];
+  logic [6:0] launch_block [2];
 
   function automatic bit entry_needs(logic [11:0] pair_even, logic [11:0] pair_odd, logic [6:0] block,
                                      int row_pair, int strip_block);
@@ -438,12 +435,6 @@ module station_front_tb;
       automatic int looked = int'(dut.u_cache.u_lookup.lookup_beam);
       automatic int slot = int'(dut.u_cache.victim_slot);
       automatic bit needs [2];
-
-      for (int b = 0; b < 2; b++)
-        for (int s = 0; s < 8; s++)
-          if (in_use_before[b][s] && !dut.u_cache.in_use[b][s])
-            in_use_dropped[b][s] = cycle;
-      in_use_before = dut.u_cache.in_use;
 
       if (dut.u_cache.allocate && dut.u_cache.u_tags.valid[slot]) begin
         needs[looked] = dut.u_cache.u_lookup.current_valid
@@ -457,8 +448,27 @@ module station_front_tb;
         for (int b = 0; b < 2; b++)
           if (needs[b])
             evictions.push_back('{cycle, b, int'(dut.u_cache.u_tags.pair[slot]), int'(dut.u_cache.u_tags.block[slot]),
-                                  entry_launch[b], in_use_dropped[1 - b][slot], entry_lookups[b], entry_cancelled[b], -1});
+                                  entry_launch[b], entry_lookups[b], entry_cancelled[b]});
       end
+
+      // A prefetch allocates while a pixel waits whose every lookup a fill write has cancelled, and a
+      // valid strip that the pixel needs lies in a block that the other beam has left.
+      if (dut.u_cache.allocate && !dut.u_cache.demand_want)
+        for (int b = 0; b < 2; b++) begin
+          automatic bit         waiting = b == looked ? dut.u_cache.u_lookup.current_valid
+                                                      : dut.u_cache.u_lookup.parked_valid;
+          automatic logic [6:0] block = b == looked ? dut.u_cache.u_lookup.current.block
+                                                    : dut.u_cache.u_lookup.parked.block;
+          automatic logic [11:0] pair_even = b == looked ? dut.u_cache.u_lookup.current.pair_even
+                                                         : dut.u_cache.u_lookup.parked.pair_even;
+          automatic logic [11:0] pair_odd = b == looked ? dut.u_cache.u_lookup.current.pair_odd
+                                                        : dut.u_cache.u_lookup.parked.pair_odd;
+          if (waiting && entry_lookups[b] == 0 && entry_cancelled[b] > 0 && launch_block[1 - b] != block)
+            for (int k = 0; k < 8; k++)
+              if (dut.u_cache.u_tags.valid[k]
+                  && entry_needs(pair_even, pair_odd, block, int'(dut.u_cache.u_tags.pair[k]), int'(dut.u_cache.u_tags.block[k])))
+                exposures.push_back(cycle);
+        end
 
       if (dut.u_cache.u_lookup.current_valid && dut.u_cache.u_lookup.lookup_enable) begin
         if (dut.u_cache.u_lookup.fill_write)
@@ -466,11 +476,8 @@ module station_front_tb;
         else
           entry_lookups[looked]++;
       end
-      if (dut.u_cache.u_lookup.consumed)
-        foreach (evictions[i])
-          if (evictions[i].beam == looked && evictions[i].launched == entry_launch[looked])
-            evictions[i].consumed = cycle;
       if (dut.u_launch.step) begin
+        launch_block[dut.u_launch.phase] = dut.u_launch.launch_block;
         entry_launch[dut.u_launch.phase] = cycle;
         entry_lookups[dut.u_launch.phase] = 0;
         entry_cancelled[dut.u_launch.phase] = 0;
@@ -824,12 +831,11 @@ module station_front_tb;
   endtask
 
   // Lines that end inside a block: the first block of each beam's next line is requested before
-  // that line launches, at either slope and for both beams. With the beams one source row apart
-  // the strips must still be held then. Two rows apart they compete for slots with the blocks
-  // that both beams are still reading, and the count given up again is only reported.
+  // that line launches, at either slope and for both beams, and its strips are still held then.
+  // With the beams two source rows apart they compete for slots with the blocks that both beams are
+  // still reading, and the other beam's prefetch would take them if they were not kept.
   task automatic test_next_line_prefetch();
     setting_t settings [3];
-    bit       must_hold [3] = '{1'b1, 1'b1, 1'b0};
     $display("first block of the next line");
     settings[0] = curved(make_setting(20.5, 1.0, 100.25, 1.0 / 32.0, 0.3, 1.0, 150));
     settings[1] = curved(make_setting(40.75, 0.998, 900.5, -1.0 / 40.0, -0.2, 1.0, 200));
@@ -853,8 +859,7 @@ module station_front_tb;
                first_block_missing, first_block_evicted);
       check(first_block_lines >= 8, "first blocks checked on eight lines or more");
       check(first_block_missing == 0, "first-block strips requested before their line launches");
-      if (must_hold[k])
-        check(first_block_evicted == 0, "first-block strips still held when their line launches");
+      check(first_block_evicted == 0, "first-block strips still held when their line launches");
     end
     release_period = 1;
     store_latency = 40;
@@ -993,61 +998,35 @@ module station_front_tb;
     release_period = 1;
   endtask
 
-  // A strip that a waiting lookup needs is evicted and requested again. Beam 1 starts 80 columns
-  // right of beam 0 and the one-block rule keeps it about one block ahead, and the two beams read
-  // three row pairs, so three blocks fill the eight slots. With fills 400 cycles after their
-  // requests, a fill streams in just as beam 0 enters block 7 of its second line, and its gaps fall
-  // on beam 1's lookups only. Beam 1 enters block 8 and drops its in-use bits, and its prefetch
-  // takes a strip of block 7 that beam 0's entry needs before any lookup of that entry has run.
-  // The window is narrow (a store latency of 390 or 410 cycles misses it), so a change of the store
-  // model shows up as a failure of this case.
-  task automatic test_f1_second_request();
-    setting_t  s;
-    eviction_t taken;
-    int        copies;
-    bit        again;
-    $display("f1_second_request: a strip evicted under a waiting lookup is requested again");
+  // A strip that a waiting lookup needs stays in the cache. Beam 1 starts 80 columns right of beam 0
+  // and the one-block rule keeps it about one block ahead, and the two beams read three row pairs,
+  // so three blocks fill the eight slots. With fills 400 cycles after their requests, fills stream in
+  // as beam 0 enters each block, and their gaps fall on beam 1's lookups only. Beam 1 enters the next
+  // block and its prefetch allocates slots before any lookup of beam 0's first pixel in the block has
+  // run, while the strips that this pixel needs lie in a block that beam 1 has left. They are kept for
+  // beam 0, so the prefetch takes other slots.
+  task automatic test_f1_kept_strip();
+    setting_t s;
+    $display("f1_kept_strip: a strip that a waiting lookup needs is kept from the prefetch");
     restart_station();
     s = make_setting(30.25, 1.0, 41.0, 0.0, 80.0, 2.0, 500);
     store_latency = 400;
     release_period = 9;
     evictions.delete();
+    exposures.delete();
     start_page(s);
     wait_pixels(4 * 501, 400000);
     stop_page();
     check(checked_pixels >= 4 * 501 && mismatches == 0, "every pixel equals the reference");
 
     foreach (evictions[i])
-      $display("  cycle %0d: strip (%0d, %0d) evicted, beam %0d waiting since cycle %0d with %0d lookups run and %0d cancelled, other beam's in-use bit dropped at cycle %0d",
+      $display("  cycle %0d: strip (%0d, %0d) evicted, beam %0d waiting since cycle %0d with %0d lookups run and %0d cancelled",
                evictions[i].cycle, evictions[i].row_pair, evictions[i].block, evictions[i].beam, evictions[i].launched,
-               evictions[i].lookups, evictions[i].cancelled, evictions[i].other_dropped);
-    check(evictions.size() == 1, "one valid strip taken from a waiting lookup");
-    if (evictions.size() == 0) begin
-      store_latency = 40;
-      release_period = 1;
-      return;
-    end
-    taken = evictions[0];
-    check(taken.other_dropped > taken.launched && taken.other_dropped <= taken.cycle,
-          "the other beam dropped its in-use bit on the strip while the entry waited");
-    check(taken.lookups == 0 && taken.cancelled > 0, "fill writes cancelled every lookup of the waiting entry");
-
-    copies = 0;
-    foreach (request_log[i])
-      if (request_log[i].row_pair == taken.row_pair && request_log[i].block == taken.block)
-        copies++;
-    again = 1'b0;
-    foreach (allocations[i])
-      if (allocations[i].cycle > taken.cycle && allocations[i].row_pair == taken.row_pair
-          && allocations[i].block == taken.block) begin
-        again = allocations[i].demand && allocations[i].beam == taken.beam;
-        break;
-      end
-    $display("  %0d requests for the evicted strip, the entry consumed %0d cycles after its launch",
-             copies, taken.consumed - taken.launched);
-    check(copies == 2, "the evicted strip is requested exactly twice");
-    check(again, "the waiting lookup itself requests the strip again");
-    check(taken.consumed - taken.launched > store_latency, "the waiting entry loses one more fill latency");
+               evictions[i].lookups, evictions[i].cancelled);
+    $display("  %0d prefetch allocations while a waiting pixel's strip was exposed, the first at cycle %0d",
+             exposures.size(), exposures.size() > 0 ? exposures[0] : -1);
+    check(exposures.size() >= 1, "a prefetch allocates while the strip of a waiting pixel lies behind the other beam");
+    check(evictions.size() == 0, "no valid strip taken from a waiting lookup");
     store_latency = 40;
     release_period = 1;
   endtask
@@ -1106,7 +1085,7 @@ module station_front_tb;
     test_counter_and_clear();
     for (int seed = 1; seed <= 6; seed++)
       test_random(seed);
-    test_f1_second_request();
+    test_f1_kept_strip();
     test_f2_short_line();
 
     check(duplicate_requests == 0, "never two requests out for one strip");
