@@ -530,8 +530,11 @@ Band cache. Bank 0 holds even source rows and bank 1 odd rows. A slot holds one 
 one row pair, with word k of the slot holding pixels k and k + 1 of the column block. Pixel (r, c)
 uses column block c div 64, word c mod 64, and row pair r div 2 in bank r mod 2. When r is odd, the
 bottom row r + 1 comes from row pair (r + 1) div 2 in bank 0. A pixel leaves the cache when both strips are
-valid in the cache. Misses and prefetches raise requests. The order of requests is free, and
-verification must not depend on it.
+valid in the cache. Misses and prefetches raise requests, and a strip can be requested again once
+it has left the cache. The order of requests is free, and verification must not depend on it. A
+miss always gets a slot once the fills already requested have arrived, so a station keeps
+requesting whatever its curve. A block that needs more strips than the cache holds costs
+underruns, never a stop.
 
 Interpolation. With left and right pixels a, b of the top row and c, d of the bottom row:
 top = a(32 − fx) + b·fx, bottom = c(32 − fx) + d·fx, v = top(32 − fy) + bottom·fy, and

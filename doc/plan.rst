@@ -72,9 +72,12 @@ cache prefetches the strips of the next block at the present slope, and retries 
 found no free slot. When the rest of the line does not reach the next block, it fetches instead the
 first block of the beam's next line: the row pairs from that line's start position to 64 pixels on
 at the present y slope, at most three strips. Without that, all four stations missed on their next
-line's first block together at back-to-back lines, and the peak workload underran. A slot that waits for a fill is never a victim, nor is a strip
-that the current block of either beam uses. The current blocks of the two beams need at most six
-strips (three row pairs each), so eight slots always leave room to make progress.
+line's first block together at back-to-back lines, and the peak workload underran. A slot that
+waits for a fill, or that holds a strip of a pixel waiting in stage 1, is never a victim. Strips
+that a beam reads in its block, and strips prefetched for its block, the next one or its next
+line, are kept from other prefetches, and a demand miss takes one of them only when no other slot
+is free. A station therefore never stops for want of a slot, whatever the curve (Band cache
+protocol).
 
 A strip fill carries 65 pixels of both rows of a row pair, one pixel of each row per word. Both
 banks therefore take one write per fill word, which is at most one per CLK cycle, and fill writes
@@ -99,39 +102,68 @@ Band cache protocol
 -------------------
 
 The band cache's fill and replacement rules were model-checked with two Murphi models before and
-after its RTL was written (``make model``, outside CI). The rules below are those of the RTL.
+after its RTL was written (``make model``, outside CI). The rules below are those of the RTL. The
+pipeline model checks an earlier replacement rule, in which in-use bits that lasted a whole block
+were the only protection beside pending slots and the lookup's own strips. The two levels of
+protection under Allocation replaced it and are argued there, not model-checked.
 
 Tags and fills. One tag array of eight slots with two comparator sets serves both banks, because a
-fill writes the same slot in both. A slot holds a row pair, a column block, valid, pending and one
-in-use bit per beam, and valid and pending are never set together. A fill is matched once, on its
-header at the station entry. It is accepted when its slot is pending with the same row pair and
-column block, and the last data word sets valid. The miss queue holds slot numbers only, and the
-request port reads the strip's fields from the tag, which stays pending until its fill.
+fill writes the same slot in both. A slot holds a row pair, a column block, valid and pending, and
+for each beam an in-use bit and a kept bit. Valid and pending are never set together. A fill is
+matched once, on its header at the station entry. It is accepted when its slot is pending with
+the same row pair and column block, and the last data word sets valid. The miss queue holds slot
+numbers only, and the request port reads the strip's fields from the tag, which stays pending until
+its fill.
 
 Launch and lookup. The beams take fixed turns. In each cycle one beam may launch while the other
 beam's stage-1 entry is looked up. A beam launches only with an empty stage-1 entry, credit, an
 active line and the one-block rule met. The engine steps at launch, so a position travels with its
 entry. A hit frees the entry and reads both banks. A miss keeps the entry and looks it up again
 two cycles later, so a miss holds only its own beam. A fill data word that writes the banks cancels
-that cycle's lookup (no compare, read, in-use update or allocation).
+that cycle's lookup (no compare, read, update of in-use or kept bits, or allocation).
 
-Allocation. At most one slot is allocated a cycle, a demand miss before a prefetch. A victim is not
-pending, carries no in-use bit and is not hit in that cycle. An empty slot is taken first, then a
-strip behind the trailing beam, then any other from a rotating pointer. A demand lookup sets its
-beam's in-use bits on every strip it hits and on its allocation, and a beam's first lookup in a new
-block or line clears its old bits. With at most K = 3 strips a block, the two beams hold at most six
-bits, so eight slots always leave a victim once the pending fills have arrived.
+Allocation. At most one slot is allocated a cycle, a demand miss before a prefetch. Slots are
+protected at two levels.
+
+- Held slots are never a victim. A slot is held while it waits for a fill, while the lookup of that
+  cycle finds its strip, and while an in-use bit marks it. The in-use bits of a beam mark the strips
+  of its pixel in stage 1: each lookup of the pixel sets them on both of its strips that are valid
+  or pending, and an allocation on the strip that it takes. The first lookup of the beam's next
+  pixel replaces them.
+- Kept slots are left to the demand miss. A beam's kept bit is set on every strip that its lookups
+  find and, for both beams, on every strip allocated. When a beam enters a block, it drops the kept
+  bits of strips that lie neither in that block nor in the next. Its first lookup in a line also
+  drops those of strips not allocated during its previous line, so that the prefetched first block
+  of the line stays while strips of earlier lines that share its block numbers go.
+
+A prefetch takes only a slot that is neither held nor kept. A demand miss takes such a slot when
+there is one, and otherwise a kept one. Among the free slots an empty one is taken first, then a
+strip behind the trailing beam, then any other from a rotating pointer, and kept slots are taken
+from the same pointer.
+
+No pixel can lose its strips once it has looked them up. A pixel needs two strips at most. Each
+lookup that runs marks those that are present, and allocates one that is missing when a victim
+exists, and from then on both stay held until the pixel leaves, whatever the other beam or the
+prefetch allocates. The two strips of one pixel therefore cannot evict each other, nor can the two
+beams evict each other's, and the pixel leaves once its fills have landed. The in-use bits hold at
+most four slots. Every other slot is free, kept or pending, and a pending slot becomes valid within
+the store's promise, so a demand miss always finds a victim in the end. A station therefore keeps
+requesting whatever the curve, and a block that needs more strips than the slots hold costs second
+fills and underruns but never stops the station.
 
 Prefetch. A beam's first lookup in a block arms a prefetch of up to three strips: the row pairs
 that the next block spans at the present slope, or the first block of the beam's next line where
-the line ends first. The prefetch has its own comparators, takes a slot only in a cycle in which the
-demand lookup allocates nothing, and is retried until it succeeds or is replaced.
+the line ends first. The launch predicts the next block's rows from 64 to 128 pixels on. A line's
+first pixel can lie anywhere in its block, so the next block begins sooner, and the prefetch that
+this pixel arms reaches from its own row pair to the far end of the predicted range, up to four
+strips. The prefetch has its own comparators, takes a slot only in a cycle in which the demand
+lookup allocates nothing, and is retried until it succeeds or is replaced.
 
 Page start and BIST. The parser never waits for a station. A page start runs once no tag of the
-station is pending, and clears its tags, in-use bits, prefetches, miss queue, FIFOs and credits. A
-disable never clears the miss queue. A BIST start request holds the parser at the next packet
-boundary, and the decision is taken four cycles later, after any write already on its way has
-landed. The tags are cleared at the end of the run. No lookup can run during BIST, because every
+station is pending, and clears its tags, in-use and kept bits, prefetches, miss queue, FIFOs and
+credits. A disable never clears the miss queue. A BIST start request holds the parser at the next
+packet boundary, and the decision is taken four cycles later, after any write already on its way
+has landed. The tags are cleared at the end of the run. No lookup can run during BIST, because every
 station is disabled and no enable can arrive.
 
 .. list-table::
@@ -162,20 +194,19 @@ seen to fail on copies with one rule broken (a pending slot as victim, a lookup 
 write, a launch with the entry still waiting, three slots, in-use bits never cleared, a parser not
 held by BIST, a page start that does not wait, a disable that flushes the miss queue).
 
-Three departures from the plan's wording were found with probe assertions. None corrupts data or
-deadlocks, and all three stand open:
+Probe assertions found three cases that the plan's wording did not answer. None corrupts data or
+deadlocks. The kept bits answer F1 and F3, and F2 stands open:
 
-- F1: the in-use bits protect only strips that a beam has hit or allocated. A strip that a waiting
-  lookup needs, allocated by the other beam, can lose its protection when that beam moves on, and a
-  prefetch can evict it while fill writes cancel the waiting lookup. The strip is then requested a
-  second time, which costs one more fill latency.
+- F1: a strip that a waiting pixel needs was allocated by the other beam, which has moved on to the
+  next block, and fill writes cancel every lookup of the waiting pixel while the other beam's
+  prefetch allocates. The strip stays kept for the waiting beam until it leaves the strip's block,
+  so the prefetch takes another slot.
 - F2: after a line pair starts, the one-block rule compares against the partner's last pixel of
   the previous line while that pixel waits in stage 1, so for lines under 66 blocks it does not
   hold the beam.
-- F3: at a line start, a prefetched strip of the first block can be evicted before the beam's first
-  lookup, because that beam's block is not yet known and the strip counts as behind the other
-  beam. The strip is then requested a second time, at the same cost as F1. It was seen while the
-  F1 case was set up and has no directed case.
+- F3: a prefetched strip of a line's first block lies behind the other beam before the beam's first
+  lookup in the line. It was allocated during the beam's previous line, so it stays kept through
+  that lookup.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +222,8 @@ deadlocks, and all three stand open:
    * - C5 BIST start with a fill outstanding
      - ``+test=bist`` (start while printing is refused)
    * - C8 too few slots, C13 in-use bits never cleared
-     - ``+test=underrun`` (odd starting rows) and ``+test=workload`` (many blocks)
+     - ``+test=underrun`` (odd starting rows), ``+test=workload`` (many blocks) and ``+test=steep``
+       (a block that needs more strips than the slots hold)
    * - C12 fill write during a lookup
      - ``+test=workload`` (fills stream in during lookups, pixel-exact)
    * - A disable that flushes the miss queue
@@ -200,10 +232,14 @@ deadlocks, and all three stand open:
      - ``+test=shared_miss`` (each strip requested exactly once)
    * - C2, C6, C7, C9, C10, C11
      - no failing case is recorded for these numbers, so no directed case can be written for them
-   * - F1, F2
-     - ``f1_second_request`` and ``f2_short_line`` in tests/unit/station_front_tb.sv, which assert
-       both weaknesses as they stand, because neither is visible at the chip's ports (a second
-       request of a strip looks like an ordinary refetch, and a launch is internal)
+   * - F1, F2, F3
+     - ``f1_kept_strip``, ``f2_short_line`` and ``next_line_prefetch`` in
+       tests/unit/station_front_tb.sv, because none is visible at the chip's ports (a second
+       request of a strip looks like an ordinary refetch, and a launch is internal).
+       ``f1_kept_strip`` has the prefetch allocate while a waiting pixel's strip lies behind the
+       other beam, and requires that it takes no such strip. ``f2_short_line`` asserts F2 as it
+       stands. ``next_line_prefetch`` requires every strip of a line's first block to be held when
+       the line launches, with the beams one and two source rows apart.
 
 
 Units
@@ -1079,25 +1115,68 @@ When all four stations enter a block together, their twelve requests (three beat
 request) are outstanding at once. The tile store answers the first within 2 us and sends the rest
 back to back, so the last strip ends 2.0 + 12 x 0.67 = 10.0 us after the requests. The prefetch
 asks for a block while the beams are still sending the block before, which gives 10.0 us, and a
-full FIFO covers another 10.0 us (below). At a page start the stations can have more than twelve
-requests outstanding together, and the store may then hold REQ_READY low. The first beam detect
-waits for full FIFOs, so the page start absorbs that delay.
+full FIFO covers more (below). At a page start the stations can have more than twelve requests
+outstanding together, and the store may then hold REQ_READY low. The first beam detect waits for
+full FIFOs, so the page start absorbs that delay.
+
+The prefetch of a line's second block can take a fourth strip, because a line can start anywhere
+in its block (Band cache protocol). With 4,096-pixel lines back to back, the fills of the peak
+workload run took 82% of the tile port's cycles (run bench-2).
 
 Beam FIFO cover
 ~~~~~~~~~~~~~~~
 
-A beam takes one code every 18 CLK cycles, so a full FIFO of 64 codes covers 64 x 18 x 8.695 ns =
-10.0 us without a new code. Because the prefetch runs one block ahead, a strip may arrive 20.0 us
-after its request before the beam underruns, against the 10.0 us worst case above. The least
-accepted depth of 32 still gives 5.0 + 10.0 = 15.0 us.
+A beam takes one code every 18 CLK cycles, so a full FIFO of n codes covers n x 18 x 8.695 ns =
+0.157n us without a new code. Inside a line the prefetch runs one block ahead, so a strip may
+arrive 10.0 us plus that cover after its request, against the 10.0 us worst case above.
 
-BEAM_FIFO_DEPTH is 80. The rule was to set it within 32 to 128 to bring the chip nearest 31,000
-cells, which would give 32, but the peak workload underruns at 32, 40 and 48 entries (15 or 16
-codes, all in the first line pair of a page, where no earlier line could prefetch), and at 64 with
-one of five random seeds (3 codes). At 80 all five run without an underrun (run bench-1), and a
-full FIFO covers 80 x 18 x 8.695 ns = 12.5 us. The underrun target binds, so the depth is the
-least tested one without underruns. Each entry holds four flip-flops (code, line-start bit, commit
-mark) with a load enable.
+Line-pair starts set the depth. The first block of a line is prefetched while the beams still send
+the end of the line before, but the second block only when the line's first pixel is looked up,
+one FIFO's depth ahead of that pixel's slot. A line that starts on the last column of a block reads
+its second block from pixel 1, so the FIFO alone covers that fetch. With lines back to back the
+four stations start their lines within a few hundred cycles of each other, and the strips of their
+first two blocks meet at the store. The cover that a station needs then depends on the order in
+which they are served, so the depth is taken from the peak workload run, in which station K starts
+every line on the last column of a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BEAM_FIFO_DEPTH
+     - Seeds run
+     - Seeds with underruns
+     - Most underruns in one run
+   * - 32
+     - 1 to 4
+     - 1 to 4
+     - 1,236
+   * - 64
+     - 1 to 4
+     - 1, 2
+     - 126
+   * - 80
+     - 1 to 4
+     - 3
+     - 113
+   * - 84
+     - 1 to 8
+     - 3, 6
+     - 33
+   * - 88
+     - 1 to 8
+     - none
+     - 0
+   * - 96
+     - 1 to 8
+     - none
+     - 0
+
+BEAM_FIFO_DEPTH is 88, the least depth without underruns in these runs (run bench-2), and a full
+FIFO covers 88 x 18 x 8.695 ns = 13.8 us. Near that limit a seed's result does not fall steadily
+with the depth (seed 3 passes at 64 and fails at 80 and 84), because the depth moves every launch
+and so the order of the requests at the store. The rule was to set the depth within 32 to 128 to
+bring the chip nearest 31,000 cells, which would give 32, but the underrun target binds. Each entry
+holds four flip-flops (code, line-start bit, commit mark) with a load enable.
 
 Beam-detect latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1245,8 +1324,10 @@ IR drop
 Static drop must stay under 2% per rail at 1.25 times the power of the peak workload (all four
 stations at full rate under maximum skew with continuous tile fill). Static drop scales with
 current, so at the workload's own power the limit is 2% / 1.25 = 1.6%, the specification's
-``ir_drop_pct``. The activity comes from the bench's workload run. The chip is flat, so the whole
-1.6% belongs to one level.
+``ir_drop_pct``. The activity comes from the bench's workload run, which is that workload: all four
+stations at one line per 32 pixels with lines of 4,096 pixels back to back for eight line pairs,
+the tile port busy at full rate with fills first, and the store at its 2 us promise. The chip is
+flat, so the whole 1.6% belongs to one level.
 
 Cell count
 ~~~~~~~~~~

@@ -84,12 +84,14 @@ module request_receiver (
       change_delay = clk_period + 0.05 + (clk_period - 8.2) * real'($urandom_range(1000, 0)) / 1000.0;
     else
       change_delay = 0.5 + (clk_period - 0.6) * real'($urandom_range(1000, 0)) / 1000.0;
-    fork
-      begin
-        #(change_delay);
-        req_ready = next_ready;
-      end
-    join_none
+    // the previous change has landed by now, so an unchanged value needs no process
+    if (next_ready != req_ready)
+      fork
+        begin
+          #(change_delay);
+          req_ready = next_ready;
+        end
+      join_none
   end
 
   always @(negedge rst_n) begin

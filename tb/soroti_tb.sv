@@ -512,9 +512,12 @@ module soroti_tb;
   endtask
 
   // Peak workload: four stations at the steepest skew, page-width lines back to back, the tile port
-  // busy with fills first and the store at the slow end of its promise.
+  // busy with fills first and the store at the slow end of its promise. The stations start their
+  // lines at columns spread over a block, K on its last column, so that the second block of K's
+  // line is needed one pixel after the line starts.
   task automatic test_workload();
     int pairs;
+    int column[4] = '{2, 24, 45, 63};
     pairs = 8;
     void'($value$plusargs("pairs=%d", pairs));
     sender_random_reaction = 1;
@@ -528,12 +531,12 @@ module soroti_tb;
       setup.holdoff = 0;
       for (int f = 0; f < 4; f++)
         setup.facet_delay[f] = 8 + $urandom_range(39, 0);
-      x0 = real'($urandom_range(63, 0)) + real'($urandom_range(1023, 0)) / 1024.0;
+      x0 = real'(column[s]) + real'($urandom_range(1023, 0)) / 1024.0;
       dx = 0.99 + real'($urandom_range(1000, 0)) / 50000.0;
       y0 = real'($urandom_range(1023, 0)) / 1024.0;
       case (s)
         0: y0 += 20.0 + real'($urandom_range(500, 0));
-        1: y0 += 1000.0;
+        1: y0 = 25.4;
         2: y0 += 300.0 + real'($urandom_range(500, 0));
         default: y0 += 6000.0 + real'($urandom_range(2000, 0));
       endcase
