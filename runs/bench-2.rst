@@ -39,7 +39,7 @@ prefetched first block of a line included) are left to demand misses. The prefet
 line's first pixel reaches back to that pixel's row pair. With the kept level switched off in a
 copy, seed 3 still gives 137 underruns (C, line 2 from pixel 77) and seed 2 gives 1. Without the
 reach-back, a version of the run that drew the starting columns at random underran at the first
-pixel of the second block (M at pixel 8 and K at pixel 22, 24 and 22 underruns at depth 80). The
+pixel of the second block (seed 2: 24 underruns, M from pixel 8; seed 3: 22, K from pixel 22). The
 remaining cause sets the depth.
 
 .. list-table::
