@@ -235,19 +235,22 @@ not mention C2, so no failing case or test can be given for them.
      - ``+test=bist`` (a start while printing is refused).
    * - C8
      - The cache had too few slots for the blocks that both beams read.
-     - Eight slots, with at most three strips a block for each beam.
-     - ``+test=underrun`` (odd starting rows) and ``+test=workload`` (many blocks).
+     - Eight slots, with at most three strips a block for each beam. A demand miss that finds no
+       other slot takes a kept one, so a block that needs more strips never stops the station.
+     - ``+test=underrun`` (odd starting rows), ``+test=workload`` (many blocks) and
+       ``+test=steep`` (more strips a block than slots).
    * - C12
      - A fill write and a lookup met on a bank in one cycle.
      - The fill write goes first and cancels that cycle's lookup.
      - ``+test=workload`` (fills stream in during lookups, pixel-exact).
    * - C13
      - In-use bits were never cleared.
-     - A beam's first lookup in a new block or line clears its old bits.
-     - ``+test=underrun`` and ``+test=workload``.
+     - The first lookup of a beam's next pixel replaces its in-use bits.
+     - ``+test=underrun``, ``+test=workload`` and ``+test=steep``.
    * - C14
      - A page start left the tags of the previous page.
-     - A page start clears the tags, in-use bits, prefetches, miss queue, FIFOs and credits.
+     - A page start clears the tags, in-use and kept bits, prefetches, miss queue, FIFOs and
+       credits.
      - ``+test=config`` (two pages back to back, pixel-exact).
    * - C2, C6, C7, C9, C10, C11
      - Not recorded.
@@ -256,10 +259,12 @@ not mention C2, so no failing case or test can be given for them.
    * - F1
      - A strip that a waiting lookup needs, allocated by the other beam, loses its protection when
        that beam moves on, and a prefetch evicts it while fill writes cancel the waiting lookup.
-     - Open. The strip is requested again, which costs one more fill latency and corrupts no data.
-     - tests/unit/station_front_tb.sv, case ``f1_second_request``: the evicted strip is requested
-       exactly twice, the second time by the waiting lookup, and every pixel equals the reference.
-       The chip ports cannot tell this second request from an ordinary refetch.
+     - The strip stays kept for the waiting beam until that beam moves past its block, and a
+       prefetch never takes a kept strip.
+     - tests/unit/station_front_tb.sv, case ``f1_kept_strip``: the prefetch allocates while a
+       waiting pixel's strip lies in a block that the other beam has left, takes no such strip,
+       and every pixel equals the reference. The chip ports cannot tell a second request from an
+       ordinary refetch.
    * - F2
      - After a line pair starts, the one-block rule compares against the partner's last pixel of
        the previous line while that pixel waits in stage 1, so for lines under 66 blocks it does
