@@ -94,7 +94,8 @@
       "+test=underrun",
       "+test=cache",
       "+test=commit_starve",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=steep"
     ]
   },
   "spec": "doc/interface.rst",
