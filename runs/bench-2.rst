@@ -129,7 +129,7 @@ Commands, from the project root, with BEAM_FIFO_DEPTH edited in rtl/soroti_pkg.s
    build/signoff/soroti/bench/obj/bench +test=workload +seed=N +period_ns=8.695
    build/signoff/soroti/bench/obj/bench +test=steep +period_ns=8.695
 
-The workload run took 24.6 s of wall time and all bench runs 37.1 s on a lightly loaded machine,
-and up to 47 s for the workload alone while other jobs ran. The IR-drop figure takes its activity
+The workload run took 19.2 s of wall time and all nine bench runs 29.7 s, and up to 47 s for the
+workload alone while other jobs loaded the machine. The IR-drop figure takes its activity
 from this run and was not measured again, because that needs the layout, and the cell count at
 the new depth was not synthesized.
