@@ -22,12 +22,18 @@ write_db $build/4_1_tree.odb
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 detailed_placement
 
 # legalizing the hold buffers moves cells in crowded rows, so setup is repaired once more
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -71,6 +71,8 @@ report_stage global_route
 # of signoff-2 lost 0.06 ns between the global routes and extraction (-0.035 ns, fast corner).
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
+remove_buffer_chains
+repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.1 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

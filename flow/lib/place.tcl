@@ -99,6 +99,9 @@ foreach clock {REQ_CLK PIX_CLK_C PIX_CLK_M PIX_CLK_Y PIX_CLK_K} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose
