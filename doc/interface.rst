@@ -146,18 +146,14 @@ and leave the chip with their data. They clock nothing inside it.
        While either domain is in reset, TILE_AFULL is 1, REQ_VALID, REQ_CLK, IRQ, PIX_CLK_x and
        PIX_DATA_x are 0, and tile words are dropped. After release every register holds its reset
        value: stations disabled, tags invalid, FIFOs empty, counters zero, screens unloaded. The TAP
-       keeps its state and its instruction. No MBIST start whose Update-DR ends before RST_N rises
-       runs after the release. Such a start is refused if its Update-DR ends after the TAP has seen
-       the reset, which it does by the fourth rising TCK edge after RST_N falls. An earlier one is
-       discarded without REFUSED, whether its request was still crossing into the CLK domain or its
-       run had begun. A STATUS read while the CLK domain is in reset returns VALID = 0.
+       keeps its state and its instruction, and sees the reset late (JTAG, Chip reset and the TAP).
    * - TRST_N low
      - Resets the TAP alone: Test-Logic-Reset state, instruction IDCODE. Stations, ports and BIST keep
        running. A BIST run in progress completes and its result waits for the next MBIST read. An
-       MBIST start is dropped if TRST_N falls before the rising TCK edge that ends its Update-DR. If
-       TRST_N falls 12 ns or more after that edge, the start goes ahead as if there had been no TAP
-       reset, so it runs or is refused, and the next MBIST read shows which. In between, either can
-       happen.
+       MBIST start is dropped if TRST_N falls before the rising TCK edge that ends its Update-DR, and
+       goes ahead as if there had been no TAP reset if TRST_N falls 12 ns or more after that edge. In
+       between, either can happen. A start that goes ahead runs or is refused, and the next MBIST
+       read shows which, except for a refusal by the TAP itself, which TRST_N clears (JTAG).
 
 The board also resets the tile sender and the tile store with RST_N, so both restart at a packet
 boundary with no request outstanding. A request cut short by reset is discarded by the store.
@@ -274,11 +270,11 @@ Each station sends two beams of one facet together on PIX_CLK_x and PIX_DATA_x. 
 even output lines (0, 2, 4 ...) and beam 1 the odd ones. Lines hold LINE_LAST + 1 pixels.
 
 BD_x passes through a two-stage synchronizer and an edge detector. Call s the CLK edge at which the
-first synchronizer stage samples BD_x high after a low sample. An edge is accepted when the station
-is enabled, the modulator is idle (no line or start delay in progress), the holdoff has run out, and
-(for the first edge of a page) both beam FIFOs are full. Other edges are ignored. A line is in
-progress up to the edge that drives its outputs to 0 (s + D + 14 + 18 × LINE_LAST), so the next
-edge can be accepted from s' = that edge − 1. A facet counter then selects delay D =
+first synchronizer stage samples BD_x high after a low sample. An edge is accepted at s + 2 if,
+after s + 1, the station is enabled, the modulator is idle (no line or start delay in progress), the
+holdoff has run out, and (for the first edge of a page) both beam FIFOs are full. Other edges are
+ignored. A line is in progress up to the edge that drives its outputs to 0 (s + D + 14 + 18 ×
+LINE_LAST), so the next edge can be accepted from s' = that edge − 1. A facet counter then selects delay D =
 FACET_DELAY[facet] and counts facets modulo FACETS + 1. The first accepted edge of a page is facet
 0.
 
@@ -402,12 +398,14 @@ All station registers but CTRL and COMMIT are staged. Staged values take effect 
 after a COMMIT write at the next line pair that the displacement engine starts while no earlier
 commit is still waiting at the modulator. A commit takes the values staged at that line pair start,
 not those staged at the COMMIT write. The first pixel of each beam's line at that point carries
-the commit mark. The modulator applies the new LINE_LAST, FACETS, BD_HOLDOFF and FACET_DELAY at the
-accepted beam-detect edge whose beam 0 head entry is marked, or, if that entry left the FIFO unseen
-(discarded, or sent during a start delay), at the next accepted edge. The new values govern the line
-that starts at that edge (its delay, its length and the holdoff it starts). The facet counter then
-counts with the new FACETS and wraps to 0 when it is at or above FACETS. A COMMIT pending at a page
-start is absorbed by the page start.
+the commit mark. The modulator applies the new LINE_LAST, FACETS, BD_HOLDOFF and FACET_DELAY at an
+accepted beam-detect edge if the head entry of beam 0's FIFO after CLK edge s + 1 is marked (s as in
+Laser ports). A marked line start written to an empty FIFO at s + 1 therefore counts, and one
+written at s + 2 does not. If the marked entry leaves the FIFO before an accepted edge has found it
+there (discarded, or sent during a start delay), the values apply at the next accepted edge. The new
+values govern the line that starts at that edge (its delay, its length and the holdoff it starts).
+The facet counter then counts with the new FACETS and wraps to 0 when it is at or above FACETS. A
+COMMIT pending at a page start is absorbed by the page start.
 
 Page start: when ENABLE goes from 0 to 1, the station waits until no fill of its own is
 outstanding, then clears its tags, beam FIFOs and facet counter, resets its due and skip counts,
@@ -618,25 +616,73 @@ outside the Shift-IR and Shift-DR states, because its pad has no tri-state drive
 
 Data registers shift least significant bit first.
 
-MBIST: Update-DR with bit 0 set requests a start. MBIST and STATUS share one snapshot of the
-CLK-domain status, taken at every Update-IR that selects either and every Update-DR while either is
-selected. Until that snapshot completes, MBIST reads RUNNING = 1 and every other bit 0. While the
-CLK domain is in reset, MBIST reads every bit 0 but REFUSED. The snapshot
-completes within 5 TCK cycles, so a poller spends at least 5 TCK cycles in Run-Test/Idle between an
-Update-DR and the next Capture-DR. The snapshot taken at the Update-DR of a start shows that start's outcome (RUNNING or
-REFUSED). Capture-DR loads [0] RUNNING, [1] DONE, [2] REFUSED,
-[3] PASS (done without a fail), [15:4] FAIL for SRAMs 0 to 11 (band SRAMs 2s and 2s + 1 are banks 0
-and 1 of station s, SRAM 8 + s is the screen of station s). DONE and the FAIL bits stay until the
-next accepted start. A start is accepted only while every station is disabled, no station has a fill
-outstanding and the parser is between packets. Otherwise REFUSED is set. A start during a run is
-ignored.
+MBIST and STATUS share one snapshot of the CLK-domain status, asked for at every Update-IR that
+selects either and every Update-DR while either is selected. The TAP passes each request to the CLK
+domain at the rising TCK edge that ends its update. A request is then out for up to 7 TCK cycles,
+unless RST_N meets it, and an update that comes while one is out waits for it, joined by any later
+update. The snapshot is ready within 5 TCK cycles of being passed on. A poller therefore lets at
+least 7 TCK cycles pass between updates and spends at least 5 in Run-Test/Idle between an update and
+the next Capture-DR. Capture-DR finds the snapshot complete when it belongs to the latest update, it
+is ready, and the TAP has not seen the CLK domain in reset at the edge at which it became ready or
+since (Chip reset and the TAP).
 
-STATUS: Capture-DR loads a snapshot of the CLK-domain status taken at the last Update-IR that
-selected STATUS or the last Update-DR while STATUS was selected. Bit 0 is VALID (the snapshot
-completed), bits [8:1] IRQ_STATUS, then for each station in the order C, M, Y, K: UNDERRUN0 (16),
-UNDERRUN1 (16), FILL_DROPPED (8, saturating) and STATE (4: [0] ENABLE, [1] SCREEN_LOADED, [2] page
-start waiting for fills, [3] commit waiting, from the COMMIT write until the modulator applies the
-commit or a page start absorbs it).
+MBIST: Update-DR with bit 0 set requests a start. Capture-DR loads [0] RUNNING, [1] DONE, [2]
+REFUSED, [3] PASS (done without a fail), [15:4] FAIL for SRAMs 0 to 11 (band SRAMs 2s and 2s + 1
+are banks 0 and 1 of station s, SRAM 8 + s is the screen of station s). The snapshot of a start's
+own Update-DR shows that start's outcome (RUNNING or REFUSED). A start is accepted only while every
+station is disabled, no station has a fill outstanding and the parser is between packets. Otherwise
+the CLK domain refuses it. A start during a run is ignored. DONE and the FAIL bits stay until the
+next accepted start. While the snapshot is not complete, MBIST reads DONE, PASS and FAIL as 0,
+REFUSED as the TAP's own refusal, and RUNNING as 1, or as 0 at a Capture-DR at which the TAP sees
+the CLK domain in reset.
+
+REFUSED reads 1 while a refusal stands, the CLK domain's only in a complete snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refusal
+     - Set by
+     - Shown from
+     - Cleared by
+   * - CLK domain
+     - A start that fails the acceptance rule
+     - The snapshot of that start's Update-DR
+     - The next accepted start, RST_N
+   * - TAP
+     - A start that the TAP does not pass on because it sees the CLK domain in reset
+     - The next Capture-DR
+     - The next start that the TAP passes on, TRST_N
+
+Nothing else clears a refusal. A poll or a station disable leaves it standing, the CLK domain's
+through TRST_N and the TAP's through RST_N and the release.
+
+STATUS: Capture-DR loads the snapshot asked for at the last Update-IR that selected STATUS or the
+last Update-DR while STATUS was selected. Bit 0 is VALID (the snapshot is complete), bits [8:1]
+IRQ_STATUS, then for each station in the order C, M, Y, K: UNDERRUN0 (16), UNDERRUN1 (16),
+FILL_DROPPED (8, saturating) and STATE (4: [0] ENABLE, [1] SCREEN_LOADED, [2] page start waiting for
+fills, [3] commit waiting, from the COMMIT write until the modulator applies the commit or a page
+start absorbs it).
+
+Chip reset and the TAP
+~~~~~~~~~~~~~~~~~~~~~~
+
+RST_N does not reset the TAP, which sees the CLK domain's reset late. Counting rising TCK edges, the
+TAP sees the reset at neither of the first two edges after RST_N falls, at every edge from the
+fourth after RST_N falls to the second after RST_N rises, and at no edge from the fourth after
+RST_N rises. At the third edge after each, it may see it or not.
+
+A start is refused by the TAP if the TAP sees the reset at the edge that ends its Update-DR, or at
+an edge while the start waits to be passed on. No start that the TAP passes on before RST_N rises
+runs after the release or leaves REFUSED set, whether its request was still crossing into the CLK
+domain or its run had begun. One passed on after the fourth rising CLK edge after RST_N rises is
+decided by the acceptance rule. In between, either can happen. A start whose Update-DR ends before
+RST_N rises therefore runs after the release only if it waited.
+
+RST_N leaves the last snapshot as it is, so a Capture-DR can still load it with VALID = 1 up to the
+first edge at which the TAP sees the reset, which can be the fourth after RST_N falls. An update
+while the TAP sees the reset asks for a snapshot that the TAP passes on by the eighth edge after
+RST_N rises.
 
 Memory BIST
 -----------
@@ -673,6 +719,9 @@ Requests that meet
      - The page start waits for them.
    * - MBIST start while printing or filling
      - Refused.
+   * - MBIST start as RST_N falls or rises
+     - Discarded, refused or decided as usual, by the TCK edge at which the TAP would pass it on
+       (JTAG, Chip reset and the TAP).
    * - Tile packets during BIST
      - Held in the tile FIFO until BIST ends.
    * - Screen write to an enabled station
