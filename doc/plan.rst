@@ -424,15 +424,27 @@ The TAP reaches the CLK domain through one four-phase handshake (``handshake_syn
 that asks for a snapshot, the TAP raises a request level with the MBIST start bit beside it. CLK
 takes the request through a synchronizer and the start bit without one, on the synchronized
 request's rising edge, loads the snapshot and raises an acknowledge, which returns through a
-synchronizer of its own. The snapshot also crosses without a synchronizer, because it is held from
-its load until the next request and the TAP reads it only after the synchronized acknowledge.
+synchronizer of its own. The snapshot also crosses without a synchronizer. It has no reset, CLK
+loads it on the edge that raises the acknowledge and holds it until the next request, and the TAP
+reads it only through an AND with a valid flag. The synchronized acknowledge sets that flag, and
+the TAP's own synchronizer of the CLK domain's ready level clears it once it shows the reset. RST_N
+therefore leaves a valid snapshot as it is until the TAP sees the reset.
 
 A request that is still raised when the CLK domain leaves reset was launched before or during the
 reset, so it gets a snapshot and never a start. CLK tells it from a fresh request by having seen no
 low level of the request since the release. The request synchronizer shows its reset value 0, not
 a sample, on the first two CLK edges after release, so a low level counts only from the third edge.
-With the TAP refusing starts once its own synchronizer shows the reset, no start given before RST_N
-rises can run after it.
+With the TAP refusing starts once its own synchronizer shows the reset, no start that the TAP
+launches before RST_N rises can run after it. A start that waits behind an earlier request is
+launched later, and after a RST_N pulse shorter than two TCK cycles it can be launched after the
+release and run. Such a pulse can also leave raised a request whose acknowledge the TAP caught just
+before the reset. CLK then loads the snapshot again, up to three CLK cycles after the TCK edge that
+sets the valid flag, so the capture at that edge is still masked and the next comes 100 ns later.
+
+A start that the TAP refuses never reaches the CLK domain, so it sets a refusal flag in the TAP,
+which the MBIST read ORs with the snapshot's REFUSED. The flag survives the release, so that a host
+reading after the reset still sees the refusal, and is cleared by the next start that the TAP
+launches, or by TRST_N.
 
 TRST_N clears the request asynchronously and can do so just as CLK takes the start bit, two to three
 CLK cycles after the request rose. The start bit therefore has no reset and is loaded only when a
