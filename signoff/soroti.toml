@@ -109,7 +109,7 @@ reason = "the BIST start bit has no reset and is loaded only on the TCK edge tha
 scheme = "qualified"
 from = ["u_core.snapshot"]
 to = ["u_core.u_jtag_tap.data_shift"]
-reason = "the status snapshot is loaded before the acknowledge rises and held until the next request, and the TAP captures it only once the synchronized acknowledge has made it valid"
+reason = "the status snapshot has no reset, so RST_N leaves it as it is. CLK loads it on the edge that raises the acknowledge, and it next changes at the next request or, when a RST_N pulse shorter than two TCK cycles leaves a request raised, up to three CLK cycles after the TCK edge at which the synchronized acknowledge sets the TAP's valid flag. The TAP captures it only through an AND with that flag, which every update and the TAP's synchronized view of the CLK domain's reset clear, so a capture at that edge is masked and the next comes a TCK period later"
 
 [power]
 workload = "test=workload"
