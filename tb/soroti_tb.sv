@@ -636,6 +636,76 @@ module soroti_tb;
     end
   endtask
 
+  // MBIST starts and STATUS captures placed in TCK edges from an RST_N edge. A start whose Update-DR
+  // ends at the second edge after RST_N rises is refused by the TAP, and one at the fourth runs. A
+  // capture at the third edge after RST_N falls still loads the snapshot from before the reset.
+  task automatic check_reset_windows();
+    int start_edges[] = '{2, 4};
+    int capture_edges[] = '{3, 5};
+    logic [255:0] data;
+    logic [15:0] result;
+    word_t words[$];
+
+    // the Update-DR ends 21 TCK periods after the edge that idle() returns on
+    u_jtag.select(u_jtag.INSTRUCTION_MBIST);
+    foreach (start_edges[i]) begin
+      rst_n = 0;
+      chip_in_reset = 1;
+      u_jtag.idle(2);
+      fork
+        u_jtag.scan_dr(16, 256'h1, data);
+        begin
+          #(100.0 * (22 - start_edges[i]) - real'($urandom_range(95, 5)));
+          rst_n = 1;
+        end
+      join
+      wait_cycles(20);
+      chip_in_reset = 0;
+      mbist_read(result);
+      if (start_edges[i] == 2) begin
+        if (result[3:0] != 4'b0100)
+          fail($sformatf("MBIST %h after a start at the second TCK edge after RST_N rose", result));
+        u_jtag.reset_by_pin();
+        mbist_read(result);
+        if (result[3:0] != 4'b0000)
+          fail($sformatf("MBIST %h after TRST_N following a refusal by the TAP", result));
+      end else begin
+        if (result[3:0] != 4'b0001)
+          fail($sformatf("MBIST %h after a start at the fourth TCK edge after RST_N rose", result));
+        chip_reset_assert();
+        #400;
+        chip_reset_release();
+      end
+    end
+
+    // the capture edge is 5 TCK periods after the edge that idle() returns on
+    foreach (capture_edges[i]) begin
+      words.delete();
+      words.push_back(16'h0000);
+      push_packet(words);
+      wait_tile_idle();
+      u_jtag.select(u_jtag.INSTRUCTION_STATUS);
+      u_jtag.idle(8);
+      fork
+        begin
+          u_jtag.idle(2);
+          u_jtag.scan_dr(STATUS_BITS, '0, data);
+        end
+        begin
+          #(100.0 * (6 - capture_edges[i]) - real'($urandom_range(95, 5)));
+          rst_n = 0;
+          chip_in_reset = 1;
+        end
+      join
+      if (capture_edges[i] == 3 && (data[0] !== 1'b1 || data[8:1] !== 8'(1 << IRQ_PARSE_ERROR)))
+        fail($sformatf("STATUS captured at the third TCK edge after RST_N fell: VALID %b, IRQ_STATUS %02h", data[0], data[8:1]));
+      if (capture_edges[i] == 5 && data !== '0)
+        fail($sformatf("STATUS captured at the fifth TCK edge after RST_N fell: VALID %b, IRQ_STATUS %02h", data[0], data[8:1]));
+      #400;
+      chip_reset_release();
+    end
+  endtask
+
   task automatic test_resets();
     status_t status;
     logic [15:0] result;
@@ -645,6 +715,7 @@ module soroti_tb;
 
     check_start_at_chip_reset();
     check_start_at_tap_reset();
+    check_reset_windows();
 
     // a STATUS snapshot requested as RST_N falls never completes, even when captured at once
     begin
@@ -814,6 +885,18 @@ module soroti_tb;
         afull_taken++;
     end
 
+  // a refusal by the CLK domain stands through station disables, polls and TRST_N
+  task automatic check_refusal_kept();
+    logic [15:0] result;
+    mbist_read(result);
+    if (result[2:0] != 3'b100)
+      fail($sformatf("MBIST %h on a poll after the stations were disabled, refusal not kept", result));
+    u_jtag.reset_by_pin();
+    mbist_read(result);
+    if (result[2:0] != 3'b100)
+      fail($sformatf("MBIST %h after TRST_N, refusal not kept", result));
+  endtask
+
   task automatic test_bist();
     logic [15:0] result;
     status_t status;
@@ -850,6 +933,7 @@ module soroti_tb;
     wait_fills_done();
     `ON_STATION(0, page_off())
     `ON_STATION(1, page_off())
+    check_refusal_kept();
 
     // ignored writes place the read pointer, one word ahead once the parser stops, at 4 to 7 modulo 8
     wait_tile_idle();
