@@ -754,17 +754,28 @@ module soroti_tb;
     wait_cycles(3000);
     allow_underrun[0] = 1;
     allow_underrun[3] = 1;
+
+    // Fills are held back at the sender until a request stops after its first beat, so that one is
+    // still owed when the sender resumes. Free traffic gives that moment only at some FIFO depths.
+    // The receiver's hold is set between CLK edges and between requests, because a hold set just
+    // after a first beat would stop that request at its second.
+    sender_hold = 1;
     waited = 0;
-    while (store_backlog() < 3 && waited < 100000) begin
-      @(posedge clk);
+    do begin
+      @(negedge clk);
       waited++;
-    end
+    end while (!(store_backlog() > 0 && !u_sender.in_packet && u_receiver.beat_index == 0) && waited < 20000);
     receiver_hold_mid_request = 1;
-    while (!(u_receiver.beat_index == 1 && u_sender.in_fill) && waited < 200000) begin
+    while (u_receiver.beat_index != 1 && waited < 40000) begin
       @(posedge clk);
       waited++;
     end
-    if (waited >= 200000)
+    sender_hold = 0;
+    while (!(u_receiver.beat_index == 1 && u_sender.in_fill) && waited < 60000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 60000)
       fail("no request and fill in flight together");
     note($sformatf("RST_N asserted with request beat %0d taken and tile packet %0d in flight", u_receiver.beat_index, last_packet_sent + 1));
     chip_reset_assert();
