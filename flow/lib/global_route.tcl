@@ -69,10 +69,8 @@ report_stage global_route
 # timing repair on routed wires, where only moved cells are routed again; route repair closes the
 # rest on extracted parasitics, so no setup margin is taken here. Hold takes 0.1 ns: the shift paths
 # of signoff-2 lost 0.06 ns between the global routes and extraction (-0.035 ns, fast corner).
-# Setup is repaired by sizing and pin swaps alone. Buffering can leave chains of rebuffer cells, and
-# removing them stopped incremental global routing with a crash (route-10).
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_buffering -verbose
+repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

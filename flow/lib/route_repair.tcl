@@ -51,10 +51,9 @@ foreach net [[ord::get_db_block] getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# sizing and pin swaps alone for setup, as in global routing, where chains can't be removed
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -repair_tns 100 -skip_buffering -verbose
+repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 
 # only new and resized cells may move while they are legalized
