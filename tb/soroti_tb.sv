@@ -511,41 +511,33 @@ module soroti_tb;
     `ON_STATION(station_index, wait_idle())
   endtask
 
-  // Peak workload: four stations at the steepest skew, page-width lines back to back, the tile port
-  // busy with fills first and the store at the slow end of its promise. The stations start their
-  // lines at columns spread over a block, K on its last column, so that the second block of K's
-  // line is needed one pixel after the line starts.
+  // Peak workload: four stations at the steepest skew, lines of 4,098 pixels back to back with the
+  // beam-detect edges of all four together, the tile port busy with fills first and the store at the
+  // slow end of its promise. Every line starts on the last column of block 0 and ends alone in block
+  // 65, and beam 0 starts on an odd row. The first block of a line is then requested only at the
+  // last pixel of the line before, and its second block at its own pixel 0, so all four stations
+  // fetch their first three blocks together at every line-pair start. The stations' starting rows
+  // lie 2,048 apart, so M and K read row pairs above 1,023.
   task automatic test_workload();
     int pairs;
-    int column[4] = '{2, 24, 45, 63};
+    int requested;
     pairs = 8;
     void'($value$plusargs("pairs=%d", pairs));
     sender_random_reaction = 1;
     for (int s = 0; s < 4; s++) begin
       station_setup setup;
       real x0;
-      real dx;
       real y0;
-      real dy;
-      setup = new_setup(s, 4095, 1);
+      setup = new_setup(s, 4097, 1);
       setup.holdoff = 0;
-      for (int f = 0; f < 4; f++)
-        setup.facet_delay[f] = 8 + $urandom_range(39, 0);
-      x0 = real'(column[s]) + real'($urandom_range(1023, 0)) / 1024.0;
-      dx = 0.99 + real'($urandom_range(1000, 0)) / 50000.0;
-      y0 = real'($urandom_range(1023, 0)) / 1024.0;
-      case (s)
-        0: y0 += 20.0 + real'($urandom_range(500, 0));
-        1: y0 = 25.4;
-        2: y0 += 300.0 + real'($urandom_range(500, 0));
-        default: y0 += 6000.0 + real'($urandom_range(2000, 0));
-      endcase
-      dy = s < 2 ? 1.0 / 32.0 : -1.0 / 32.0;
-      set_curve(setup, x0, dx, 1.0e-10, 0.0, y0, dy, 0.0, 1.0);
+      setup.facet_delay = '{8, 8, 8, 8, 8, 8, 8, 8};
+      x0 = 63.0 + real'($urandom_range(800, 0)) / 1024.0;
+      y0 = 101.0 + 2048.0 * s + real'($urandom_range(960, 0)) / 1024.0;
+      set_curve(setup, x0, 1.0, 2.0e-12, 0.0, y0, 1.0 / 32.0, 0.0, 1.0);
 
-      // M crosses a 1/32 row step near pixel 256 of every line, where the low words of Y0 decide
+      // M crosses a 1/32 row step at pixel 256 of every line, where the low words of Y0 decide
       if (s == 1) begin
-        setup.displacement[4] = (longint'(813) <<< 39) - (longint'(1) <<< 29);
+        setup.displacement[4] = (longint'(2048 * 32 + 3245) <<< 39) - (longint'(1) <<< 29);
         setup.displacement[5] = (longint'(1) <<< 39) + (longint'(1) <<< 21);
       end
       allow_underrun[s] = 1;
@@ -554,6 +546,13 @@ module soroti_tb;
     sender_filler = 1;
     for (int s = 0; s < 4; s++)
       enable_station(s);
+
+    // first edges together once every FIFO is full, which the stations show by asking for nothing
+    do begin
+      requested = requests_taken.sum();
+      wait_fills_done();
+      wait_cycles(2000);
+    end while (requests_taken.sum() != requested);
     fork
       print_back_to_back(0, pairs);
       print_back_to_back(1, pairs);
@@ -561,6 +560,9 @@ module soroti_tb;
       print_back_to_back(3, pairs);
     join
     sender_filler = 0;
+    for (int s = 1; s < 4; s++)
+      if (accepted_s(s) != accepted_s(0))
+        fail($sformatf("station %0d started its last line at cycle %0d, C at %0d", s, accepted_s(s), accepted_s(0)));
     note($sformatf("tile port carried %0d words of packets and %0d filler words in %0.1f us", tile_words_sent,
                    filler_words_sent, $realtime / 1000.0));
     finish_run(0, 0, 1);
