@@ -1,7 +1,7 @@
 package soroti_pkg;
 
   // station sizing
-  parameter int BEAM_FIFO_DEPTH = 104;
+  parameter int BEAM_FIFO_DEPTH = 122;
   parameter int STATIONS = 4;
   parameter int STRIP_SLOTS = 8;
 
