@@ -123,10 +123,11 @@ module request_receiver (
     store_requests.push_back(request);
     station_requests[request.station].push_back(request);
 
-    // a page start empties every slot, and an empty slot is taken before any other
+    // A page start empties every slot, and the lowest empty slot is taken before any other, so the
+    // first eight requests of a page name slots 0 to 7 in order.
     if (fresh_page[request.station]) begin
-      if (page_slots[request.station][request.slot])
-        fail($sformatf("station %0d took slot %0d again while slots %b stayed empty", request.station, request.slot,
+      if (request.slot != $countones(page_slots[request.station]))
+        fail($sformatf("station %0d took slot %0d while slots %b stayed empty", request.station, request.slot,
                        ~page_slots[request.station]));
       page_slots[request.station][request.slot] = 1;
       if (page_slots[request.station] == 8'hff)

@@ -971,6 +971,35 @@ module soroti_tb;
     half_scale_done++;
   endtask
 
+  // A second page of lines at half scale that move one block right at every line and four rows
+  // down, so that beam 1 lies one block right of beam 0 and every line reads rows of its own. Each
+  // beam reads two strips a block and keeps those of its own block and of the next, which fill the
+  // cache, so every strip is requested once. Strips of the next block found or allocated before a
+  // beam enters a block must stay kept.
+  task automatic print_shifted_lines(int station_index);
+    station_setup setup;
+    int disable_packet;
+    int first;
+    string repeated;
+    disable_station(station_index);
+    disable_packet = next_packet - 1;
+    while (last_packet_sent < disable_packet)
+      @(posedge tile_clk);
+    wait_cycles(1000);
+    setup = setups[station_index].copy();
+    setup.epoch = 22;
+    setup.line_last = 191;
+    set_curve(setup, 120.5, 0.5, 0.0, 64.0, 101.5, 0.0, 0.0, 4.0);
+    setups[station_index] = setup;
+    write_setup(station_index, setup);
+    first = station_requests[station_index].size();
+    enable_station(station_index);
+    print_pairs(station_index, 4);
+    repeated = repeated_strip(station_index, first);
+    if (repeated != "")
+      fail($sformatf("station %0d, lines one block apart: %s", station_index, repeated));
+  endtask
+
   task automatic test_packets();
     status_t status;
     word_t words[$];
@@ -979,7 +1008,11 @@ module soroti_tb;
 
     // C, M and K print meanwhile
     fork
-      print_half_scale(0);
+      begin
+        print_half_scale(0);
+        print_shifted_lines(0);
+        half_scale_done++;
+      end
       print_half_scale(1);
       print_half_scale(3);
     join_none
@@ -1058,7 +1091,7 @@ module soroti_tb;
       check_irq_status(0, "undefined addresses");
       check_irq(0, "undefined addresses");
     end
-    wait (half_scale_done == 3);
+    wait (half_scale_done == 4);
     finish_run(0, 1 << 8);
   endtask
 
@@ -1465,10 +1498,12 @@ module soroti_tb;
   endtask
 
   // first strip that a station has requested twice
-  function automatic string repeated_strip(int station_index);
+  function automatic string repeated_strip(int station_index, int first = 0);
     int asked[bit [18:0]];
     foreach (station_requests[station_index][n]) begin
       bit [18:0] strip;
+      if (n < first)
+        continue;
       strip = {7'(station_requests[station_index][n].column_block), 12'(station_requests[station_index][n].row_pair)};
       if (asked.exists(strip))
         return $sformatf("row pair %0d block %0d requested again at cycle %0d", station_requests[station_index][n].row_pair,
