@@ -971,11 +971,12 @@ module soroti_tb;
     half_scale_done++;
   endtask
 
-  // A second page of lines at half scale that move one block right at every line and four rows
-  // down, so that beam 1 lies one block right of beam 0 and every line reads rows of its own. Each
-  // beam reads two strips a block and keeps those of its own block and of the next, which fill the
-  // cache, so every strip is requested once. Strips of the next block found or allocated before a
-  // beam enters a block must stay kept.
+  // A second page at half scale whose lines move 32 columns right and two rows down at every line,
+  // from an odd row, so the two lines of a pair lie half a block apart and share a row pair with
+  // each other and with the next pair. The blocks that the beams read and the next ones want seven
+  // strips at most, so the kept bits hold every strip until its last line has read it and each is
+  // requested once. A beam entering a block must keep the strips of the next block found or
+  // allocated before.
   task automatic print_shifted_lines(int station_index);
     station_setup setup;
     int disable_packet;
@@ -989,7 +990,7 @@ module soroti_tb;
     setup = setups[station_index].copy();
     setup.epoch = 22;
     setup.line_last = 191;
-    set_curve(setup, 120.5, 0.5, 0.0, 64.0, 101.5, 0.0, 0.0, 4.0);
+    set_curve(setup, 150.5, 0.5, 0.0, 32.0, 103.5, 0.0, 0.0, 2.0);
     setups[station_index] = setup;
     write_setup(station_index, setup);
     first = station_requests[station_index].size();
@@ -997,7 +998,7 @@ module soroti_tb;
     print_pairs(station_index, 4);
     repeated = repeated_strip(station_index, first);
     if (repeated != "")
-      fail($sformatf("station %0d, lines one block apart: %s", station_index, repeated));
+      fail($sformatf("station %0d, lines half a block apart: %s", station_index, repeated));
   endtask
 
   task automatic test_packets();
