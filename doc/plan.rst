@@ -138,10 +138,13 @@ Where the two lines of a pair lie two blocks apart (for example with IX0 at 130 
 against such a partner would stop the station before its first line, so the leading beam goes on
 until its own FIFO is full. With both stage-1 entries empty the two beams are never held together,
 because each would have to lie two blocks to the right of the other, and a waiting entry leaves on
-its fill, which needs no launch. The modulator takes one code of each beam at a time, so a partner
-with a full FIFO has launched at least as many pixels of the line pair as the leading beam. With
-DX0 positive and IX0 under one block it therefore never lies two blocks behind, and the credit
-condition never releases a beam in printing.
+its fill, which needs no launch. In printing the credit condition releases beams too. The modulator
+takes one code of each beam at a time, so two beams with full FIFOs have launched the same number of
+pixels of the line pair, and the trailing beam then has credit only in the cycle after each removal.
+Where the two lines of a pair lie two blocks or more apart at the same pixel, the leading beam is
+released whenever the trailing beam has no credit, and only the credits keep the beams together.
+With X0 0, DX0 1, IX0 0, IDX0 1/32 and LINE_LAST 8191, for example, beam 1 runs i/32 columns ahead
+of beam 0 at pixel i, two blocks from pixel 4,096 on, and is released there.
 
 Allocation. At most one slot is allocated a cycle, a demand miss before a prefetch. Slots are
 protected at two levels.
@@ -158,9 +161,10 @@ protected at two levels.
   of the line stays while strips of earlier lines that share its block numbers go.
 
 A prefetch takes only a slot that is neither held nor kept. A demand miss takes such a slot when
-there is one, and otherwise a kept one. Among the free slots an empty one is taken first, then a
-strip behind the trailing beam, then any other from a rotating pointer, and kept slots are taken
-from the same pointer.
+there is one, and otherwise a kept one. Among the free slots the lowest-numbered empty one is taken
+first, then a strip behind the trailing beam, then any other from a rotating pointer, and kept
+slots are taken from the same pointer. An empty slot is never held or kept, so the first eight
+allocations after a page start take slots 0 to 7 in order.
 
 No pixel can lose its strips once it has looked them up. A pixel needs two strips at most. Each
 lookup that runs marks those that are present, and allocates one that is missing when a victim
@@ -1162,37 +1166,77 @@ and 65 data words.
 
 At the peak workload lines follow back to back, each beam-detect edge coming as soon as the
 modulator is idle. A line of n pixels can touch n/64 + 1 column blocks, so at the steepest skew the
-four stations need about 80% × (1 + 64/n) of the tile port, more than its capacity for lines under
-256 pixels. The target of no underrun is therefore stated for lines of 4,096 pixels and more (81% of
-the port), which include a page-width line at 600 dpi (about 5,000 pixels).
+four stations need about 80.27% × (1 + 64/n) of the tile port (804 of the 1,001.7 words that it
+carries in a block's 10.017 us), more than its capacity for lines of 260 pixels and fewer. The target of no underrun is therefore
+stated for lines of 4,096 pixels and more (82% of the port), which include a page-width line at
+600 dpi (about 5,000 pixels).
 
-When all four stations enter a block together, their twelve requests (three beats each, 52 ns a
-request) are outstanding at once. The tile store answers the first within 2 us and sends the rest
-back to back, so the last strip ends 2.0 + 12 x 0.67 = 10.0 us after the requests. The prefetch
-asks for a block while the beams are still sending the block before, which gives 10.0 us, and a
-full FIFO covers more (below). At a page start the stations can have more than twelve requests
-outstanding together, and the store may then hold REQ_READY low. The first beam detect waits for
-full FIFOs, so the page start absorbs that delay.
+Inside a line, when all four stations enter a block together, their twelve requests (three beats
+each, 70 ns a request at the port) are outstanding at once. The tile store answers the first within
+2 us and sends the rest back to back, so the last strip ends 2.0 + 12 × 0.67 = 10.0 us after the
+requests. The prefetch asks for a block while the beams are still sending the block before, which
+gives 10.0 us, and a full FIFO covers more (below).
 
-The prefetch of a line's second block can take a fourth strip, because a line can start anywhere
-in its block (Band cache protocol). With 4,096-pixel lines back to back, the fills of the peak
-workload run took 82% of the tile port's cycles (run bench-2).
+Line-pair starts load the store most. A line that ends alone in its last block asks for the first
+block of the beam's next line only when that last pixel is looked up, one FIFO's depth ahead of its
+slot (Band cache protocol). The next line's first pixel arms the prefetch of its second block, up to
+four strips because a line can start anywhere in its block. Its third block follows as soon as the
+fills of the first block land and free their slots, a few microseconds later. When all four
+stations start their lines together on the last column of a block, each asks for up to 3 + 4 + 3
+strips, and up to 40 requests are outstanding before any strip of the fourth block is asked for.
+The store answers them in order, so the 40th strip ends 2.0 + 40 × 0.67 = 28.8 us after the first
+request. The store may hold REQ_READY low beyond twelve outstanding requests, but it stays busy
+meanwhile, so the strips still follow back to back. From the fourth block on, the four stations
+need 8.0 us of fills for every 10.0 us of beam time, so the store catches up by about 2 us a block.
+The beam FIFOs cover the line start (Beam FIFO cover). At a page start the first beam detect waits
+for full FIFOs, so the page start absorbs any delay.
+
+In the peak workload run, with lines of 4,098 pixels back to back and every line starting on the
+last column of a block, the fills took 82% of the tile port's cycles (run bench-3).
 
 Beam FIFO cover
 ~~~~~~~~~~~~~~~
 
-A beam takes one code every 18 CLK cycles, so a full FIFO of n codes covers n x 18 x 8.695 ns =
-0.157n us without a new code. Inside a line the prefetch runs one block ahead, so a strip may
+A beam takes one code every 18 CLK cycles, so a full FIFO of N codes covers N × 18 × 8.695 ns =
+0.157N us without a new code. Inside a line the prefetch runs one block ahead, so a strip may
 arrive 10.0 us plus that cover after its request, against the 10.0 us worst case above.
 
-Line-pair starts set the depth. The first block of a line is prefetched while the beams still send
-the end of the line before, but the second block only when the line's first pixel is looked up,
-one FIFO's depth ahead of that pixel's slot. A line that starts on the last column of a block reads
-its second block from pixel 1, so the FIFO alone covers that fetch. With lines back to back the
-four stations start their lines within a few hundred cycles of each other, and the strips of their
-first two blocks meet at the store. The cover that a station needs then depends on the order in
-which they are served, so the depth is taken from the peak workload run, in which station K starts
-every line on the last column of a block.
+Line-pair starts set the depth. The last pixel of a line is launched as the modulator sends the
+pixel N slots before it, and the request for the next line's first block leaves at least 10 cycles
+later. With FACET_DELAY at its least useful value of 8 and lines back to back, pixel 0 of the next
+line is driven 21 cycles after the last pixel of the line before, so pixel p of the next line is due
+18(N + p) + 10 cycles after that first request at the earliest. The strip in place k of the store's
+queue ends 2.0 + 0.67k us after the first request, takes effect within 43 cycles (Soroti-RCU
+interface specification, Tile port), and its waiting pixel reaches the FIFO within 7 more cycles.
+The depth must cover the first pixel of each block against the last strip that the block can need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixel of the next line
+     - Strips queued up to the one it needs
+     - Due after the first request (cycles)
+     - Least depth N
+   * - 1, second block
+     - 20 (three of every station's first block, two of its second)
+     - 18N + 28
+     - 100
+   * - 65, third block
+     - 40 (every station's first three blocks)
+     - 18N + 1,180
+     - 122
+   * - 129, fourth block
+     - 52
+     - 18N + 2,332
+     - 109
+   * - 193, fifth block
+     - 64
+     - 18N + 3,484
+     - 96
+
+The third block binds, and BEAM_FIFO_DEPTH is 122, whose full FIFO covers 122 × 18 × 8.695 ns =
+19.1 us. The peak workload run puts all four stations in this geometry, with the beam-detect edges
+of all four together (run bench-3):
 
 .. list-table::
    :header-rows: 1
@@ -1201,37 +1245,53 @@ every line on the last column of a block.
      - Seeds run
      - Seeds with underruns
      - Most underruns in one run
-   * - 32
-     - 1 to 4
-     - 1 to 4
-     - 1,236
-   * - 64
-     - 1 to 4
-     - 1, 2
-     - 126
-   * - 80
-     - 1 to 4
-     - 3
-     - 113
-   * - 84
-     - 1 to 8
-     - 3, 6
-     - 33
    * - 88
-     - 1 to 8
+     - 1 to 3
+     - 1 to 3
+     - 1,050
+   * - 96
+     - 1 to 3
+     - 1 to 3
+     - 504
+   * - 104
+     - 1 to 4
+     - 1 to 4
+     - 239
+   * - 112
+     - 1 to 3
+     - 1 to 3
+     - 34
+   * - 116
+     - 1 to 9
+     - 8
+     - 2
+   * - 118
+     - 1, 3, 8
+     - 1, 3, 8
+     - 2
+   * - 120
+     - 1 to 15
      - none
      - 0
-   * - 96
-     - 1 to 8
+   * - 122
+     - 1 to 9
+     - none
+     - 0
+   * - 124
+     - 1 to 6
+     - none
+     - 0
+   * - 128
+     - 1 to 3
      - none
      - 0
 
-BEAM_FIFO_DEPTH is 88, the least depth without underruns in these runs (run bench-2), and a full
-FIFO covers 88 x 18 x 8.695 ns = 13.8 us. Near that limit a seed's result does not fall steadily
-with the depth (seed 3 passes at 64 and fails at 80 and 84), because the depth moves every launch
-and so the order of the requests at the store. The rule was to set the depth within 32 to 128 to
-bring the chip nearest 31,000 cells, which would give 32, but the underrun target binds. Each entry
-holds four flip-flops (code, line-start bit, commit mark) with a load enable.
+Every seed run passes from 120 entries, two fewer than the derivation, because a fill takes effect
+sooner than the interface's 43 cycles. Near that limit a seed's result does not fall steadily with the
+depth (116 passes seeds that 118 fails), because the depth moves every launch and so the order of
+the requests at the store. The rule was to set the depth within 32 to 128 to bring the chip nearest
+31,000 cells, which would give 32, but the underrun target binds. Each entry holds four flip-flops
+(code, line-start bit, commit mark) with a load enable.
 
 Beam-detect latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1414,7 +1474,8 @@ Static drop must stay under 2% per rail at 1.25 times the power of the peak work
 stations at full rate under maximum skew with continuous tile fill, lines back to back). Static drop scales with
 current, so at the workload's own power the limit is 2% / 1.25 = 1.6%, the specification's
 ``ir_drop_pct``. The activity comes from the bench's workload run, which is that workload: all four
-stations at one line per 32 pixels with lines of 4,096 pixels back to back for eight line pairs,
+stations at one line per 32 pixels with lines of 4,098 pixels back to back for eight line pairs,
+every line starting on the last column of a block and the beam-detect edges of all four together,
 the tile port busy at full rate with fills first, and the store at its 2 us promise. The chip is
 flat, so the whole 1.6% belongs to one level.
 
