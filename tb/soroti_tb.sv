@@ -511,41 +511,33 @@ module soroti_tb;
     `ON_STATION(station_index, wait_idle())
   endtask
 
-  // Peak workload: four stations at the steepest skew, page-width lines back to back, the tile port
-  // busy with fills first and the store at the slow end of its promise. The stations start their
-  // lines at columns spread over a block, K on its last column, so that the second block of K's
-  // line is needed one pixel after the line starts.
+  // Peak workload: four stations at the steepest skew, lines of 4,098 pixels back to back with the
+  // beam-detect edges of all four together, the tile port busy with fills first and the store at the
+  // slow end of its promise. Every line starts on the last column of block 0 and ends alone in block
+  // 65, and beam 0 starts on an odd row. The first block of a line is then requested only at the
+  // last pixel of the line before, and its second block at its own pixel 0, so all four stations
+  // fetch their first three blocks together at every line-pair start. The stations' starting rows
+  // lie 2,048 apart, so M and K read row pairs above 1,023.
   task automatic test_workload();
     int pairs;
-    int column[4] = '{2, 24, 45, 63};
+    int requested;
     pairs = 8;
     void'($value$plusargs("pairs=%d", pairs));
     sender_random_reaction = 1;
     for (int s = 0; s < 4; s++) begin
       station_setup setup;
       real x0;
-      real dx;
       real y0;
-      real dy;
-      setup = new_setup(s, 4095, 1);
+      setup = new_setup(s, 4097, 1);
       setup.holdoff = 0;
-      for (int f = 0; f < 4; f++)
-        setup.facet_delay[f] = 8 + $urandom_range(39, 0);
-      x0 = real'(column[s]) + real'($urandom_range(1023, 0)) / 1024.0;
-      dx = 0.99 + real'($urandom_range(1000, 0)) / 50000.0;
-      y0 = real'($urandom_range(1023, 0)) / 1024.0;
-      case (s)
-        0: y0 += 20.0 + real'($urandom_range(500, 0));
-        1: y0 = 25.4;
-        2: y0 += 300.0 + real'($urandom_range(500, 0));
-        default: y0 += 6000.0 + real'($urandom_range(2000, 0));
-      endcase
-      dy = s < 2 ? 1.0 / 32.0 : -1.0 / 32.0;
-      set_curve(setup, x0, dx, 1.0e-10, 0.0, y0, dy, 0.0, 1.0);
+      setup.facet_delay = '{8, 8, 8, 8, 8, 8, 8, 8};
+      x0 = 63.0 + real'($urandom_range(800, 0)) / 1024.0;
+      y0 = 101.0 + 2048.0 * s + real'($urandom_range(960, 0)) / 1024.0;
+      set_curve(setup, x0, 1.0, 2.0e-12, 0.0, y0, 1.0 / 32.0, 0.0, 1.0);
 
-      // M crosses a 1/32 row step near pixel 256 of every line, where the low words of Y0 decide
+      // M crosses a 1/32 row step at pixel 256 of every line, where the low words of Y0 decide
       if (s == 1) begin
-        setup.displacement[4] = (longint'(813) <<< 39) - (longint'(1) <<< 29);
+        setup.displacement[4] = (longint'(2048 * 32 + 3245) <<< 39) - (longint'(1) <<< 29);
         setup.displacement[5] = (longint'(1) <<< 39) + (longint'(1) <<< 21);
       end
       allow_underrun[s] = 1;
@@ -554,6 +546,13 @@ module soroti_tb;
     sender_filler = 1;
     for (int s = 0; s < 4; s++)
       enable_station(s);
+
+    // first edges together once every FIFO is full, which the stations show by asking for nothing
+    do begin
+      requested = requests_taken.sum();
+      wait_fills_done();
+      wait_cycles(2000);
+    end while (requests_taken.sum() != requested);
     fork
       print_back_to_back(0, pairs);
       print_back_to_back(1, pairs);
@@ -561,6 +560,9 @@ module soroti_tb;
       print_back_to_back(3, pairs);
     join
     sender_filler = 0;
+    for (int s = 1; s < 4; s++)
+      if (accepted_s(s) != accepted_s(0))
+        fail($sformatf("station %0d started its last line at cycle %0d, C at %0d", s, accepted_s(s), accepted_s(0)));
     note($sformatf("tile port carried %0d words of packets and %0d filler words in %0.1f us", tile_words_sent,
                    filler_words_sent, $realtime / 1000.0));
     finish_run(0, 0, 1);
@@ -1064,6 +1066,36 @@ module soroti_tb;
     half_scale_done++;
   endtask
 
+  // A second page at half scale whose lines move 32 columns right and two rows down at every line,
+  // from an odd row, so the two lines of a pair lie half a block apart and share a row pair with
+  // each other and with the next pair. The blocks that the beams read and the next ones want seven
+  // strips at most, so the kept bits hold every strip until its last line has read it and each is
+  // requested once. A beam entering a block must keep the strips of the next block found or
+  // allocated before.
+  task automatic print_shifted_lines(int station_index);
+    station_setup setup;
+    int disable_packet;
+    int first;
+    string repeated;
+    disable_station(station_index);
+    disable_packet = next_packet - 1;
+    while (last_packet_sent < disable_packet)
+      @(posedge tile_clk);
+    wait_cycles(1000);
+    setup = setups[station_index].copy();
+    setup.epoch = 22;
+    setup.line_last = 191;
+    set_curve(setup, 150.5, 0.5, 0.0, 32.0, 103.5, 0.0, 0.0, 2.0);
+    setups[station_index] = setup;
+    write_setup(station_index, setup);
+    first = station_requests[station_index].size();
+    enable_station(station_index);
+    print_pairs(station_index, 4);
+    repeated = repeated_strip(station_index, first);
+    if (repeated != "")
+      fail($sformatf("station %0d, lines half a block apart: %s", station_index, repeated));
+  endtask
+
   task automatic test_packets();
     status_t status;
     word_t words[$];
@@ -1072,7 +1104,11 @@ module soroti_tb;
 
     // C, M and K print meanwhile
     fork
-      print_half_scale(0);
+      begin
+        print_half_scale(0);
+        print_shifted_lines(0);
+        half_scale_done++;
+      end
       print_half_scale(1);
       print_half_scale(3);
     join_none
@@ -1151,7 +1187,7 @@ module soroti_tb;
       check_irq_status(0, "undefined addresses");
       check_irq(0, "undefined addresses");
     end
-    wait (half_scale_done == 3);
+    wait (half_scale_done == 4);
     finish_run(0, 1 << 8);
   endtask
 
@@ -1558,10 +1594,12 @@ module soroti_tb;
   endtask
 
   // first strip that a station has requested twice
-  function automatic string repeated_strip(int station_index);
+  function automatic string repeated_strip(int station_index, int first = 0);
     int asked[bit [18:0]];
     foreach (station_requests[station_index][n]) begin
       bit [18:0] strip;
+      if (n < first)
+        continue;
       strip = {7'(station_requests[station_index][n].column_block), 12'(station_requests[station_index][n].row_pair)};
       if (asked.exists(strip))
         return $sformatf("row pair %0d block %0d requested again at cycle %0d", station_requests[station_index][n].row_pair,
