@@ -284,6 +284,113 @@ miss queue, so the requests must still leave and their fills be accepted, and ST
 page start waiting until the last of them is in. Both cases run from the sign-off configuration's
 extra bench.
 
+Review of the mended RTL
+------------------------
+
+Six defects of release 1.0's RTL were shown at the chip's ports with inputs that the documents
+allow (D-1 to D-6). Each was mended where it arose, and the changed rules were then reviewed
+against the requirements and the plan alone, working concrete cases (RV-1 to RV-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D-1
+     - A commit that changed LINE_LAST while a station starved: the skip counts counted missed
+       slots at the modulator's line length and discarded entries of the engine's longer or
+       shorter lines, so every later line printed the line before it or after it.
+     - high
+     - The modulator counts missed lines apart from missed pixels (Soroti-RCU interface
+       specification, Beam FIFOs and underruns).
+     - ``+test=commit_starve`` and tests/unit/facet_modulator_tb.sv.
+   * - D-2
+     - At the peak workload with page-width lines back to back, a prefetch evicted a strip of a
+       block that one beam had not yet looked up, and its second fill came after the FIFO ran dry.
+     - high
+     - Strips of either beam's current and next block are kept from prefetches (Soroti-RCU plan,
+       Band cache protocol), and BEAM_FIFO_DEPTH is sized from the peak workload (RV-1).
+     - ``+test=workload``.
+   * - D-3
+     - An MBIST start next to an RST_N pulse ran after the reset, because a low request was taken
+       from the synchronizer's reset value. TRST_N cleared the start bit while CLK sampled it.
+     - medium
+     - A low request counts only from the third CLK edge after release, and the start bit has no
+       reset and changes only at a new request.
+     - ``+test=resets``.
+   * - D-4
+     - With DY0 near one row a pixel the in-use bits pinned all eight slots, no victim was left and
+       the station stopped for good.
+     - high
+     - In-use bits mark only the strips of the pixel in stage 1, and a demand miss may take a kept
+       slot.
+     - ``+test=steep``.
+   * - D-5
+     - With the two lines of a pair two blocks apart, beam 0's FIFO filled while beam 1 was held
+       by the one-block rule, and the first line of a page never started.
+     - high
+     - A beam is held only while the other beam has credit.
+     - ``+test=extremes``.
+   * - D-6
+     - dx and d2x wrapped at 8 and 1 pixels, so steep curves read source pixels 16 columns away.
+     - medium
+     - dx and d2x carry the 58 bits of x, so every sum is exact modulo 8192.
+     - ``+test=extremes`` and tests/unit/displacement_engine_tb.sv.
+   * - RV-1
+     - Four stations that start their lines on the last column of a block each request up to
+       seven strips at the line start. The 20th strip in round-robin order lands 15.6 us after the
+       requests, and pixel 1 is due 14.1 us after them at a depth of 88.
+     - high
+     - BEAM_FIFO_DEPTH is 122, derived from the strip that the third block of the next line needs,
+       which can be the 40th in the store's queue (Soroti-RCU plan, Fill bandwidth and Beam FIFO
+       cover).
+     - ``+test=workload`` with all four stations in that geometry.
+   * - RV-2
+     - The pipeline model checked in-use bits that lasted a whole block, so the two protection
+       levels were argued but not model-checked.
+     - high
+     - The lookup pipeline model holds the in-use and kept bits, their drop rules and the
+       prefetch.
+     - ``make model``.
+   * - RV-3
+     - The TAP sees RST_N through a synchronizer, so a start or STATUS capture within a few TCK
+       edges of an RST_N edge did not follow the rules stated against the CLK domain's reset.
+     - medium
+     - The windows are stated in TCK edges, with what a start or a capture in them gives
+       (Soroti-RCU interface specification, JTAG, Chip reset and the TAP).
+     - ``+test=resets`` (a start at the second and fourth TCK edge after RST_N rises, STATUS
+       captured at the third and fifth edge after it falls).
+   * - RV-4
+     - How long REFUSED stays set was not stated, so a poller could not tell an old refusal from a
+       new one.
+     - medium
+     - Its lifetime and its value during reset are stated (Soroti-RCU interface specification,
+       JTAG).
+     - ``+test=bist`` (REFUSED still set after the stations are disabled, after polls and after
+       TRST_N).
+   * - RV-5
+     - The edge at which beam 0's head is checked for a commit mark was not named, so a marked
+       entry written next to a beam-detect edge had no defined outcome.
+     - medium
+     - The edge is decided at s + 2 against beam 0's head as it stands after edge s + 1
+       (Soroti-RCU interface specification, Laser ports and Registers).
+     - No directed test of an entry written at s + 1 or s + 2.
+   * - RV-6
+     - The plan claimed that the one-block rule's credit condition never releases a beam while
+       printing, which a per-line increment of IDX0 disproves.
+     - low
+     - The claim is removed. No test relies on it.
+     - None needed.
+   * - RV-7
+     - The tile port's capacity is exceeded for lines under about 260 pixels, not 256.
+     - low
+     - Corrected in the plan's Fill bandwidth.
+     - None needed.
+
 Engineering change review
 -------------------------
 
