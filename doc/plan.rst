@@ -109,10 +109,8 @@ Band cache protocol
 -------------------
 
 The band cache's fill and replacement rules were model-checked with two Murphi models before and
-after its RTL was written (``make model``, outside CI). The rules below are those of the RTL. The
-pipeline model checks an earlier replacement rule, in which in-use bits that lasted a whole block
-were the only protection beside pending slots and the lookup's own strips. The two levels of
-protection under Allocation replaced it and are argued there, not model-checked.
+after its RTL was written (``make model``, outside CI). The rules below are those of the RTL, and
+the pipeline model follows them cycle by cycle with both levels of protection under Allocation.
 
 Tags and fills. One tag array of eight slots with two comparator sets serves both banks, because a
 fill writes the same slot in both. A slot holds a row pair, a column block, valid and pending, and
@@ -127,7 +125,8 @@ beam's stage-1 entry is looked up. A beam launches only with an empty stage-1 en
 active line and the one-block rule met. The engine steps at launch, so a position travels with its
 entry. A hit frees the entry and reads both banks. A miss keeps the entry and looks it up again
 two cycles later, so a miss holds only its own beam. A fill data word that writes the banks cancels
-that cycle's lookup (no compare, read, update of in-use or kept bits, or allocation).
+that cycle's lookup (no compare, read, update of in-use or kept bits, or demand allocation). A
+prefetch may still take a slot in that cycle.
 
 One-block rule. A beam is held while the block of its next pixel lies 2 to 63 blocks to the right
 of the other beam's block (modulo 128) and the other beam has an active line and credit. The other
@@ -196,25 +195,105 @@ station is disabled and no enable can arrive.
      - Checks
    * - lookup pipeline, cycle by cycle
      - one station, 4 slots, 2 row pairs, 3 blocks a line
-     - 1,476,435
-     - data, ownership, order, both stage-1 entries can always leave
+     - 1,141,928
+     - data, ownership (no slot in use by a looked-up pixel is a victim, and its strips stay kept,
+       so no prefetch takes them), order, both stage-1 entries can always leave
    * - messages
      - 2 stations of 2 slots, 3 strips, 2 pages
      - 4,507,680
      - ownership, one request per pending slot, nothing moves during BIST, every fill and page
        start completes, unexpected messages are errors
 
-The pipeline model runs the tight case of 2K slots with K = 2. To stay under five minutes it keeps
-one source row per beam through a block, with beam 1 on the same row as beam 0 or the one below,
-limits a prefetch to two strips, and leaves the victim pointer, the fill order, the delays and the
-credit of either beam free in every cycle. It leaves out enable, disable, later page starts and
-BIST, which the message model covers. The message model leaves out lookup timing and victim
-protection (any slot that is not pending may be taken), the 65 data words, register packets other
-than ENABLE, screen loading and the resets.
-Neither model bounds waiting time, which the peak workload of the testbench measures. Each model was
-seen to fail on copies with one rule broken (a pending slot as victim, a lookup during a fill
-write, a launch with the entry still waiting, three slots, in-use bits never cleared, a parser not
-held by BIST, a page start that does not wait, a disable that flushes the miss queue).
+The pipeline model runs the tight case of 2K slots with K = 2, in which the in-use bits of the
+two beams can hold every slot. It has the per-pixel in-use bits, the kept bits of each beam with
+their drop on a block entry, the victim order, the prefetch of the next block or of the first
+block of the next line, the one-block rule and the fill words that cancel lookups. Each beam's
+credit is a bit that falls only at its own launch and rises at any time, so the one-block rule
+holds a beam as the RTL does. The model takes about 65 s on four threads. To stay under five
+minutes every pixel reads the same two source rows, so it needs both strips of its block and
+never a single strip, and no row changes within a block. A prefetch fetches the two strips of a
+block, every line runs from block 0 to block 2, fills land in any order, and the victim pointer
+and the delays are free. With beam 1 reading one row pair or two, chosen per line, the model took
+6.7 million states and 6.6 minutes.
+
+Because every line ends in block 2, whose entry has already dropped the kept bits of blocks 0 and
+1, the drop at a line's first lookup of strips not allocated during the previous line would remove
+nothing more in the model, which therefore leaves it out. That drop acts only where a line ends
+within one block of the next line's start. It affects which slot a prefetch may take, never
+whether a pixel keeps its strips, and it is argued under Allocation but not model-checked.
+
+The pipeline model leaves out enable, disable, later page starts and BIST, which the message model
+covers. The message model leaves out lookup timing and victim protection (any slot that is not
+pending may be taken, which includes every choice that the two levels allow), the 65 data words,
+register packets other than ENABLE, screen loading and the resets. Neither model bounds waiting
+time, which the peak workload of the testbench measures.
+
+Both models pass with no error. Each fails on a copy with one rule broken, and the check that
+fails shows what the rule protects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Rule broken
+     - Check that fails
+     - Rules in the trace
+   * - lookup pipeline
+     - a pending slot can be a victim
+     - pending slot chosen as a victim
+     - 13
+   * - lookup pipeline
+     - a slot with an in-use bit can be a victim
+     - slot in use by a pixel in stage 1 chosen as a victim
+     - 18
+   * - lookup pipeline
+     - the first lookup of the next pixel does not replace the in-use bits
+     - in-use bits of a beam lie in one block
+     - 9
+   * - lookup pipeline
+     - a lookup runs during a fill write
+     - bank read during a fill write
+     - 9
+   * - lookup pipeline
+     - a launch with the entry still waiting
+     - no pixel lost or repeated
+     - 4
+   * - lookup pipeline
+     - a prefetch may take a kept slot
+     - prefetch evicts a strip of a looked-up pixel
+     - 12
+   * - lookup pipeline
+     - lookups set no kept bits
+     - strips of a looked-up pixel are kept for its beam
+     - 35
+   * - lookup pipeline
+     - three slots
+     - stage 1 drains
+     - 22
+   * - lookup pipeline
+     - a demand miss never takes a kept slot
+     - stage 1 drains
+     - 21
+   * - messages
+     - a page start that does not wait
+     - page start with a request queued
+     - 13
+   * - messages
+     - a parser not held by BIST
+     - no station enabled and no fill outstanding while BIST runs
+     - 8
+   * - messages
+     - a disable that flushes the miss queue
+     - one request per pending slot
+     - 8
+
+In the trace of a demand miss that never takes a kept slot, both beams wait in block 1 for the
+strip of row pair 1. The other three slots hold the two strips of block 2 and a strip of the next
+line's first block, all prefetched and kept by both beams. Neither beam can enter another block to
+drop them, so no slot is ever free. This is why a demand miss takes a kept slot when no free slot
+is left. Giving up the in-use bits one cycle after the first lookup of the next pixel, instead of
+in that cycle, still passes, so the release in the same cycle saves a lookup but is not needed for
+progress.
 
 Probe assertions found three cases that the plan's wording did not answer. None corrupts data or
 deadlocks. The kept bits answer F1 and F3, and F2 stands open:
