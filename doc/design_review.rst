@@ -353,9 +353,10 @@ against the requirements and the plan alone, working concrete cases (RV-1 to RV-
      - The pipeline model checked in-use bits that lasted a whole block, so the two protection
        levels were argued but not model-checked.
      - high
-     - The lookup pipeline model holds the in-use and kept bits, their drop rules and the
-       prefetch.
-     - ``make model``.
+     - The lookup pipeline model holds the in-use and kept bits, their drop at block entry and the
+       prefetch. The drop at a line's first lookup is left out to stay within five minutes
+       (Soroti-RCU plan, Band cache protocol).
+     - ``make model`` (1,141,928 states, no error), and a failing copy for each broken rule.
    * - RV-3
      - The TAP sees RST_N through a synchronizer, so a start or STATUS capture within a few TCK
        edges of an RST_N edge did not follow the rules stated against the CLK domain's reset.
