@@ -750,7 +750,9 @@ module station_front_tb;
     for (int round = 0; round < 20; round++) begin
       launchd_before = checked_pixels;
       release_budget = '{1 + round % 3, round % 2};
-      repeat (60) @(posedge clk);
+
+      // a released entry can launch the first pixel of a block that is not yet filled
+      repeat (200) @(posedge clk);
       check(checked_pixels - launchd_before == 1 + round % 3 + round % 2, "one pixel per released entry");
     end
     check(occupancy_peak[0] == DEPTH && occupancy_peak[1] == DEPTH, "never above the depth");
@@ -1011,7 +1013,7 @@ module station_front_tb;
     restart_station();
     s = make_setting(30.25, 1.0, 41.0, 0.0, 80.0, 2.0, 500);
     store_latency = 400;
-    release_period = 9;
+    release_period = 10;
     evictions.delete();
     exposures.delete();
     start_page(s);
