@@ -693,3 +693,50 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - no slew, load or fanout miss off the pads; not signed off
      - 89,191 logic cells
      - `route-9f <route-9f.rst>`_
+   * - bench-2
+     - chip testbench: the workload run as the requirements' peak workload; band cache protection
+       levels
+     -
+     -
+     -
+     -
+     - underruns 153, 67, 75, 0 (seeds 1 to 4) on release 1.0's RTL, 0 on the mended RTL at 88
+     -
+     - `bench-2 <bench-2.rst>`_
+   * - bench-3
+     - chip testbench: every station on a block's last column at line-pair starts
+     -
+     -
+     -
+     -
+     - underruns 212 at depth 104, 0 from 120 (15 seeds); BEAM_FIFO_DEPTH 122 by derivation
+     -
+     - `bench-3 <bench-3.rst>`_
+   * - route-10
+     - the mended RTL (depth 104) through spare groups; stopped at global routing (signal 11 in
+       remove_buffers)
+     - +0.210 (clock tree)
+     - 0
+     - −0.009 (fast), +0.019 after scan hold
+     -
+     - rebuffer chains removed: placement −0.208 to +0.160 ns
+     - 100,159 logic cells
+     - `route-10 <route-10.rst>`_
+   * - route-11
+     - the mended RTL (depth 120) to global routing; GRT-0228 in its timing repair
+     - −4.044 (global routes); −0.278 (clock tree)
+     - −1,359
+     - −0.598 (fast)
+     -
+     - fill registers merged across the stations by synthesis
+     - 102,247 logic cells
+     - `route-11 <route-11.rst>`_
+   * - sources-1
+     - sign-off of the mended RTL's sources: lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     - all pass; mutants 96.7% and 90%, coverage 100%; underruns 0
+     -
+     - `sources-1 <sources-1.rst>`_
