@@ -307,9 +307,11 @@ on a database with planted faults, and fails unless each fault is reported.
 Open items
 ----------
 
-Release 1.0 is the chip at the commit that the README names. Its sign-off run, signoff-10, read
-the final layout (route-7 with its route ECO stage, build folder pass7e) with every check and gave
-SIGNOFF OPEN, with one tool row open. The figures below name their runs.
+The RTL at the README's commit mends six defects of release 1.0's RTL (Soroti-RCU design review,
+Review of the mended RTL), and no layout of it is routed or signed off yet (run route-11), so its
+views cannot be delivered. The figures below are release 1.0's, at the commit that the README
+names. Its sign-off run, signoff-10, read the final layout (route-7 with its route ECO stage) with
+every check and gave SIGNOFF OPEN, with one tool row open.
 
 .. list-table::
    :header-rows: 1
