@@ -22,8 +22,11 @@ hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # the core keeps its boundary until mapping is done, so that the scan outputs that the RTL ties low
-# reach the pad muxes through a tie cell, which scan stitching later replaces by each chain's last flop
-setattr -mod -set keep_hierarchy 1 {soroti_core*}
+# reach the pad muxes through a tie cell, which scan stitching later replaces by each chain's last flop.
+# Each station keeps its boundary too: flattened, the four stations' registers that load the same
+# bus (fill writer, band cache fill path, screen load) are equal, and opt_merge keeps one set that
+# then drives all four stations across the die.
+setattr -mod -set keep_hierarchy 1 {soroti_core*} {station$*}
 synth -top $top -flatten -noabc -extra-map $adder_map
 opt_clean -purge
 
@@ -46,7 +49,7 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
 # flat netlist for placement
-setattr -mod -unset keep_hierarchy {soroti_core*}
+setattr -mod -unset keep_hierarchy {soroti_core*} {station$*}
 flatten
 opt_clean -purge
 check -assert -mapped
