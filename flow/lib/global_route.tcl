@@ -66,12 +66,16 @@ route_or_stop $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
-# timing repair on routed wires, where only moved cells are routed again; route repair closes the
+# timing repair on routed wires, where only changed nets are routed again; route repair closes the
 # rest on extracted parasitics, so no setup margin is taken here. Hold takes 0.1 ns: the shift paths
 # of signoff-2 lost 0.06 ns between the global routes and extraction (-0.035 ns, fast corner).
-global_route -start_incremental
+# repair_timing routes the nets that it changes itself, by an incremental routing of its own while
+# the parasitics come from global routes. With an incremental routing opened around it as well, the
+# stage stopped at the end of that routing with an edge usage of 65,535 (GRT-0228, route-11 and
+# route-12), so the incremental routing here covers only the legalization.
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -repair_tns 100 -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
