@@ -740,3 +740,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - all pass; mutants 96.7% and 90%, coverage 100%; underruns 0
      -
      - `sources-1 <sources-1.rst>`_
+   * - route-12
+     - the mended RTL, each station's registers its own, through route repair; route ECO running at
+       16:45
+     - −0.775 (route repair); −0.201 after the first ECO round; +0.189 (clock tree)
+     - −155.2; −6.8 after the first ECO round
+     - +0.041 (fast)
+     - 0
+     - 0 (detailed routing)
+     - 103,801 logic cells, 66% after global routing
+     - `route-12 <route-12.rst>`_
