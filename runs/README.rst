@@ -741,10 +741,10 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - `sources-1 <sources-1.rst>`_
    * - route-12
-     - the mended RTL, each station's registers its own, through route repair; route ECO running at
-       16:45
-     - −0.775 (route repair); −0.201 after the first ECO round; +0.189 (clock tree)
-     - −155.2; −6.8 after the first ECO round
+     - the mended RTL, each station's registers its own, through route repair and two of the route
+       ECO's rounds, which do not converge
+     - −0.775 (route repair); −0.201 and −0.278 after the ECO's rounds 1 and 2; +0.189 (clock tree)
+     - −155.2; −6.8 and −12.8
      - +0.041 (fast)
      - 0
      - 0 (detailed routing)

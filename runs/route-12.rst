@@ -58,7 +58,8 @@ priority.
      - (running at 16:45)
      - round 1: 16 cells sized, 24 pin swaps, 78 nets routed again: −0.201 / −6.824 ns, one slew,
        load or fanout miss left off the pads; round 2 with a setup margin of 0.262 ns: 87 cells
-       sized, 106 pin swaps, 401 nets to route again
+       sized, 106 pin swaps, 401 nets routed again: −0.278 / −12.849 ns, hold +0.039 ns (fast);
+       round 3 running at 16:45
      -
 
 Synthesis
@@ -95,7 +96,13 @@ routed again. On the new routes the worst path (−0.775 ns) runs from station M
 register through its buffer tree (5.2 ns to the last repeater) into the x axis's ``delta2``
 registers. In that tree, ``fanout29457``, a ``buf_1`` that repair_design inserted for a fanout
 limit, drives 0.185 pF at a slew of 1.154 ns (0.916 ns of delay). The route ECO's first round
-sized such buffers and took the chip to −0.201 ns.
+sized such buffers and took the chip to −0.201 ns. The second round, with its margin widened by
+the first round's loss (0.232 ns between its paper slack and its routed slack), sized more cells
+and read −0.278 ns: the rounds do not converge, and the stage keeps its last round's database.
 
-Open: the route ECO's later rounds, the finishing stage, and the release's and the change's
-sign-off, which had not started by 16:45.
+Open: the route ECO's third round, the finishing stage, and the release's and the change's
+sign-off, which had not started by 16:45 and which this session's time does not allow. Setup is
+not closed by the route ECO on this layout; the causes to take up before the next layout are
+setup at global routing (1.4 ns worse than after the clock tree stage before repair), the full
+rerouting of route repair (TNS −42.5 ns before it, −155 ns after), and the ``buf_1`` fanout
+buffers on the stations' ``phase`` trees.
