@@ -34,7 +34,7 @@ GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tc
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
 REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl flow/lib/decap.tcl
 ECO_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/extract.tcl \
-	flow/lib/extract_db.tcl flow/lib/route_eco.tcl flow/lib/route_eco_round.tcl
+	flow/lib/extract_db.tcl flow/lib/route_eco.tcl flow/lib/route_eco_round.tcl flow/lib/eco_buffer.tcl
 FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(SETUP) flow/lib/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/fill.py
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)

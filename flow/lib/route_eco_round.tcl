@@ -2,6 +2,7 @@ source flow/soroti/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 source flow/lib/extract.tcl
+source flow/lib/eco_buffer.tcl
 set_thread_count $threads
 
 # One round of the route ECO (route_eco.tcl runs up to three, each in a session of its own, since
@@ -19,22 +20,32 @@ set_dont_use $dont_use
 
 # the routed database is extracted in a session of its own, so that its wires keep their patches
 # here; a later round reads the extraction that the round before it made of its database
+#
+# Nets that repair changes are estimated again from their placement (Steiner trees with the layer
+# values of rc.tcl); before route-13 no estimate was set up here, and repair timed each net that it
+# touched with no wire at all (EST-0027, "Using wire load models"), so that sizing a cell on a long
+# net cleared the net's wire on paper: route-12's second round read +0.162 ns on paper and -0.278 ns
+# on its new routes. The extraction is read over the estimates, so untouched nets keep it.
+estimate_parasitics -placement
 if {$round == 1} {
     set ::env(EXTRACT_DB) $input
     set ::env(EXTRACT_SPEF) $build/5_3_eco_in.spef
     exec openroad -no_init -threads $threads -exit flow/lib/extract_db.tcl >@ stdout 2>@ stderr
-    read_extracted $build/5_3_eco_in.spef
+    set spef $build/5_3_eco_in.spef
+    read_extracted $spef
     report_stage eco_in
     set electrical $reports/eco_in_electrical.txt
 } else {
-    read_extracted $build/5_3_eco.spef
+    set spef $build/5_3_eco.spef
+    read_extracted $spef
     set electrical $reports/route_eco_electrical.txt
 }
 
-# Sizing and pin swaps only, in every round, which route_eco.tcl runs again where a miss is left on
-# the new routes' extraction. Buffers are not inserted: with the widened margin below, rebuffering
-# on the routed database stopped with RSZ-0074 (no global route tree for a net of station K's
-# cache, route-9g), and at a margin of 0.03 ns it inserted none (route-9f). On route-9's layout
+# Sizing in every round, which route_eco.tcl runs again where a miss is left on the new routes'
+# extraction, and buffers on long nets where sizing leaves a miss. Repair's own rebuffering is not
+# used: with a widened margin, rebuffering on the routed database stopped with RSZ-0074 (no global
+# route tree for a net of station K's cache, route-9g), and at a margin of 0.03 ns it inserted none
+# (route-9f). On route-9's layout
 # sizing met the target on the routed wires' parasitics (+0.036 ns) and missed by 0.071 ns once the 43 changed nets were
 # routed again, on station K's tag path, where an o21ai_1 (no larger size) drives 75 fF at a slew
 # of 1.13 ns. Slew and load are repaired in every round: after route repair had routed every net
@@ -113,7 +124,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # The last setup misses after route repair are a few tens of ps on long cache paths, so cells on
-# them are sized and their pins swapped, with no new buffer, and only their nets are routed again.
+# them are sized, with no new buffer, and only their nets are routed again.
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 foreach pin [electrical_misses $electrical] {
@@ -123,19 +134,48 @@ foreach pin [electrical_misses $electrical] {
 # on the old parasitics and the slack on its new routes' extraction: in route-9f's second round
 # sizing reported +0.033 ns and the new routes gave -0.076 ns, since repair estimates the nets it
 # changes from global routes.
-if {$round == 1} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -verbose
-} else {
+set margin $eco_setup_margin
+if {$round > 1} {
     set file [open $build/5_3_eco_round.txt]
     lassign [read $file] last_wns - last_paper
     close $file
     set margin [expr {$eco_setup_margin + max(0.0, $last_paper - $last_wns)}]
     puts "route_eco: setup margin [format %.3f $margin] ns, after a loss of [format %.3f [expr {$last_paper - $last_wns}]] ns in the last round"
-    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -verbose
 }
+# A resized cell keeps its pins' names and, until it is legalized, its place, so its nets' extracted
+# wires still hold. Each pass of repair therefore ends by reading the extraction again, which
+# replaces the estimates of the nets that it touched by their routed wires, and the next pass starts
+# from the slack on those wires. Pins are not swapped, since a swapped pin's net no longer matches
+# its extraction. On route-12's layout (round 2's database), the placement estimate of the
+# net that station C's tag path loses most on (nor3_2 _103829_, 378 um) is 0.08 pF against 0.16 pF
+# extracted.
 set paper [worst_slack -max -scene slow]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set before_pass $paper
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap -verbose
+    set estimated [worst_slack -max -scene slow]
+    read_extracted $spef
+    set paper [worst_slack -max -scene slow]
+    puts "route_eco: pass $pass, setup wns [format %.3f $estimated] ns on the estimates, [format %.3f $paper] ns on the extraction (tns [format %.3f [total_negative_slack -max -scene slow]] ns)"
+    # a pass that gains less than a picosecond ends the sizing (route-13's first round: -0.164 ns
+    # after its first pass and after each of three more)
+    if {$paper >= $margin || $paper < $before_pass + 0.001} {
+        break
+    }
+}
+# where sizing leaves a miss, the long nets on the missing paths get buffers (eco_buffer.tcl), and
+# the cells are sized again; the new nets are timed on their placement estimates
+if {$paper < $margin} {
+    set inserted [buffer_long_drivers $margin 200 sg13g2_buf_8]
+    puts "route_eco: $inserted buffers on long nets"
+    if {$inserted > 0} {
+        repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal -skip_pin_swap -verbose
+        set paper [worst_slack -max -scene slow]
+        puts "route_eco: setup wns [format %.3f $paper] ns after the buffers (tns [format %.3f [total_negative_slack -max -scene slow]] ns)"
+    }
+}
 repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 
 # only resized and new cells may move while they are legalized
@@ -203,6 +243,7 @@ read_extracted $build/5_3_eco.spef
 report_stage route_eco
 set misses [electrical_misses $reports/route_eco_electrical.txt]
 set file [open $build/5_3_eco_round.txt w]
-puts $file [format "%.4f %d %.4f" [worst_slack -max -scene slow] [llength $misses] $paper]
+puts $file [format "%.4f %d %.4f %.4f" [worst_slack -max -scene slow] [llength $misses] $paper \
+    [total_negative_slack -max -scene slow]]
 close $file
 puts "route_eco: round $round, setup wns [format %.3f [worst_slack -max -scene slow]] ns, [llength $misses] slew, load or fanout misses off the pads"
