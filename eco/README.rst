@@ -46,7 +46,7 @@ Names are those of the patched RTL, below ``u_core``. Station x is one of c, m, 
      - Combinational. The counter increments on ``miss[b]`` while it is below 65535.
    * - Underrun counter of FIFO b
      - ``u_station_x.u_modulator.underrun_count[b]``
-     - Netlist: ``snapshot_source[24 + 44 s + 16 b + k]``, bit k, station s = 0 to 3
+     - Netlist: ``u_station_x.underrun_count<b>[k]``, bit k (release 1.0: ``snapshot_source[24 + 44 s + 16 b + k]``)
    * - Station event register (new)
      - ``u_station_x.u_modulator.underrun_any``
      - ``miss[0] | miss[1]``, reset 0

@@ -119,12 +119,11 @@ for {set s 0} {$s < 4} {incr s} {
     set low {}
     set points {}
     for {set b 0} {$b < 2} {incr b} {
-        # The underrun counters keep the names of their STATUS bits: MBIST (16 bits) and
-        # IRQ_STATUS (8) come first, then 44 bits a station, of which the two counters lead.
-        set base [expr {16 + 8 + $s * 44 + 16 * $b}]
+        # The underrun counters keep their names in the station, since synthesis keeps each
+        # station's boundary until mapping (flattened, they took the names of their STATUS bits).
         set counter {}
         for {set k 0} {$k < 16} {incr k} {
-            lappend counter [flop_named "u_core.snapshot_source\[[expr {$base + $k}]\]"]
+            lappend counter [flop_named "u_core.u_station_$station.underrun_count$b\[$k\]"]
         }
         set terms [event_terms $counter]
         set point [center_of [driver_of [lindex $terms 0 0]]]
