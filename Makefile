@@ -35,7 +35,9 @@ ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
 REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl flow/lib/decap.tcl
 ECO_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/extract.tcl \
 	flow/lib/extract_db.tcl flow/lib/route_eco.tcl flow/lib/route_eco_round.tcl flow/lib/eco_buffer.tcl
-FINAL_INPUTS := $(BUILD)/5_3_eco.odb $(SETUP) flow/lib/final.tcl
+CLOCK_ECO_INPUTS := $(BUILD)/5_3_eco.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/extract.tcl \
+	flow/lib/extract_db.tcl flow/lib/eco_buffer.tcl flow/lib/clock_slew.tcl flow/lib/clock_eco.tcl
+FINAL_INPUTS := $(BUILD)/5_4_clock.odb $(SETUP) flow/lib/final.tcl
 GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/fill.py
 TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
@@ -57,7 +59,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place gpl ci-flow cts scan-hold spares grt route route-repair route-eco final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
+.PHONY: synth floorplan place gpl ci-flow cts scan-hold spares grt route route-repair route-eco clock-eco final picture forwarded clock-report early check-floorplan check-floorplan-faults clean unit bench ci
 
 synth:
 	@test -n "$(RTL)" || { echo "design.json names no RTL files"; exit 1; }
@@ -102,7 +104,13 @@ route-repair: route
 route-eco: route-repair
 	$(call stage,$(BUILD)/5_3_eco.odb,$(ECO_INPUTS),env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/lib/route_eco.tcl)
 
-final: route-eco
+# a buffer before each clock pin over the clock slew limit at the typical corner, and routing of
+# the changed nets alone
+clock-eco: route-eco
+	$(call stage,$(BUILD)/5_4_clock.odb,$(CLOCK_ECO_INPUTS),env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/lib/clock_eco.tcl)
+	@grep "^clock_eco:" $(BUILD)/5_4_clock.log
+
+final: clock-eco
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/lib/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,$(GDS_INPUTS),sh flow/lib/stream.sh)
 

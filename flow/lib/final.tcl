@@ -3,7 +3,7 @@ source flow/lib/common.tcl
 set_thread_count $threads
 
 load_libraries slow
-read_db $build/5_3_eco.odb
+read_db $build/5_4_clock.odb
 
 # filler in every gap left by cells, decap and spares
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
