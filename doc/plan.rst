@@ -1078,11 +1078,25 @@ The stage writes its database before its closing extraction, because OpenRCX's e
 every net's wire without the router's patches (route-6: 28,213 Min_Area markers at sign-off).
 
 Each round of route repair moves the worst path by tens of ps (route-7: −0.073 to −0.051 ns), so
-the last misses are taken by a route ECO stage. It extracts the repaired database in a session of
-its own, reads those parasitics in a second session on the unextracted database, sizes cells and
-swaps pins to a setup margin of 0.03 ns without new buffers, legalizes the changed cells only and
-routes only their nets, and keeps every other wire. On route-7 it sized 2 cells, routed 10 nets
-with 0 violations and met setup by 0.031 ns at sign-off (signoff-9p, and signoff-10 with every check).
+the last misses are taken by a route ECO stage of up to three rounds. Each round extracts its input
+database in a session of its own and reads those parasitics over placement estimates in a second
+session on the unextracted database. It sizes cells to a setup margin of 0.03 ns (widened by the
+last round's loss), reading the extraction again after each sizing pass, so that a resized cell's
+nets keep their routed wires and only new nets are estimated; pins are not swapped, since a swapped
+pin's net no longer matches its extraction. Where sizing stops short, each driver on a missing path
+whose net runs more than 200 um to a load gets a buf_8 beside it. The round legalizes the changed
+cells only, routes only their nets and keeps every other wire; the stage keeps its best round. On
+route-13 the first round took −0.775 ns to −0.047 ns and the second to +0.038 ns, each round's
+routed slack within 5 ps of its paper slack, with one buffer a round, each after a nor3_2 that
+drove about 380 um (route-13). Before the extraction was read again between passes (route-12),
+repair timed every net it touched with no wire, and the rounds lost 0.23 to 0.44 ns between paper
+and routes.
+
+A clock ECO stage follows: every register clock pin whose slew at the typical corner exceeds
+140 ps (sign-off's limit is 150 ps) gets a buf_8 halfway between it and its net's driver, and only
+the changed nets are routed again. On route-13 the clock tree had left three flip-flops of station
+C on upper-level clock nets; the worst read 186 ps, 632 um from its net's driver, and 124 ps after
+the stage (route-13).
 
 Each memory data output, address input and BIST address and data input has a buffer of its own
 just outside the memory's 40 um halo, inserted after global placement. Without them the nets ran

@@ -750,3 +750,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 0 (detailed routing)
      - 103,801 logic cells, 66% after global routing
      - `route-12 <route-12.rst>`_
+   * - route-13
+     - route-12's layout from route repair: route ECO on extracted wires with buffers on long nets,
+       clock ECO, finishing stage; first sign-off run stopped on one clock pin's slew
+     - +0.038 (route ECO round 2); −0.047 after round 1; −0.775 (route repair)
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 (route ECO)
+     - 103,801 logic cells
+     - `route-13 <route-13.rst>`_

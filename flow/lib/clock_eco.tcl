@@ -10,7 +10,7 @@ set_thread_count $threads
 # changed nets are routed again. Sign-off holds clock slew to 150 ps at the typical corner. On
 # route-13's layout one pin missed it, station C's pixel_carry[0] at 185.95 ps: the clock tree left
 # that flip-flop on an upper-level clock net (clknet_8_5_0_clk_regs, whose other loads are five
-# leaf buffers), 316 um from the net's driver.
+# leaf buffers), 632 um from the net's driver.
 set clock_slew_limit 0.150
 set clock_slew_margin 0.010
 

@@ -1,0 +1,115 @@
+route-13: the route ECO on extracted wires, with buffers on long nets
+=====================================================================
+
+``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` ran at commit 015b1bb in the clone that
+built route-12, its build folder under /var/cache kept from route-12, from 19:05. Synthesis to
+route repair had the inputs of route-12 (their content hashes matched), so make took them as built
+and ran the route ECO, the finishing stage, the GDS and the sign-off. The layout stages ran at the
+pinned thread counts (eight from detailed routing).
+
+Before it, one round of the new route ECO ran from 18:24 on route-12's route repair database with
+four sizing passes; it was stopped at 19:01 during its detailed routing, after its passes had read
+−0.164 ns on the extraction from the first pass on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - route-13
+     - route-12
+   * - route repair (route-12's database)
+     -
+     - −0.775 / −155.203 ns, hold +0.041 ns (fast)
+     - the same
+   * - route ECO, round 1
+     - 19:47
+     - sizing: 40 cells, −0.164 ns on the extraction after the first pass and the second; a
+       ``buf_8`` after station C's ``_103829_`` (nor3_2, 379 um net): −0.052 ns on paper; two
+       fanout buffers from repair_design; 81 nets routed again, one diode; −0.047 / −0.142 ns,
+       hold +0.042 ns (fast), one fanout miss
+     - −0.201 / −6.824 ns (paper +0.031 ns)
+   * - route ECO, round 2
+     - 20:03
+     - margin 0.030 ns (the first round lost −0.005 ns); sizing −0.047 ns, no gain; a ``buf_8``
+       after ``_103831_`` (nor3_2, 386 um net): +0.038 ns on paper; 9 nets routed again;
+       **+0.038 ns, TNS 0, hold +0.042 ns (fast), +0.213 ns (slow), no slew, load or fanout miss
+       off the pads**; the stage ended here
+     - −0.278 / −12.849 ns (paper +0.162 ns)
+   * - finishing stage, GDS
+     - 20:07
+     - built
+     - not reached
+   * - sign-off, first run (commit 015b1bb)
+     - stopped at 22:13
+     - every setup, hold, slew, load and fanout item met; failed the clock slew at the typical
+       corner on one pin (185.95 ps against 150 ps) and the five pending rows of setup and slew,
+       under which nothing failed; the metal-only change's stage stopped on a register name
+     - not reached
+   * - clock ECO (commit 4bc511e)
+     - 22:13
+     - three clock pins buffered (186, 147 and 146 ps); worst register clock pin 124 ps; setup
+       +0.038 ns, hold +0.043 ns (fast), 8 nets routed again
+     -
+
+Route ECO
+---------
+
+Route-12's rounds timed each net that repair touched with no wire: no parasitic estimate was set
+up in the round's session, and repair reported EST-0027 ("no estimated parasitics. Using wire load
+models") before each pass. Sizing a cell on a long net thus cleared that net's wire on paper, and
+each round read its routed slack 0.23 to 0.44 ns below its paper slack. The round now sets up
+placement estimates, reads the extraction over them, and reads the extraction again after each
+sizing pass; a resized cell keeps its pins and its place, so its nets' routed wires still hold.
+Pins are no longer swapped, since a swapped pin's net no longer matches its extraction. The paper
+slack and the routed slack then agreed within 5 ps in both rounds.
+
+Sizing alone stopped on station C's band cache tag path, where a nor3_2, the largest nor3, drives a
+net of about 380 um and 0.16 pF at a slew of 1.5 ns (the placement estimate of that net is
+0.08 pF). The new step ``buffer_long_drivers`` (flow/lib/eco_buffer.tcl) puts a ``buf_8`` next to
+each driver on a missing path whose net runs more than 200 um to a load, and the cells are sized
+again. Tried on route-12's route repair database before this run, it put 28 buffers on the
+missing paths and read −0.049 ns on paper; in the stage, where sizing ran first, each round needed
+one.
+
+Nets that repair_design splits for fanout are timed within the round on the part of their old
+extraction that still matches (STA-1651 warnings name the pins that no longer do), until the
+round's own extraction of its new routes. After round 1 the fanout buffer ``fanout29461`` drove
+nine loads against the library's default limit of eight: its eight loads and an antenna diode that
+the round's antenna repair added afterwards. Round 2's repair_design split that net again, and no
+diode followed. Nothing keeps the diodes from doing the same in another run.
+
+The stage keeps the best round's database and starts each round from it; here the last round was
+the best.
+
+First sign-off run
+------------------
+
+The record run's sign-off (``signoff run signoff/soroti.toml -j 6 --record``) started at 20:08 on
+the finishing stage's database and GDS. By 21:40 it had passed lock, design, size, structure,
+antenna, equivalence, placement, coverage, bench, corners, macros, rtl, exceptions, constrained,
+sdc and mutants. Its slack and electrical checks found nothing to fail: they failed only on the
+pending rows of setup (func, bist) and slew (func, scan, bist), with "nothing fails under the
+pending row: remove the row". The routing check failed top_layer on the 64 signal pins of the bond
+pads on TopMetal2 again, under its tool row. The clocks check failed the slew at the typical
+corner on one register clock pin: station C's x axis ``pixel_carry[0]`` at 185.95 ps against
+150 ps, 1 of 21,632 pins. The run was stopped at 22:13, before its DRC, LVS and IR checks had
+ended, so that the layout could take the clock ECO.
+
+Beside it, the metal-only change's stage stopped: "no single flip-flop holds register
+u_core.snapshot_source[24]". With each station's boundary kept through mapping, the underrun
+counters keep their station names (``u_core.u_station_c.underrun_count0[k]``); the stage now looks
+them up by those names (commit 57c0139), and make then built the change (101 nets routed again, 7
+of them released nets beside the change) and its GDS.
+
+Clock ECO
+---------
+
+The clock tree had left ``pixel_carry[0]`` on ``clknet_8_5_0_clk_regs``, an upper-level net whose
+other five loads are leaf buffers, 632 um from the net's buf_8 driver. The flow's extraction gives
+the same 185.95 ps at the typical corner when that corner alone is loaded, which sign-off does too;
+in a session with the slow and fast corners loaded a vertex's slew is the largest of the corners.
+The stage ``clock-eco`` reads every register clock pin's slew in a session of its own with the
+typical corner, buffers each pin over 140 ps halfway to its net's driver, sizes setup and repairs
+hold as the route ECO does, and routes the changed nets. It buffered station C's
+``screen_read_data[2]`` (147 ps) and the two ``pixel_carry[0]`` registers (186 and 146 ps).
