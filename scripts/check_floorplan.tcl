@@ -263,7 +263,9 @@ foreach {net master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss vss} {
     verdict supply_pads_$net [expr {$pads == 6 && $feeding == 6}] "$feeding of $pads $master pads on $net"
 }
 
-# scan chains, traced from each scan-in pad through buffers to its scan-out pad
+# scan chains, traced from each scan-in pad through buffers and hold delay cells to its scan-out
+# pad; the scan hold stage puts delay cells (dlygate4sd3_1, A to X) into short scan paths, which the
+# final database has and the placed one has not
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -271,7 +273,7 @@ proc loads {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|dlygate4sd3)_\d+$} [[$inst getMaster] getName]]} {
             lappend found {*}[loads [pin_net $inst X]]
         } else {
             lappend found $iterm
