@@ -51,6 +51,12 @@ four sizing passes; it was stopped at 19:01 during its detailed routing, after i
      - three clock pins buffered (186, 147 and 146 ps); worst register clock pin 124 ps; setup
        +0.038 ns, hold +0.043 ns (fast), 8 nets routed again
      -
+   * - sign-off, second run (commit 4bc511e)
+     - DRC running at 00:10
+     - slack, electrical, clocks, LVS, antenna, equivalence, gate-level simulation and the other
+       checks pass; ir fails (VDD 1.6092% against 1.6%), rtl fails (4,206 registers' next
+       states); top_layer open under its tool row
+     -
 
 Route ECO
 ---------
@@ -113,3 +119,35 @@ The stage ``clock-eco`` reads every register clock pin's slew in a session of it
 typical corner, buffers each pin over 140 ps halfway to its net's driver, sizes setup and repairs
 hold as the route ECO does, and routes the changed nets. It buffered station C's
 ``screen_read_data[2]`` (147 ps) and the two ``pixel_carry[0]`` registers (186 and 146 ps).
+
+Second sign-off run
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` ran again at commit 4bc511e in the same
+clone from 22:14: make rebuilt the finishing stage and the GDS on the clock ECO's database, and the
+sign-off command started at 22:17. By 00:10 it had passed lock, design, size, structure,
+equivalence, bench, placement, coverage, crossings, gate-level simulation, antenna, power, LVS
+(22 of 22), parasitics, electrical (28 of 28), corners, slack (60 of 60), grid, mutants, macros,
+exceptions, clocks (30 of 30), sdc and constrained. Three checks did not pass:
+
+- ir: the static drop of VDD is 1.6092% (19.3 mV) against 1.6% at (2019.8, 687.5) um, with the
+  activity of the bench's peak workload run (the first run read 1.6086% there); VSS 1.32%.
+- rtl: 4,206 of 20,960 registers' next states and 32 of 1,352 memory inputs (the screen memories'
+  A_ADDR of stations M, Y and K) differ from the RTL, and 245 registers of the RTL and 136 of the
+  netlist have no partner, with names found on both sides among them
+  (``u_core.u_station_c.pixel_beam``, ``u_core.request_taken``). The first run, on the layout
+  before the clock ECO, passed every item of this check; equivalence, gate-level simulation (the
+  bench on the final netlist) and LVS pass on this layout. The cause is not found.
+- routing: top_layer on the 64 pad pins on TopMetal2, under its tool row.
+
+The project's own checks in the same make run, on the final database: the layout check passed
+(decap 11.84%, least window 8.63%; spares 2.42%, furthest flip-flop 118.4 um; no signal wire
+above Metal5; die 2,992 um), the scan shift simulation shifted all four chains of 5,212
+flip-flops, the reset and memory BIST simulations passed, and each fault run failed on its planted
+faults. The floorplan check read the final database for the first time and failed scan_chains:
+its tracer stopped at the scan hold stage's delay cells (chain 0 after 13 flip-flops). With the
+tracer looking through those cells (commit 5a8e7cc) it passes on this database with four chains
+of 5,212 flip-flops, and its fault run still fails on every planted item; make's status for this
+run is a failure on that check.
+
+The static IR drop and the rtl check are listed in signoff/pending.
