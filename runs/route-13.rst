@@ -150,4 +150,9 @@ tracer looking through those cells (commit 5a8e7cc) it passes on this database w
 of 5,212 flip-flops, and its fault run still fails on every planted item; make's status for this
 run is a failure on that check.
 
-The static IR drop and the rtl check are listed in signoff/pending.
+``signoff run signoff/soroti.toml --only rtl -j 2`` then ran alone from 00:10 on the same final
+netlist and RTL: every item of the check passed (461 s), with the same note as the first run (3
+of 64,856 compare points rest on 20,000 random cycles), and only the pending rows that had been
+added for it failed, with nothing under them. The full run's rtl failure is therefore not
+reproduced; its cause is not found. The static IR drop is listed in signoff/pending; the rtl rows
+were taken out again.
