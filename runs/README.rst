@@ -752,8 +752,9 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `route-12 <route-12.rst>`_
    * - route-13
      - route-12's layout from route repair: route ECO on extracted wires with buffers on long nets,
-       clock ECO, finishing stage; first sign-off run stopped on one clock pin's slew
-     - +0.038 (route ECO round 2); −0.047 after round 1; −0.775 (route repair)
+       clock ECO, finishing stage, sign-off: SIGNOFF FAIL on ir (VDD 1.6092%) and rtl (not
+       reproduced run alone)
+     - +0.0376 (sign-off); +0.038 (route ECO round 2); −0.775 (route repair)
      - 0
      - +0.043 (fast)
      - 0

@@ -52,10 +52,10 @@ four sizing passes; it was stopped at 19:01 during its detailed routing, after i
        +0.038 ns, hold +0.043 ns (fast), 8 nets routed again
      -
    * - sign-off, second run (commit 4bc511e)
-     - DRC running at 00:10
-     - slack, electrical, clocks, LVS, antenna, equivalence, gate-level simulation and the other
-       checks pass; ir fails (VDD 1.6092% against 1.6%), rtl fails (4,206 registers' next
-       states); top_layer open under its tool row
+     - 00:36
+     - SIGNOFF FAIL: 26 checks pass, DRC and LVS among them, setup +0.0376 ns, hold
+       +0.0429 ns; ir fails (VDD 1.6092% against 1.6%), rtl fails (4,206 registers' next
+       states; passes run alone); top_layer open under its tool row
      -
 
 Route ECO
@@ -125,7 +125,8 @@ Second sign-off run
 
 ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` ran again at commit 4bc511e in the same
 clone from 22:14: make rebuilt the finishing stage and the GDS on the clock ECO's database, and the
-sign-off command started at 22:17. By 00:10 it had passed lock, design, size, structure,
+sign-off command started at 22:17 and ended at 00:36 with SIGNOFF FAIL. It passed DRC (3 of 3,
+after 8,338 s), and by 00:10 it had passed lock, design, size, structure,
 equivalence, bench, placement, coverage, crossings, gate-level simulation, antenna, power, LVS
 (22 of 22), parasitics, electrical (28 of 28), corners, slack (60 of 60), grid, mutants, macros,
 exceptions, clocks (30 of 30), sdc and constrained. Three checks did not pass:
@@ -156,3 +157,11 @@ of 64,856 compare points rest on 20,000 random cycles), and only the pending row
 added for it failed, with nothing under them. The full run's rtl failure is therefore not
 reproduced; its cause is not found. The static IR drop is listed in signoff/pending; the rtl rows
 were taken out again.
+
+The run's figures: setup slack +0.0376 ns, hold slack +0.0429 ns, 211,550 timed endpoints, power
+123.11 mW, wire length 9.55 m, cell area 2.80 mm², bench underruns 0. They were written to the
+clone's runs/signoff.csv by ``--record`` and are not committed, since the run failed. After the
+command, the clock report and the beam-detect latency check ran on the final database: the
+latency at the pads is 6.83 cycles beyond the programmed delay at most (station C, slow corner),
+against 7. The metal-only change had been built beside the command (its stage and GDS), and its
+sign-off started after it, at about 00:45.
