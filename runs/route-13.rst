@@ -165,3 +165,18 @@ command, the clock report and the beam-detect latency check ran on the final dat
 latency at the pads is 6.83 cycles beyond the programmed delay at most (station C, slow corner),
 against 7. The metal-only change had been built beside the command (its stage and GDS), and its
 sign-off started after it, at about 00:45.
+
+Metal-only change
+-----------------
+
+On route-13's final database make built the underrun-flag change (commit 57c0139's lookup of the
+counters by their station names): 43 spare cells, 94 nets touched, 101 nets routed again, 7 of
+them released nets beside the change. Its checks in the make run: every layer below Metal1 of its
+GDS equals the release's (18 drawn layers, 0 differ), and the XOR fails on a planted Activ shape;
+the changed paths' setup slack is 2.030 ns at least (slow) and hold 0.311 ns at least (fast), with
+the chip at +0.038 ns and +0.043 ns in the flow, and no slew, load or fanout miss on the change's
+cells; the chip testbench with the flag test passed its twelve runs on the change's netlist (the
+saturation unit bench needs the modulator's RTL and is not run there); the layout check passed;
+and the scan shift moved all four chains of 5,212 flip-flops. Its sign-off
+(``signoff run signoff/soroti_eco.toml``) was running at 01:15, having passed lock, design, size,
+structure, bench (17 of 17), equivalence, frozen, crossings and coverage.
