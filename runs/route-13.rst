@@ -178,5 +178,7 @@ the chip at +0.038 ns and +0.043 ns in the flow, and no slew, load or fanout mis
 cells; the chip testbench with the flag test passed its twelve runs on the change's netlist (the
 saturation unit bench needs the modulator's RTL and is not run there); the layout check passed;
 and the scan shift moved all four chains of 5,212 flip-flops. Its sign-off
-(``signoff run signoff/soroti_eco.toml``) was running at 01:15, having passed lock, design, size,
-structure, bench (17 of 17), equivalence, frozen, crossings and coverage.
+(``signoff run signoff/soroti_eco.toml``) was still running at 01:40, having passed lock, design,
+size, structure, bench (17 of 17), equivalence, frozen, crossings, coverage, antenna, gate-level
+simulation (24 of 24) and placement; its DRC, LVS, timing and IR checks had not ended, and no
+verdict is recorded.
