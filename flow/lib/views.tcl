@@ -52,36 +52,6 @@ foreach {corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.8
 unset text
 file delete $typical
 
-# The database gives each supply port the bond pad of one supply pad only, so the abstract gets a
-# pin shape on the bond pad of every supply pad.
-foreach name {VDD VSS IOVDD IOVSS} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "views: no supply port $name"
-    }
-    set shown {}
-    foreach pin [$bterm getBPins] {
-        foreach box [$pin getBoxes] {
-            lappend shown [$box xMin],[$box yMin]
-        }
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $bond_pad} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {"[$box xMin],[$box yMin]" in $shown} {
-            continue
-        }
-        set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        $pin setPlacementStatus FIRM
-        lappend shown [$box xMin],[$box yMin]
-    }
-    puts "views: $name has [llength $shown] bond pads"
-}
-
 # abstract: pins on the bond pads, every used layer blocked elsewhere
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
