@@ -308,10 +308,10 @@ Open items
 ----------
 
 The RTL at the README's commit mends six defects of release 1.0's RTL (Soroti-RCU design review,
-Review of the mended RTL), and no layout of it is signed off yet (run route-13's sign-off failed
-on the static IR drop of VDD, 1.6092% against 1.6%, and on the rtl check, which passed run alone),
-so its views cannot be delivered. The figures below are release 1.0's, at the commit that the README
-names. Its sign-off run, signoff-10, read the final layout (route-7 with its route ECO stage) with
+Review of the mended RTL), and no layout of it is signed off yet (run signoff-16 passed every check
+but the rtl check, which failed there and passed on the same netlist and RTL in signoff-15's run;
+routing stays open on its tool row), so its views cannot be delivered. The figures below are
+release 1.0's, at the commit that the README names. Its sign-off run, signoff-10, read the final layout (route-7 with its route ECO stage) with
 every check and gave SIGNOFF OPEN, with one tool row open.
 
 .. list-table::

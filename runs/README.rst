@@ -761,3 +761,31 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 0 (route ECO)
      - 103,801 logic cells
      - `route-13 <route-13.rst>`_
+   * - signoff-15
+     - route-13's layout, each supply port pinned on all its pads; sign-off stopped during DRC
+     - +0.038 (clock ECO)
+     - 0
+     - +0.043 (fast)
+     - 0
+     - ir passed (failed only on its stale pending row), rtl 7 of 7, LVS 22 of 22
+     - 103,801 logic cells
+     - `signoff-15 <signoff-15.rst>`_
+   * - signoff-16
+     - the release's sign-off of that layout: SIGNOFF FAIL on rtl alone, routing open on its tool row
+     - +0.0376 (sign-off)
+     - 0
+     - +0.0429 (fast)
+     - 0
+     - DRC 3 of 3, LVS 22 of 22; IR VDD 0.497%, VSS 0.394%
+     - 103,801 logic cells
+     - `signoff-16 <signoff-16.rst>`_
+   * - eco-7
+     - the metal-only change's sign-off beside signoff-16, stopped by the memory killer after 19
+       checks had passed (rtl, slack and frozen among them)
+     -
+     -
+     -
+     -
+     -
+     - 43 spare cells, 101 nets routed again
+     - `signoff-16 <signoff-16.rst>`_
