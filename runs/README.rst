@@ -789,3 +789,13 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - 43 spare cells, 101 nets routed again
      - `signoff-16 <signoff-16.rst>`_
+   * - eco-8
+     - the metal-only change on signoff-16's layout, signed off alone: SIGNOFF OPEN, the tool row
+       only
+     - +0.0376 (sign-off); +2.030 at the change's flip-flops
+     - 0
+     - +0.0429 (fast)
+     - 0
+     - XOR below Metal1 clean; DRC 3 of 3, LVS 22 of 22
+     - 43 spare cells, 101 nets routed again
+     - `eco-8 <eco-8.rst>`_
