@@ -23,9 +23,11 @@ module band_cache #(
   input  logic [3:0]  launch_line_mod16,
   input  logic [11:0] launch_prefetch_pair,
   input  logic [1:0]  launch_prefetch_count,
+  input  logic        launch_prefetch_down,
   input  logic [6:0]  next_line_block,
   input  logic [11:0] next_line_pair,
   input  logic [1:0]  next_line_count,
+  input  logic        next_line_down,
   output logic        entry_full,
   output logic        other_valid,
   output logic [6:0]  other_block,
@@ -98,6 +100,7 @@ module band_cache #(
   logic             prefetch_arm;
   logic [2:0]       prefetch_arm_count;
   logic [11:0]      prefetch_arm_pair;
+  logic             prefetch_arm_down;
   logic [6:0]       prefetch_arm_block;
 
   logic             bank_read;
@@ -167,9 +170,11 @@ module band_cache #(
     .launch_line_mod16      (launch_line_mod16),
     .launch_prefetch_pair   (launch_prefetch_pair),
     .launch_prefetch_count  (launch_prefetch_count),
+    .launch_prefetch_down   (launch_prefetch_down),
     .next_line_block        (next_line_block),
     .next_line_pair         (next_line_pair),
     .next_line_count        (next_line_count),
+    .next_line_down         (next_line_down),
     .entry_full            (entry_full),
     .other_valid           (other_valid),
     .other_block           (other_block),
@@ -187,6 +192,7 @@ module band_cache #(
     .prefetch_arm          (prefetch_arm),
     .prefetch_arm_count    (prefetch_arm_count),
     .prefetch_arm_pair     (prefetch_arm_pair),
+    .prefetch_arm_down     (prefetch_arm_down),
     .prefetch_arm_block    (prefetch_arm_block),
     .trailing_valid        (trailing_valid),
     .trailing_block        (trailing_block),
@@ -239,6 +245,7 @@ module band_cache #(
     .arm_beam       (use_beam),
     .arm_count      (prefetch_arm_count),
     .arm_pair       (prefetch_arm_pair),
+    .arm_down       (prefetch_arm_down),
     .arm_block      (prefetch_arm_block),
     .tag_valid      (tag_valid),
     .tag_pending    (tag_pending),

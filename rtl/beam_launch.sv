@@ -47,9 +47,11 @@ module beam_launch
   output logic [3:0]        launch_line_mod16,
   output logic [11:0]       launch_prefetch_pair,
   output logic [1:0]        launch_prefetch_count,
+  output logic              launch_prefetch_down,
   output logic [6:0]        next_line_block,
   output logic [11:0]       next_line_pair,
-  output logic [1:0]        next_line_count
+  output logic [1:0]        next_line_count,
+  output logic              next_line_down
 );
 
   localparam int CREDIT_W = $clog2(BEAM_FIFO_DEPTH + 1);
@@ -209,20 +211,20 @@ module beam_launch
                 || (slope_most && remaining >= 13'(distance) + 13'(distance[6:3]) + 13'd1)
                 || (slope_half && remaining >= {5'b0, distance, 1'b0});
 
-  // row pairs from a block's entry to its exit, three at most
+  // Row pairs from a block's entry to its exit, three at most, in the order in which the beam reaches
+  // them: `pair` is the entry's row pair (the near end), and the prefetch steps from it down the
+  // rows where they fall and up where they rise.
   typedef struct packed {
     logic [11:0] pair;
     logic [1:0]  count;
   } strips_t;
 
   function automatic strips_t block_strips(logic [12:0] entry_row, logic [12:0] exit_row, logic falling);
-    logic [11:0] top_pair;
-    logic [12:0] bottom_row;
+    logic [11:0] near_pair;
     logic [11:0] span;
-    top_pair = falling ? exit_row[12:1] : entry_row[12:1];
-    bottom_row = falling ? entry_row : exit_row;
-    span = bottom_row[12:1] + 12'(bottom_row[0]) - top_pair;
-    block_strips.pair = top_pair;
+    near_pair = falling ? entry_row[12:1] + 12'(entry_row[0]) : entry_row[12:1];
+    span = falling ? near_pair - exit_row[12:1] : exit_row[12:1] + 12'(exit_row[0]) - near_pair;
+    block_strips.pair = near_pair;
     block_strips.count = span > 12'd2 ? 2'd3 : 2'(span + 1'b1);
   endfunction
 
@@ -241,6 +243,7 @@ module beam_launch
   assign ahead = block_strips(entry_y[17:5], exit_y[17:5], y_slope[phase][14]);
   assign launch_prefetch_pair = ahead.pair;
   assign launch_prefetch_count = reaches ? ahead.count : 2'd0;
+  assign launch_prefetch_down = y_slope[phase][14];
 
   // First block of the next line of the beam looked up now, from its start to 64 pixels on at the
   // present slope, which the prefetch takes in place of a block past the line's end. The line
@@ -263,6 +266,7 @@ module beam_launch
   assign next_line_block = x_next_start[other][17:11];
   assign next_line_pair = first.pair;
   assign next_line_count = next_known ? first.count : 2'd0;
+  assign next_line_down = y_slope[other][14];
 
   // credits keep every beam FIFO within its depth
   assert property (@(posedge clk) !(step && credit[phase] == '0))

@@ -19,9 +19,11 @@ module cache_lookup (
   input  logic [3:0]       launch_line_mod16,
   input  logic [11:0]      launch_prefetch_pair,
   input  logic [1:0]       launch_prefetch_count,
+  input  logic             launch_prefetch_down,
   input  logic [6:0]       next_line_block,
   input  logic [11:0]      next_line_pair,
   input  logic [1:0]       next_line_count,
+  input  logic             next_line_down,
   output logic             entry_full,
   output logic             other_valid,
   output logic [6:0]       other_block,
@@ -42,6 +44,7 @@ module cache_lookup (
   output logic             prefetch_arm,
   output logic [2:0]       prefetch_arm_count,
   output logic [11:0]      prefetch_arm_pair,
+  output logic             prefetch_arm_down,
   output logic [6:0]       prefetch_arm_block,
   output logic             trailing_valid,
   output logic [6:0]       trailing_block,
@@ -77,6 +80,7 @@ module cache_lookup (
     logic [3:0]  line_mod16;
     logic [11:0] prefetch_pair;
     logic [1:0]  prefetch_count;
+    logic        prefetch_down;
   } entry_t;
 
   // Stage 1 holds one entry of each beam. `current` belongs to beam !phase and is looked up now,
@@ -192,30 +196,36 @@ module cache_lookup (
 
   assign ahead = current.prefetch_count != '0;
 
-  // The launch predicts the next block's rows from 64 to 128 pixels on. A line's first pixel can lie
-  // anywhere in its block, so there the next block begins sooner, between this pixel's rows and that
-  // range, and the prefetch reaches from this pixel's row pair to the far end of the range.
-  logic        rising;
-  logic [11:0] ahead_last;
-  logic [11:0] widened_first;
+  // The launch predicts the next block's rows from 64 to 128 pixels on, as the row pair where the
+  // beam enters it (the near end) and a count of row pairs towards its exit, down the rows where
+  // they fall. A line's first pixel can lie anywhere in its block, so there the next block begins
+  // sooner, between this pixel's rows and that range: the prefetch then starts at this pixel's row
+  // pair on the side of the range (the odd bank's where rows rise, the even bank's where they fall)
+  // and reaches towards the range's far end. Every prefetch thus asks first for the strips that the
+  // beam reaches first.
+  logic        falling;
+  logic [11:0] ahead_far;
+  logic [11:0] widened_near;
   logic [11:0] widened_span;
   logic [2:0]  ahead_count;
   logic [11:0] ahead_pair;
 
-  assign rising = !(12'(current.prefetch_pair - current.pair_odd) >= 12'd2048);
-  assign ahead_last = current.prefetch_pair + 12'(current.prefetch_count) - 12'd1;
-  assign widened_first = rising ? current.pair_odd : current.prefetch_pair;
-  assign widened_span = (rising ? ahead_last : current.pair_even) - widened_first;
+  assign falling = current.prefetch_down;
+  assign ahead_far = falling ? current.prefetch_pair - 12'(current.prefetch_count) + 12'd1
+                             : current.prefetch_pair + 12'(current.prefetch_count) - 12'd1;
+  assign widened_near = falling ? current.pair_even : current.pair_odd;
+  assign widened_span = falling ? widened_near - ahead_far : ahead_far - widened_near;
   assign ahead_count = !current.line_start ? {1'b0, current.prefetch_count}
                      : widened_span > 12'd3 ? 3'd4
                      : 3'(widened_span) + 3'd1;
-  assign ahead_pair = current.line_start ? widened_first : current.prefetch_pair;
+  assign ahead_pair = current.line_start ? widened_near : current.prefetch_pair;
 
   assign prefetch_arm = entering;
   assign entering_block = current.block;
   assign entering_line = current.line_start;
   assign prefetch_arm_count = ahead ? ahead_count : {1'b0, next_line_count};
   assign prefetch_arm_pair = ahead ? ahead_pair : next_line_pair;
+  assign prefetch_arm_down = ahead ? falling : next_line_down;
   assign prefetch_arm_block = ahead ? current.block + 1'b1 : next_line_block;
 
   // a miss takes the odd-bank strip first
@@ -239,7 +249,8 @@ module cache_lookup (
     x_mod16:        launch_x_mod16,
     line_mod16:     launch_line_mod16,
     prefetch_pair:  launch_prefetch_pair,
-    prefetch_count: launch_prefetch_count
+    prefetch_count: launch_prefetch_count,
+    prefetch_down:  launch_prefetch_down
   };
 
   always_ff @(posedge clk or negedge rst_n)

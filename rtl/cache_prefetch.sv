@@ -8,6 +8,7 @@ module cache_prefetch (
   input  logic             arm_beam,
   input  logic [2:0]       arm_count,
   input  logic [11:0]      arm_pair,
+  input  logic             arm_down,
   input  logic [6:0]       arm_block,
 
   input  logic [7:0]       tag_valid,
@@ -23,10 +24,11 @@ module cache_prefetch (
 );
 
   // per beam: up to four strips of the next block or of the next line's first block, one row pair
-  // apart
+  // apart, from the near end of their range: the row pairs step down where the rows fall
   logic [1:0][2:0]  count;
   logic [1:0][11:0] pair;
   logic [1:0][6:0]  block;
+  logic [1:0]       down;
   logic [1:0]       waiting;
 
   // One beam's next strip is compared with the tags in every cycle, beside the lookup. It is done
@@ -56,15 +58,17 @@ module cache_prefetch (
         count[b] <= '0;
         pair[b] <= '0;
         block[b] <= '0;
+        down[b] <= 1'b0;
       end else if (clear)
         count[b] <= '0;
       else if (arm && arm_beam == 1'(b)) begin
         count[b] <= arm_count;
         pair[b] <= arm_pair;
         block[b] <= arm_block;
+        down[b] <= arm_down;
       end else if (done && beam == 1'(b)) begin
         count[b] <= count[b] - 1'b1;
-        pair[b] <= pair[b] + 1'b1;
+        pair[b] <= down[b] ? pair[b] - 1'b1 : pair[b] + 1'b1;
       end
   end
 

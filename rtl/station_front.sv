@@ -90,9 +90,11 @@ module station_front #(
   logic [3:0]       launch_line_mod16;
   logic [11:0]      launch_prefetch_pair;
   logic [1:0]       launch_prefetch_count;
+  logic             launch_prefetch_down;
   logic [6:0]       next_line_block;
   logic [11:0]      next_line_pair;
   logic [1:0]       next_line_count;
+  logic             next_line_down;
 
   // stage 0: page and line pair control, credits, beam turns
   beam_launch u_launch (
@@ -137,9 +139,11 @@ module station_front #(
     .launch_line_mod16  (launch_line_mod16),
     .launch_prefetch_pair (launch_prefetch_pair),
     .launch_prefetch_count (launch_prefetch_count),
+    .launch_prefetch_down (launch_prefetch_down),
     .next_line_block   (next_line_block),
     .next_line_pair    (next_line_pair),
-    .next_line_count   (next_line_count)
+    .next_line_count   (next_line_count),
+    .next_line_down    (next_line_down)
   );
 
   displacement_engine u_engine (
@@ -185,9 +189,11 @@ module station_front #(
     .launch_line_mod16   (launch_line_mod16),
     .launch_prefetch_pair (launch_prefetch_pair),
     .launch_prefetch_count (launch_prefetch_count),
+    .launch_prefetch_down (launch_prefetch_down),
     .next_line_block     (next_line_block),
     .next_line_pair      (next_line_pair),
     .next_line_count     (next_line_count),
+    .next_line_down      (next_line_down),
     .entry_full         (entry_full),
     .other_valid        (other_valid),
     .other_block        (other_block),

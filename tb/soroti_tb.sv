@@ -516,13 +516,19 @@ module soroti_tb;
   // slow end of its promise. Every line starts on the last column of block 0 and ends alone in block
   // 65, and beam 0 starts on an odd row. The first block of a line is then requested only at the
   // last pixel of the line before, and its second block at its own pixel 0, so all four stations
-  // fetch their first three blocks together at every line-pair start. The stations' starting rows
-  // lie 2,048 apart, so M and K read row pairs above 1,023.
+  // fetch their first three blocks together at every line-pair start. The skew has either sign: the
+  // rows of C and M rise by 1/32 a pixel and those of Y and K fall (+falling=MASK, a bit a station,
+  // chooses others). The stations' starting rows lie 2,048 apart, so M and K read row pairs above
+  // 1,023; a falling station starts 128 rows further down, so that its lines cover the rows that a
+  // rising station's would.
   task automatic test_workload();
     int pairs;
     int requested;
+    int falling;
     pairs = 8;
+    falling = 4'b1100;
     void'($value$plusargs("pairs=%d", pairs));
+    void'($value$plusargs("falling=%d", falling));
     sender_random_reaction = 1;
     for (int s = 0; s < 4; s++) begin
       station_setup setup;
@@ -533,10 +539,14 @@ module soroti_tb;
       setup.facet_delay = '{8, 8, 8, 8, 8, 8, 8, 8};
       x0 = 63.0 + real'($urandom_range(800, 0)) / 1024.0;
       y0 = 101.0 + 2048.0 * s + real'($urandom_range(960, 0)) / 1024.0;
-      set_curve(setup, x0, 1.0, 2.0e-12, 0.0, y0, 1.0 / 32.0, 0.0, 1.0);
+      if (falling[s]) begin
+        y0 += 128.0;
+        set_curve(setup, x0, 1.0, 2.0e-12, 0.0, y0, -1.0 / 32.0, 0.0, 1.0);
+      end else
+        set_curve(setup, x0, 1.0, 2.0e-12, 0.0, y0, 1.0 / 32.0, 0.0, 1.0);
 
       // M crosses a 1/32 row step at pixel 256 of every line, where the low words of Y0 decide
-      if (s == 1) begin
+      if (s == 1 && !falling[s]) begin
         setup.displacement[4] = (longint'(2048 * 32 + 3245) <<< 39) - (longint'(1) <<< 29);
         setup.displacement[5] = (longint'(1) <<< 39) + (longint'(1) <<< 21);
       end
