@@ -8,9 +8,9 @@ SIGNOFF ?= signoff
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 # Thread counts of the layout stages are pinned: a stage repeats exactly only at a fixed count, and
-# these are the counts that built the recorded layouts (route-7t), whatever NUM_THREADS says.
+# these are the counts that built the recorded layout (route-14), whatever NUM_THREADS says.
 PLACE_THREADS := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 ECO_THREADS := 4
 # the sign-off command's jobs: six, since at eight the release's run reached the machine's 47 GB
 # (signoff-13); at six its longest DRC deck still starts minutes into the run (signoff-12)
