@@ -288,8 +288,9 @@ Review of the mended RTL
 ------------------------
 
 Six defects of release 1.0's RTL were shown at the chip's ports with inputs that the documents
-allow (D-1 to D-6). Each was mended where it arose, and the changed rules were then reviewed
-against the requirements and the plan alone, working concrete cases (RV-1 to RV-7).
+allow (D-1 to D-6), and a seventh, where a station's rows fall, on the RTL with D-2's mend (D-7).
+Each was mended where it arose, and the changed rules were then reviewed against the requirements
+and the plan alone, working concrete cases (RV-1 to RV-7).
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +341,16 @@ against the requirements and the plan alone, working concrete cases (RV-1 to RV-
      - medium
      - dx and d2x carry the 58 bits of x, so every sum is exact modulo 8192.
      - ``+test=extremes`` and tests/unit/displacement_engine_tb.sv.
+   * - D-7
+     - At the peak workload a station whose rows fall (DY0 −1/32) underran at pixels 1 to 5 of
+       line-pair starts. Each prefetch stepped up from the lowest row pair of its range, which
+       where rows fall is the far end, so the strips that the next block's first pixels needed
+       were asked for last, each behind the fill before it.
+     - high
+     - Every prefetch starts at the near end of its range and steps towards the far end, down
+       the rows where they fall: the next block, a line's widened first prefetch and the next
+       line's first block (Soroti-RCU plan, Band cache protocol and Beam FIFO cover).
+     - ``+test=workload``, whose stations Y and K fall (run bench-4).
    * - RV-1
      - Four stations that start their lines on the last column of a block each request up to
        seven strips at the line start. The 20th strip in round-robin order lands 15.6 us after the

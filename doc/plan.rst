@@ -180,8 +180,12 @@ that the next block spans at the present slope, or the first block of the beam's
 the line ends first. The launch predicts the next block's rows from 64 to 128 pixels on. A line's
 first pixel can lie anywhere in its block, so the next block begins sooner, and the prefetch that
 this pixel arms reaches from its own row pair to the far end of the predicted range, up to four
-strips. The prefetch has its own comparators, takes a slot only in a cycle in which the demand
-lookup allocates nothing, and is retried until it succeeds or is replaced.
+strips. Every prefetch asks for its strips in the order in which the beam reaches them: it starts at
+the near end of its range (the row pair where the beam enters the block, or at a line's first pixel
+the pixel's own row pair on the side of the range) and steps one row pair at a time towards the far
+end, upward where the rows rise and downward where they fall. The prefetch has its own comparators,
+takes a slot only in a cycle in which the demand lookup allocates nothing, and is retried until it
+succeeds or is replaced.
 
 Page start and BIST. The parser never waits for a station. A page start runs once no tag of the
 station is pending, and clears its tags, in-use and kept bits, prefetches, miss queue, FIFOs and
@@ -1297,7 +1301,7 @@ The beam FIFOs cover the line start (Beam FIFO cover). At a page start the first
 for full FIFOs, so the page start absorbs any delay.
 
 In the peak workload run, with lines of 4,098 pixels back to back and every line starting on the
-last column of a block, the fills took 82% of the tile port's cycles (run bench-3).
+last column of a block, the fills took 83% of the tile port's cycles (run bench-4, seed 1).
 
 Beam FIFO cover
 ~~~~~~~~~~~~~~~
@@ -1339,9 +1343,22 @@ The depth must cover the first pixel of each block against the last strip that t
      - 18N + 3,484
      - 96
 
+The skew has either sign, and the table holds for both. Each prefetch asks for its strips from the
+near end of its range (Band cache protocol, Prefetch), so where rows fall the strips of a block
+come in the mirror order of those where rows rise, and the strips that pixel p needs hold the same
+places in the store's queue. At pixel 1 a beam on an odd row r needs row pairs (r − 1)/2 and
+(r + 1)/2 in both cases: where rows rise the widened prefetch of the second block starts at
+(r − 1)/2 and steps up, and where they fall it starts at (r + 1)/2 and steps down, so they are its
+first two strips either way. Were a falling prefetch to start at the far end of its range, as a
+prefetch that always steps up from the range's lowest row pair does, pixel 1's strips would come
+last of the widened range's four: 28 strips queued (three of every station's first block, four of
+its second), due 18N + 28 cycles after the first request against 2.0 + 28 × 0.67 = 20.8 us, which
+needs N = 134, beyond the accepted range of 32 to 128.
+
 The third block binds, and BEAM_FIFO_DEPTH is 122, whose full FIFO covers 122 × 18 × 8.695 ns =
 19.1 us. The peak workload run puts all four stations in this geometry, with the beam-detect edges
-of all four together (run bench-3):
+of all four together; its rows rise on C and M and fall on Y and K. With rows rising on all four
+stations (run bench-3):
 
 .. list-table::
    :header-rows: 1
@@ -1391,7 +1408,50 @@ of all four together (run bench-3):
      - none
      - 0
 
-Every seed run passes from 120 entries, two fewer than the derivation, because a fill takes effect
+With rows rising on C and M and falling on Y and K, the run's present form (run bench-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - BEAM_FIFO_DEPTH
+     - Seeds run
+     - Seeds with underruns
+     - Most underruns in one run
+   * - 104
+     - 1 to 6
+     - 1 to 6
+     - 160
+   * - 112
+     - 1 to 6
+     - 1 to 6
+     - 25
+   * - 116
+     - 1 to 6
+     - none
+     - 0
+   * - 118
+     - 1 to 6
+     - none
+     - 0
+   * - 120
+     - 1 to 6
+     - none
+     - 0
+   * - 122
+     - 1 to 12
+     - none
+     - 0
+   * - 128
+     - 1 to 6
+     - none
+     - 0
+
+At 122 entries the run also printed without an underrun over 12 line pairs with every station's rows
+rising, every station's rows falling, and C and Y against M and K, three seeds each (run bench-4).
+Before the prefetch ordered its strips from the near end, the same run underran in 12 of 12 seeds
+at 122 entries (101 codes 0 in 11 of them).
+
+With rows rising, every seed run passes from 120 entries, two fewer than the derivation, because a fill takes effect
 sooner than the interface's 43 cycles. Near that limit a seed's result does not fall steadily with the
 depth (116 passes seeds that 118 fails), because the depth moves every launch and so the order of
 the requests at the store. The rule was to set the depth within 32 to 128 to bring the chip nearest

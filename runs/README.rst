@@ -799,3 +799,22 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - XOR below Metal1 clean; DRC 3 of 3, LVS 22 of 22
      - 43 spare cells, 101 nets routed again
      - `eco-8 <eco-8.rst>`_
+   * - bench-4
+     - chip testbench: the workload run with Y and K falling at DY0 −1/32
+     -
+     -
+     -
+     -
+     - underruns in 12 of 12 seeds before the near-end prefetch (commit 76efd79), 0 in 12 after
+       at depth 122; 0 from 116 (6 seeds)
+     -
+     - `bench-4 <bench-4.rst>`_
+   * - sources-2
+     - sign-off of the sources with the near-end prefetch (commit 76efd79)
+     -
+     -
+     -
+     -
+     - lock, design, bench (0 underruns with Y and K falling), coverage 100%, mutants 96.7% and 90%
+     -
+     - `sources-2 <sources-2.rst>`_
