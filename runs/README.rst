@@ -818,3 +818,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - lock, design, bench (0 underruns with Y and K falling), coverage 100%, mutants 96.7% and 90%
      -
      - `sources-2 <sources-2.rst>`_
+   * - rtl-1
+     - the sign-off's rtl check apart from a full run, seven ways, on route-14's floorplan database
+     -
+     -
+     -
+     -
+     - rtl passed in all seven (505 to 3,308 s), each on the written reading alone
+     -
+     - `rtl-1 <rtl-1.rst>`_
