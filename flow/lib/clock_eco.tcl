@@ -77,6 +77,74 @@ foreach miss $misses {
     incr inserted
 }
 
+# Setup misses that the route ECO's sizing leaves: the capturing flip-flop's clock is delayed by a
+# chain of buffers before its clock pin (useful skew), one buffer at a time while the miss stands
+# and the paths that the flip-flop launches keep the margin, six at most. On route-14's layout sizing
+# stopped at -0.404 ns in station Y's modulator, from delay_count through the zero test of its
+# decrement chain, the first pixel edge and the skip count's update to skip[12], 51 cells whose
+# last part crosses the station on long wires; the launching flip-flop's clock came 0.34 ns after
+# the capturing one's. New clock pin nets have no wire yet and are timed without one; the stage's
+# own extraction after routing reads them.
+set skew_margin 0.03
+set skew_buffer sg13g2_buf_2
+set skew_limit 6
+proc pin_slack {pin minmax} {
+    set slack [get_property $pin slack_$minmax]
+    if {$slack eq "" || $slack eq "INF"} {
+        return 1e30
+    }
+    return $slack
+}
+set skew_ends {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin direction] ne "input"} {
+        puts "clock_eco: setup miss at [get_full_name $pin] ([format %.3f [get_property $path_end slack]] ns) is not at a flip-flop and is left"
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+        puts "clock_eco: setup miss at [get_full_name $pin] is not at a flip-flop and is left"
+        continue
+    }
+    lappend skew_ends [list $pin $clock_pins]
+}
+puts "clock_eco: [llength $skew_ends] setup misses after the route ECO"
+set skewed 0
+foreach end $skew_ends {
+    lassign $end pin clock_pin
+    set cell [get_cells -of_objects $pin]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set before_slack [pin_slack $pin max]
+    set count 0
+    while {[pin_slack $pin max] < $skew_margin && $count < $skew_limit} {
+        set launch_slack 1e30
+        foreach out $outputs {
+            set launch_slack [expr {min($launch_slack, [pin_slack $out max])}]
+        }
+        if {$launch_slack < [pin_slack $pin max] + 2 * $skew_margin} {
+            break
+        }
+        lassign [[eco_find_inst $cell] getLocation] x y
+        insert_buffer -load_pins [list $clock_pin] -buffer_cell $skew_buffer -location [list [um $x] [um $y]] \
+            -buffer_name clock_skew_buffer -net_name clock_skew_net
+        set new_net [[[eco_find_inst $cell] findITerm [get_property $clock_pin lib_pin_name]] getNet]
+        $new_net setSigType CLOCK
+        incr count
+        incr inserted
+    }
+    if {$count > 0} {
+        incr skewed
+    }
+    set launch_slack 1e30
+    foreach out $outputs {
+        set launch_slack [expr {min($launch_slack, [pin_slack $out max])}]
+    }
+    puts "clock_eco: [get_full_name $pin]: $count $skew_buffer before its clock pin, setup [format %.3f $before_slack] -> [format %.3f [pin_slack $pin max]] ns, its launched paths [format %.3f $launch_slack] ns"
+}
+puts "clock_eco: $skewed flip-flops with a later clock"
+
 # the later clock of the flip-flops behind a new buffer is met by sizing, as in the route ECO, and
 # hold by repair's hold buffers
 if {$inserted > 0} {
