@@ -827,3 +827,22 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - rtl passed in all seven (505 to 3,308 s), each on the written reading alone
      -
      - `rtl-1 <rtl-1.rst>`_
+   * - ci-6
+     - CI's command at commit 5681958, beside route-14's routing
+     -
+     -
+     -
+     -
+     - passed in about 31 minutes at nice 19 on the loaded machine
+     -
+     - `ci-6 <ci-6.rst>`_
+   * - route-14
+     - the RTL with the near-end prefetch, synthesis to GDS in one make run; the clock ECO's
+       useful skew on nine flip-flops
+     - +0.045 (clock ECO, extracted)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0 after detailed routing
+     - 104,881 logic cells
+     - `route-14 <route-14.rst>`_
