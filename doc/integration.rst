@@ -307,10 +307,9 @@ on a database with planted faults, and fails unless each fault is reported.
 Open items
 ----------
 
-The RTL at the README's commit mends six defects of release 1.0's RTL (Soroti-RCU design review,
-Review of the mended RTL), and no layout of it is signed off yet (run signoff-16 passed every check
-but the rtl check, which failed there and passed on the same netlist and RTL in signoff-15's run;
-routing stays open on its tool row), so its views cannot be delivered. The figures below are
+The RTL at the README's commit mends six defects of release 1.0's RTL and the prefetch order where
+a station's rows fall (Soroti-RCU design review, Review of the mended RTL). Its layout, route-14, is
+built to the GDS, and no layout of it is signed off yet, so its views cannot be delivered. The figures below are
 release 1.0's, at the commit that the README names. Its sign-off run, signoff-10, read the final layout (route-7 with its route ECO stage) with
 every check and gave SIGNOFF OPEN, with one tool row open.
 
