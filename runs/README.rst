@@ -846,3 +846,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 0 after detailed routing
      - 104,881 logic cells
      - `route-14 <route-14.rst>`_
+   * - eco-9
+     - the metal-only change on route-14's layout, built beside signoff-17; its sign-off not run
+     - −0.023 (eco report, whole chip); +1.675 at the change's flip-flops
+     -
+     - +0.057 (fast)
+     -
+     - XOR below Metal1 clean
+     - 40 spare cells, 94 nets routed again
+     - `eco-9 <eco-9.rst>`_
