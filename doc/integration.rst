@@ -309,7 +309,8 @@ Open items
 
 The RTL at the README's commit mends six defects of release 1.0's RTL and the prefetch order where
 a station's rows fall (Soroti-RCU design review, Review of the mended RTL). Its layout, route-14, is
-built to the GDS, and no layout of it is signed off yet, so its views cannot be delivered. The figures below are
+signed off with only the tool row open (run signoff-17: SIGNOFF OPEN), and its metal-only change
+is not yet signed off on it. The figures below are still release 1.0's. The figures below are
 release 1.0's, at the commit that the README names. Its sign-off run, signoff-10, read the final layout (route-7 with its route ECO stage) with
 every check and gave SIGNOFF OPEN, with one tool row open.
 

@@ -855,3 +855,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - XOR below Metal1 clean
      - 40 spare cells, 94 nets routed again
      - `eco-9 <eco-9.rst>`_
+   * - signoff-17
+     - the release's sign-off of route-14's layout: SIGNOFF OPEN, the tool row only; rtl passes
+     - +0.0454 (sign-off)
+     - 0
+     - +0.0572 (fast)
+     - 0
+     - DRC 3 of 3, LVS 22 of 22; IR VDD 0.50%, VSS 0.40%
+     - 104,881 logic cells
+     - `signoff-17 <signoff-17.rst>`_
