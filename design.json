@@ -95,7 +95,8 @@
       "+test=cache",
       "+test=commit_starve",
       "+test=extremes",
-      "+test=steep"
+      "+test=steep",
+      "+test=late_start +ready_low=2"
     ]
   },
   "spec": "doc/interface.rst",

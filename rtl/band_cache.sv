@@ -45,6 +45,9 @@ module band_cache #(
   output logic [11:0] request_row_pair,
   output logic [6:0]  request_col_block,
   input  logic        request_taken,
+  input  logic [7:0]  queue_ticket,
+  output logic        request_queued,
+  output logic [7:0]  request_ticket,
 
   input  logic        bist_enable,
   input  logic        bist_band_men,
@@ -297,10 +300,14 @@ module band_cache #(
     .clear         (clear),
     .push          (allocate),
     .push_slot     (victim_slot),
+    .push_ticket   (queue_ticket),
     .pop           (request_taken),
     .request_valid (request_valid),
-    .request_slot  (queue_slot)
+    .request_slot  (queue_slot),
+    .request_ticket(request_ticket)
   );
+
+  assign request_queued = allocate && !clear;
 
   assign request_slot = queue_slot;
   assign request_row_pair = tag_pair[queue_slot];

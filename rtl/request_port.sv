@@ -6,6 +6,9 @@ module request_port (
   input  logic [3:0][11:0] request_row_pair,
   input  logic [3:0][6:0]  request_col_block,
   output logic [3:0]       request_taken,
+  input  logic [3:0]       request_queued,
+  input  logic [3:0][7:0]  request_ticket,
+  output logic [7:0]       queue_ticket,
   output logic            req_clk,
   output logic [7:0]      req_data,
   output logic            req_valid,
@@ -19,6 +22,9 @@ module request_port (
   logic [1:0]  beat;
   logic [1:0]  last_station;
   logic [1:0]  winner;
+  logic [7:0]  age [4];
+  logic [7:0]  winner_age;
+  logic        found;
   logic        loaded;
   logic [1:0]  loaded_station;
   logic [2:0]  loaded_slot;
@@ -47,12 +53,31 @@ module request_port (
     end
   end
 
-  // round robin after the last station served
+  // The ticket counts the cycles in which a station queued a request, and each miss queue keeps
+  // the ticket of each of its requests. A request's age is the number of such cycles since it was
+  // queued, so the oldest request goes first whichever station queued it; requests of one age go
+  // round robin after the last station served.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_ticket <= '0;
+    end else if (request_queued != 4'b0000) begin
+      queue_ticket <= queue_ticket + 1'b1;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_age
+    assign age[s] = queue_ticket - request_ticket[s];
+  end
+
   always_comb begin
     winner = last_station;
-    for (int i = 3; i >= 0; i--) begin
-      if (request_valid[2'(last_station + 2'(i) + 2'd1)]) begin
-        winner = 2'(last_station + 2'(i) + 2'd1);
+    winner_age = '0;
+    found = 1'b0;
+    for (int i = 1; i <= 4; i++) begin
+      if (request_valid[2'(last_station + 2'(i))] && (!found || age[2'(last_station + 2'(i))] > winner_age)) begin
+        winner = 2'(last_station + 2'(i));
+        winner_age = age[2'(last_station + 2'(i))];
+        found = 1'b1;
       end
     end
   end

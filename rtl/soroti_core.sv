@@ -73,6 +73,9 @@ module soroti_core
   logic [3:0][11:0] request_row_pair;
   logic [3:0][6:0]  request_col_block;
   logic [3:0]       request_taken;
+  logic [3:0]       request_queued;
+  logic [3:0][7:0]  request_ticket;
+  logic [7:0]       queue_ticket;
 
   // memory BIST
   logic                 bist_enable;
@@ -211,6 +214,9 @@ module soroti_core
     .request_row_pair (request_row_pair),
     .request_col_block(request_col_block),
     .request_taken    (request_taken),
+    .request_queued   (request_queued),
+    .request_ticket   (request_ticket),
+    .queue_ticket     (queue_ticket),
     .req_clk          (req_clk),
     .req_data         (req_data),
     .req_valid        (req_valid),
@@ -333,6 +339,9 @@ module soroti_core
     .request_row_pair    (request_row_pair[0]),
     .request_col_block   (request_col_block[0]),
     .request_taken       (request_taken[0]),
+    .queue_ticket        (queue_ticket),
+    .request_queued      (request_queued[0]),
+    .request_ticket      (request_ticket[0]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),
     .bist_band_wen       (bist_band_wen),
@@ -387,6 +396,9 @@ module soroti_core
     .request_row_pair    (request_row_pair[1]),
     .request_col_block   (request_col_block[1]),
     .request_taken       (request_taken[1]),
+    .queue_ticket        (queue_ticket),
+    .request_queued      (request_queued[1]),
+    .request_ticket      (request_ticket[1]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),
     .bist_band_wen       (bist_band_wen),
@@ -441,6 +453,9 @@ module soroti_core
     .request_row_pair    (request_row_pair[2]),
     .request_col_block   (request_col_block[2]),
     .request_taken       (request_taken[2]),
+    .queue_ticket        (queue_ticket),
+    .request_queued      (request_queued[2]),
+    .request_ticket      (request_ticket[2]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),
     .bist_band_wen       (bist_band_wen),
@@ -495,6 +510,9 @@ module soroti_core
     .request_row_pair    (request_row_pair[3]),
     .request_col_block   (request_col_block[3]),
     .request_taken       (request_taken[3]),
+    .queue_ticket        (queue_ticket),
+    .request_queued      (request_queued[3]),
+    .request_ticket      (request_ticket[3]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),
     .bist_band_wen       (bist_band_wen),

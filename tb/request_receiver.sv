@@ -19,6 +19,7 @@ module request_receiver (
   logic sampled_valid;
   bit clock_running;
   bit trace_requests = $test$plusargs("trace");
+  bit backlog_hold = 0;
 
   initial begin
     req_ready = 1;
@@ -80,6 +81,14 @@ module request_receiver (
 
     // the next READY is valid at the pin within 2 CLK cycles less the 8 ns input budget
     next_ready = ($urandom_range(99, 0) < ready_percent) && !(receiver_hold_mid_request && beat_index > 0);
+    // The interface lets the store hold READY low beyond twelve outstanding requests. A hold starts
+    // at random while twelve or more are outstanding and lasts until fewer are.
+    if (store_backlog() < 12)
+      backlog_hold = 0;
+    else if ($urandom_range(999, 0) < ready_low_backlog_permille)
+      backlog_hold = 1;
+    if (backlog_hold)
+      next_ready = 0;
     if ($urandom_range(1, 0) == 1)
       change_delay = clk_period + 0.05 + (clk_period - 8.2) * real'($urandom_range(1000, 0)) / 1000.0;
     else

@@ -578,6 +578,68 @@ module soroti_tb;
     finish_run(0, 0, 1);
   endtask
 
+  // Peak workload with one station behind: lines of 4,099 pixels back to back at the steepest skew,
+  // every X0 on the last column of a block, with rows rising on M and Y and falling on C and K. The
+  // starting rows put station M's pixel-1 strips last of the four stations' in the store's order, so
+  // M asks for its fourth block about 2 us after the others. The store is at its 2 us promise and
+  // holds READY low while it has twelve requests or more outstanding, so that the others' fifth
+  // blocks are queued while M's fourth block still waits at the port. +place=N instead draws every
+  // station's column block, row and sign from seed N, keeping X0 on the last column of its block.
+  task automatic test_late_start();
+    int pairs;
+    int place;
+    int requested;
+    real x0[4] = '{3071.0319, 1599.6793, 191.3311, 3839.3365};
+    real y0[4] = '{1917.6424, 5839.7655, 2878.9803, 1701.9144};
+    real dy[4] = '{-1.0 / 32.0, 1.0 / 32.0, 1.0 / 32.0, -1.0 / 32.0};
+    pairs = 7;
+    place = 0;
+    ready_low_backlog_permille = 20;
+    void'($value$plusargs("pairs=%d", pairs));
+    void'($value$plusargs("place=%d", place));
+    void'($value$plusargs("ready_low=%d", ready_low_backlog_permille));
+    if (place != 0) begin
+      int state;
+      state = $urandom(place);
+      for (int s = 0; s < 4; s++) begin
+        x0[s] = 64.0 * real'($urandom_range(60, 1)) - 1.0 + real'($urandom_range(9999, 0)) / 10000.0;
+        y0[s] = 200.0 + real'($urandom_range(7000, 0)) + real'($urandom_range(9999, 0)) / 10000.0;
+        dy[s] = $urandom_range(1, 0) == 1 ? 1.0 / 32.0 : -1.0 / 32.0;
+      end
+    end
+    sender_random_reaction = 1;
+    for (int s = 0; s < 4; s++) begin
+      station_setup setup;
+      setup = new_setup(s, 4098, 1);
+      setup.facets = 0;
+      setup.holdoff = 0;
+      setup.facet_delay = '{8, 8, 8, 8, 8, 8, 8, 8};
+      set_curve(setup, x0[s], 1.0, 0.0, 0.0, y0[s], dy[s], 0.0, 1.0);
+      note($sformatf("station %0d X0 %0.4f Y0 %0.4f DY0 %0.5f", s, x0[s], y0[s], dy[s]));
+      allow_underrun[s] = 1;
+      load_station(s, setup);
+    end
+    sender_filler = 1;
+    for (int s = 0; s < 4; s++)
+      enable_station(s);
+
+    // first edges together once every first fill has landed and the stations ask for nothing more
+    do begin
+      requested = requests_taken.sum();
+      wait_fills_done();
+      wait_cycles(2000);
+    end while (requests_taken.sum() != requested);
+    fork
+      print_back_to_back(0, pairs);
+      print_back_to_back(1, pairs);
+      print_back_to_back(2, pairs);
+      print_back_to_back(3, pairs);
+    join
+    sender_filler = 0;
+    ready_low_backlog_permille = 0;
+    finish_run(0, 0, 1);
+  endtask
+
   // MBIST starts whose Update-DR meets RST_N, timed from the falling TCK edge in Update-DR; none may
   // run after the reset
   task automatic check_start_at_chip_reset();
@@ -1950,6 +2012,7 @@ module soroti_tb;
       "commit_starve": fork test_commit_starve(); join
       "extremes": fork test_extremes(); join
       "steep": fork test_steep(); join
+      "late_start": fork test_late_start(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!run_finished) begin
@@ -1964,7 +2027,7 @@ module soroti_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    limit_us = name == "workload" ? 8000.0 : 3000.0;
+    limit_us = (name == "workload" || name == "late_start") ? 8000.0 : 3000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       #(limit_us * 1000.0);

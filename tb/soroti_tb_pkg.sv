@@ -86,6 +86,9 @@ package soroti_tb_pkg;
   real store_latency_ns = 2000.0;
   int ready_percent = 100;
   bit receiver_hold_mid_request = 0;
+  // chance in 1,000 at each REQ_CLK edge that the store starts to hold READY low while it has twelve
+  // requests or more outstanding
+  int ready_low_backlog_permille = 0;
   int beam_detect_generation[4] = '{0, 0, 0, 0};
 
   function automatic int store_backlog();
