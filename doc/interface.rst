@@ -255,9 +255,9 @@ edge on which REQ_CLK falls. A beat moves at a rising edge of REQ_CLK with REQ_V
 both high. REQ_VALID stays high from the first beat to the last, and may stay high into the next
 request. The chip samples REQ_READY on the CLK edge on which REQ_CLK rises, which gives the receiver
 two CLK cycles (17.39 ns) from a REQ_CLK rising edge to a valid REQ_READY at the pin less the
-8.0 ns input budget. Requests go one whole request at a time, the oldest first: a request leaves
-before every request that any station queued after it, and requests that stations queued in the
-same cycle go round robin after the station served last.
+8.0 ns input budget. Requests go one whole request at a time. The stations' waiting requests that
+were queued within 8 steps of 32 CLK cycles (2.2 us) of the oldest go round robin after the
+station served last; a request queued later waits until they have gone.
 
 The tile store answers requests in order with a strip fill of the same station, slot, row pair and
 column block. It accepts at least twelve outstanding requests without holding REQ_READY low, and
@@ -731,4 +731,4 @@ Requests that meet
    * - Clearing write to IRQ_STATUS as the event recurs
      - The bit stays set.
    * - Two stations with requests ready
-     - The older request first; requests queued in the same cycle round robin (Request port).
+     - Round robin among those queued within 2.2 us of the oldest (Request port).

@@ -187,15 +187,15 @@ end, upward where the rows rise and downward where they fall. The prefetch has i
 takes a slot only in a cycle in which the demand lookup allocates nothing, and is retried until it
 succeeds or is replaced.
 
-Request order. The request port counts the cycles in which any station queues a request, and each
-miss queue keeps that eight-bit ticket beside each of its slot numbers. The port sends the oldest
-of the four stations' head requests first, by its age (the count less its ticket), and requests of
-one age round robin after the station served last, so the store receives the strips in the order in
-which the stations queued them, whatever their blocks. A queued request waits behind at most 31
-queued ones, and each push takes a slot on which no fill is pending, which only the landing of a
-fill sent before frees: fewer than 100 cycles with new requests pass while one waits, so the ticket
-never wraps onto a waiting request. A page start clears a miss queue only once none of its tags is
-pending, when the queue is empty.
+Request order. The request port's ticket is the time in steps of 32 CLK cycles, eight bits wide,
+and each miss queue keeps the ticket at each push beside the slot number. A request's age is the
+ticket less its own. The port registers which of the four stations' head requests lie within 8
+steps (2.2 us) of the oldest head's age, and serves those round robin after the station served
+last; a head queued later waits until they have gone. The ticket wraps after 71 us, so a request
+that waits longer is taken for a young one until it has waited one more wrap; it still goes once
+the older ones have gone. The window keeps the round robin among requests that the stations queue
+about together, as at a line-pair start, and lets a station's requests that were queued well
+before the others' later ones go first (Beam FIFO cover).
 
 Page start and BIST. The parser never waits for a station. A page start runs once no tag of the
 station is pending, and clears its tags, in-use and kept bits, prefetches, miss queue, FIFOs and
@@ -413,8 +413,8 @@ Units
    * - request port
      - ``request_port``
      - CLK
-     - Oldest request first over the four miss queues, by the ticket of each request, three beats
-       a request, REQ_CLK divider
+     - Round robin over the four miss queues among the requests queued within 2.2 us of the
+       oldest, three beats a request, REQ_CLK divider
    * - global registers
      - ``global_regs``
      - CLK
@@ -1316,9 +1316,8 @@ four strips because a line can start anywhere in its block. Its third block foll
 fills of the first block land and free their slots, a few microseconds later. When all four
 stations start their lines together on the last column of a block, each asks for up to 3 + 4 + 3
 strips, and up to 40 requests are outstanding before any strip of the fourth block is asked for.
-The request port sends them in the order in which they were queued (Band cache protocol, Request
-order) and the store answers them in order, so the 40th strip ends 2.0 + 40 × 0.67 = 28.8 us after
-the first request. The store may hold REQ_READY low beyond twelve outstanding requests, but it stays busy
+The store answers them in order, so the 40th strip ends 2.0 + 40 × 0.67 = 28.8 us after the first
+request. The store may hold REQ_READY low beyond twelve outstanding requests, but it stays busy
 meanwhile, so the strips still follow back to back. From the fourth block on, the four stations
 need 8.0 us of fills for every 10.0 us of beam time, so the store catches up by about 2 us a block.
 The beam FIFOs cover the line start (Beam FIFO cover). At a page start the first beam detect waits
@@ -1380,23 +1379,24 @@ its second), due 18N + 28 cycles after the first request against 2.0 + 28 × 0.6
 needs N = 134, beyond the accepted range of 32 to 128.
 
 The table counts every station's strips up to the block named, which holds while each station's
-block is queued before any station's next block. A station whose line-start strips come last in
-the store's order looks up its first pixels last, and queues its later blocks up to a few
-microseconds after the other stations. A beam's first lookup in a block arms the prefetch of the
-next block, and comes only once the pixel before it has left, which reads the block's first column.
-A station therefore queues block k + 1 only once the strips of its block k that this pixel needs
-have landed, and then within about 50 cycles (0.4 us). The request port sends requests by age (Band
-cache protocol, Request order), so where a station's block k was queued before another station's
-block k + 1, its strips land at least one strip time (0.67 us) before the other's, and its block
-k + 1 is queued before the other's block k + 2 can be. Every station queues its first two blocks at
-the line-pair start, so by induction a station that is behind keeps the places that the table
-counts, whichever station it is and whatever the sign of its skew. This is argued here and not
-model-checked; the peak workload runs with one station behind show it (run bench-5). Were the port
-to serve the stations round robin, one request of each in turn, a queued block of the station
-behind would wait behind one strip of every other station's next block: with REQ_READY held low
-while twelve or more requests are outstanding, a fourth block's last strip can take place 58 of
-the line pair's requests, due 2.0 + 58 × 0.67 = 40.9 us after the first request, which needs N =
-135.
+block goes to the store before any station's next block. A station whose line-start strips come
+last in the store's order looks up its first pixels last, and queues its later blocks a few
+microseconds after the other stations: a beam's first lookup in a block arms the prefetch of the
+next block, and comes only once the pixel before it has left. Served round robin alone, one request
+of each station in turn, each strip of such a late block waits behind one strip of every other
+station's next block once those are queued: with REQ_READY held low while twelve or more requests
+are outstanding, a fourth block's last strip can take place 58 of the line pair's requests, due
+2.0 + 58 × 0.67 = 40.9 us after the first request, which needs N = 135. The request port therefore
+lets a request queued more than 2.2 us after the oldest waiting one go only after it (Band cache
+protocol, Request order). The others' next blocks are queued about one block time (10 us of beam)
+after their present ones, and the late station's present block only a few microseconds after
+theirs, so the late block was queued well over 2.2 us before the others' next blocks, goes first,
+and keeps the places that the table counts. Within a line-pair start the
+stations queue their first blocks within about a microsecond of each other, and the round robin
+among them keeps the counts of the table's first rows; served strictly oldest first, a station whose
+first block was queued a little after the others' would instead find all of the others' second
+blocks ahead of its pixel-1 strips. This is argued here and not model-checked; the peak workload
+runs with one station behind show it (run bench-5).
 
 The third block binds, and BEAM_FIFO_DEPTH is 122, whose full FIFO covers 122 × 18 × 8.695 ns =
 19.1 us. The peak workload run puts all four stations in this geometry, with the beam-detect edges

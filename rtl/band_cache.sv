@@ -46,7 +46,6 @@ module band_cache #(
   output logic [6:0]  request_col_block,
   input  logic        request_taken,
   input  logic [7:0]  queue_ticket,
-  output logic        request_queued,
   output logic [7:0]  request_ticket,
 
   input  logic        bist_enable,
@@ -306,8 +305,6 @@ module band_cache #(
     .request_slot  (queue_slot),
     .request_ticket(request_ticket)
   );
-
-  assign request_queued = allocate && !clear;
 
   assign request_slot = queue_slot;
   assign request_row_pair = tag_pair[queue_slot];

@@ -1,4 +1,7 @@
-module request_port (
+module request_port #(
+  // requests queued within this many ticket steps of the oldest go round robin
+  parameter int TOLERANCE = 8
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [3:0]       request_valid,
@@ -6,7 +9,6 @@ module request_port (
   input  logic [3:0][11:0] request_row_pair,
   input  logic [3:0][6:0]  request_col_block,
   output logic [3:0]       request_taken,
-  input  logic [3:0]       request_queued,
   input  logic [3:0][7:0]  request_ticket,
   output logic [7:0]       queue_ticket,
   output logic            req_clk,
@@ -22,9 +24,11 @@ module request_port (
   logic [1:0]  beat;
   logic [1:0]  last_station;
   logic [1:0]  winner;
+  logic [12:0] stamp;
   logic [7:0]  age [4];
-  logic [7:0]  winner_age;
-  logic        found;
+  logic [7:0]  oldest;
+  logic [3:0]  eligible;
+  logic [3:0]  candidates;
   logic        loaded;
   logic [1:0]  loaded_station;
   logic [2:0]  loaded_slot;
@@ -53,31 +57,51 @@ module request_port (
     end
   end
 
-  // The ticket counts the cycles in which a station queued a request, and each miss queue keeps
-  // the ticket of each of its requests. A request's age is the number of such cycles since it was
-  // queued, so the oldest request goes first whichever station queued it; requests of one age go
-  // round robin after the last station served.
+  // The ticket is the time in steps of 32 CLK cycles, and each miss queue keeps the ticket of each
+  // of its requests. Requests queued within TOLERANCE steps of the oldest head request go round
+  // robin after the last station served; a request queued later waits for them. The choice of the
+  // eligible heads is registered, and is a cycle old when the port loads a request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_ticket <= '0;
-    end else if (request_queued != 4'b0000) begin
-      queue_ticket <= queue_ticket + 1'b1;
+      stamp <= '0;
+    end else begin
+      stamp <= stamp + 1'b1;
     end
   end
+
+  assign queue_ticket = stamp[12:5];
 
   for (genvar s = 0; s < 4; s++) begin : g_age
     assign age[s] = queue_ticket - request_ticket[s];
   end
 
   always_comb begin
+    oldest = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (request_valid[s] && age[s] > oldest) begin
+        oldest = age[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        eligible[s] <= request_valid[s] && 8'(oldest - age[s]) <= 8'(TOLERANCE);
+      end
+    end
+  end
+
+  // round robin after the last station served, over the eligible heads, else over all
+  assign candidates = (request_valid & eligible) != 4'b0000 ? request_valid & eligible : request_valid;
+
+  always_comb begin
     winner = last_station;
-    winner_age = '0;
-    found = 1'b0;
-    for (int i = 1; i <= 4; i++) begin
-      if (request_valid[2'(last_station + 2'(i))] && (!found || age[2'(last_station + 2'(i))] > winner_age)) begin
-        winner = 2'(last_station + 2'(i));
-        winner_age = age[2'(last_station + 2'(i))];
-        found = 1'b1;
+    for (int i = 3; i >= 0; i--) begin
+      if (candidates[2'(last_station + 2'(i) + 2'd1)]) begin
+        winner = 2'(last_station + 2'(i) + 2'd1);
       end
     end
   end

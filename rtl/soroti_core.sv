@@ -73,7 +73,6 @@ module soroti_core
   logic [3:0][11:0] request_row_pair;
   logic [3:0][6:0]  request_col_block;
   logic [3:0]       request_taken;
-  logic [3:0]       request_queued;
   logic [3:0][7:0]  request_ticket;
   logic [7:0]       queue_ticket;
 
@@ -214,7 +213,6 @@ module soroti_core
     .request_row_pair (request_row_pair),
     .request_col_block(request_col_block),
     .request_taken    (request_taken),
-    .request_queued   (request_queued),
     .request_ticket   (request_ticket),
     .queue_ticket     (queue_ticket),
     .req_clk          (req_clk),
@@ -340,7 +338,6 @@ module soroti_core
     .request_col_block   (request_col_block[0]),
     .request_taken       (request_taken[0]),
     .queue_ticket        (queue_ticket),
-    .request_queued      (request_queued[0]),
     .request_ticket      (request_ticket[0]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),
@@ -397,7 +394,6 @@ module soroti_core
     .request_col_block   (request_col_block[1]),
     .request_taken       (request_taken[1]),
     .queue_ticket        (queue_ticket),
-    .request_queued      (request_queued[1]),
     .request_ticket      (request_ticket[1]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),
@@ -454,7 +450,6 @@ module soroti_core
     .request_col_block   (request_col_block[2]),
     .request_taken       (request_taken[2]),
     .queue_ticket        (queue_ticket),
-    .request_queued      (request_queued[2]),
     .request_ticket      (request_ticket[2]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),
@@ -511,7 +506,6 @@ module soroti_core
     .request_col_block   (request_col_block[3]),
     .request_taken       (request_taken[3]),
     .queue_ticket        (queue_ticket),
-    .request_queued      (request_queued[3]),
     .request_ticket      (request_ticket[3]),
     .bist_enable         (bist_enable),
     .bist_band_men       (bist_band_men),

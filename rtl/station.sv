@@ -28,7 +28,6 @@ module station
   output logic [6:0]        request_col_block,
   input  logic              request_taken,
   input  logic [7:0]        queue_ticket,
-  output logic              request_queued,
   output logic [7:0]        request_ticket,
 
   input  logic              bist_enable,
@@ -168,7 +167,6 @@ module station
     .request_col_block(request_col_block),
     .request_taken(request_taken),
     .queue_ticket(queue_ticket),
-    .request_queued(request_queued),
     .request_ticket(request_ticket),
     .bist_enable(bist_enable),
     .bist_band_men(bist_band_men),
