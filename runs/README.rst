@@ -901,3 +901,14 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - passed in 1,301 s
      - `ci-8 <ci-8.rst>`_
+   * - bench-5
+     - chip testbench: the peak workload with one station behind (``+test=late_start``), on the
+       round-robin, oldest-first and windowed request ports
+     -
+     -
+     -
+     -
+     - underruns in 12 of 60 placements on round robin, 1 of 120 oldest first, 0 of 200 with the
+       2.2 us window (commit 0e67287)
+     -
+     - `bench-5 <bench-5.rst>`_
