@@ -25,6 +25,8 @@ module request_port #(
   logic [1:0]  last_station;
   logic [1:0]  winner;
   logic [12:0] stamp;
+  logic [3:0]  head_valid;
+  logic [7:0]  head_ticket [4];
   logic [7:0]  age [4];
   logic [7:0]  oldest;
   logic [3:0]  eligible;
@@ -59,8 +61,10 @@ module request_port #(
 
   // The ticket is the time in steps of 32 CLK cycles, and each miss queue keeps the ticket of each
   // of its requests. Requests queued within TOLERANCE steps of the oldest head request go round
-  // robin after the last station served; a request queued later waits for them. The choice of the
-  // eligible heads is registered, and is a cycle old when the port loads a request.
+  // robin after the last station served; a request queued later waits for them. The heads' tickets
+  // are registered where they arrive from the stations, and the choice of the eligible heads is
+  // registered again, so it is two cycles old when the port loads a request. A load holds the port
+  // for at least six cycles, so the choice has seen the heads left by the load before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp <= '0;
@@ -71,14 +75,28 @@ module request_port #(
 
   assign queue_ticket = stamp[12:5];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+      for (int s = 0; s < 4; s++) begin
+        head_ticket[s] <= '0;
+      end
+    end else begin
+      head_valid <= request_valid;
+      for (int s = 0; s < 4; s++) begin
+        head_ticket[s] <= request_ticket[s];
+      end
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_age
-    assign age[s] = queue_ticket - request_ticket[s];
+    assign age[s] = queue_ticket - head_ticket[s];
   end
 
   always_comb begin
     oldest = '0;
     for (int s = 0; s < 4; s++) begin
-      if (request_valid[s] && age[s] > oldest) begin
+      if (head_valid[s] && age[s] > oldest) begin
         oldest = age[s];
       end
     end
@@ -89,7 +107,7 @@ module request_port #(
       eligible <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        eligible[s] <= request_valid[s] && 8'(oldest - age[s]) <= 8'(TOLERANCE);
+        eligible[s] <= head_valid[s] && 8'(oldest - age[s]) <= 8'(TOLERANCE);
       end
     end
   end
