@@ -307,11 +307,14 @@ on a database with planted faults, and fails unless each fault is reported.
 Open items
 ----------
 
-The RTL at the README's commit mends six defects of release 1.0's RTL and the prefetch order where
-a station's rows fall (Soroti-RCU design review, Review of the mended RTL). Its layout, route-14,
-passed the sign-off command with only the tool row open (run signoff-17: SIGNOFF OPEN), but its GDS
-breaks the antenna rule at three memory inputs when the memories' own metal and gates are counted
-(Soroti-RCU plan, Timing closure), and its metal-only change is not signed off on it. The figures
+The RTL at the README's commit mends seven defects of release 1.0's RTL, among them the request
+port's order with one station behind (Soroti-RCU plan, Beam FIFO cover), and no layout of that RTL
+has been finished. The last finished layout, route-14, is of the RTL before the request port's
+change. It passed the sign-off command with only the tool row open (run signoff-17: SIGNOFF OPEN),
+but its GDS breaks the antenna rule at three memory inputs when the memories' own metal and gates
+are counted (Soroti-RCU plan, Timing closure), and its metal-only change is not signed off on it.
+The request port's request order differs between the two RTLs (Soroti-RCU interface
+specification, Request port). The figures
 below are release 1.0's, at the commit that the README names. Its sign-off run, signoff-10, read the final layout (route-7 with its route ECO stage) with
 every check and gave SIGNOFF OPEN, with one tool row open.
 

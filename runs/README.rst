@@ -912,3 +912,23 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        2.2 us window (commit 0e67287)
      -
      - `bench-5 <bench-5.rst>`_
+   * - sources-3
+     - sign-off of the sources with the request port's window (commit 8f97e94)
+     -
+     -
+     -
+     -
+     - lock, design, bench (twelve runs, late_start among them), coverage 100%, mutants 96.7% and
+       90%
+     -
+     - `sources-3 <sources-3.rst>`_
+   * - route-17
+     - the request port's window and the memories' and pads' diodes, synthesis to GDS in one make
+       run (running)
+     - +0.152 (placement)
+     - 0
+     -
+     -
+     -
+     - 106,541 logic cells
+     - `route-17 <route-17.rst>`_

@@ -1,0 +1,28 @@
+route-17: the layout with the request port's window and the memories' and pads' diodes (running)
+==================================================================================================
+
+``make final`` ran from 04:52 in a fresh clone of commit 8f97e94, its build folder an empty folder
+under /var/cache: the RTL with the request port's window and its registered head tickets, and the
+flow of commit d5872c4 (diodes at the memories' and pads' pins placed at global routing). Stages
+at their pinned thread counts (four up to global routing, twelve from detailed routing on).
+
+A first start at commit 0e67287 was stopped in the clock tree stage: its placement read −1.275 ns
+(TNS −4.586 ns) at the request port's four ``eligible`` registers, whose inputs came from the
+stations' miss queues across the chip through the age subtraction and two compares in one cycle.
+Commit 8f97e94 registers the head tickets first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - route-17
+     - route-14
+   * - synthesis
+     - 04:55
+     - 106,541 logic cells
+     - 104,881
+   * - floorplan, placement
+     - 05:14
+     - +0.152 ns, TNS 0; 720 memory pins buffered
+     - +0.194 ns
