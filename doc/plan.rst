@@ -195,7 +195,8 @@ last; a head queued later waits until they have gone. The ticket wraps after 71 
 that waits longer is taken for a young one until it has waited one more wrap; it still goes once
 the older ones have gone. The window keeps the round robin among requests that the stations queue
 about together, as at a line-pair start, and lets a station's requests that were queued well
-before the others' later ones go first (Beam FIFO cover).
+before the others' later ones go first (Beam FIFO cover). The fill protocol model lets the port send
+the head request of any station that has one, which covers this order and round robin alike.
 
 Page start and BIST. The parser never waits for a station. A page start runs once no tag of the
 station is pending, and clears its tags, in-use and kept bits, prefetches, miss queue, FIFOs and

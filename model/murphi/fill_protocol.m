@@ -73,7 +73,6 @@ var
   current: packet_t;
   accepted: boolean;
   bus: bus_kind_t;
-  port_priority: station_t;
   bist: bist_state_t;
   bist_saw_idle: boolean;
 
@@ -178,7 +177,6 @@ begin
   undefine current;
   accepted := false;
   bus := bus_empty;
-  port_priority := 0;
   bist := bist_idle;
   bist_saw_idle := false;
 end;
@@ -243,13 +241,14 @@ ruleset st: station_t do
   end;
 end;
 
--- request port: round robin, one whole request at a time, fields read from the pending tag
+-- request port: one whole request at a time from any station with a request, fields read from the
+-- pending tag; the RTL's order (round robin among the requests queued within a window of the
+-- oldest) is one of these
 ruleset st: station_t do
   rule "request port sends"
     !checking()
     & stations[st].miss_count > 0
     & store_count < STORE_DEPTH
-    & (st = port_priority | stations[port_priority].miss_count = 0)
   ==>
   var r: request_t;
   begin
@@ -268,7 +267,6 @@ ruleset st: station_t do
       end;
     end;
     stations[st].miss_count := stations[st].miss_count - 1;
-    port_priority := (st + 1) % STATIONS;
   end;
 end;
 
