@@ -909,7 +909,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      -
      - underruns in 12 of 60 placements on round robin, 1 of 120 oldest first, 0 of 200 with the
-       2.2 us window (commit 0e67287)
+       2.2 us window (commits 0e67287 and 8f97e94)
      -
      - `bench-5 <bench-5.rst>`_
    * - sources-3

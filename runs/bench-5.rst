@@ -45,7 +45,9 @@ signoff/soroti.toml --only bench``, one run each, on copies of the sources. The 
 - oldest first: commit 12f8e6f, the oldest head request first by a count of the cycles with
   pushes, requests of one age round robin;
 - window: commit 0e67287, round robin among the head requests queued within 8 steps of 32 CLK
-  cycles (2.2 us) of the oldest; copies with windows of 4 and 16 steps.
+  cycles (2.2 us) of the oldest; copies with windows of 4 and 16 steps;
+- window, registered: commit 8f97e94, the same window computed from head tickets registered at the
+  port, the RTL of route-17.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +80,16 @@ signoff/soroti.toml --only bench``, one run each, on copies of the sources. The 
    * - window of 8 steps (commit 0e67287)
      - the other twelve chip runs and the two directed band cache runs, seed 1
      - all pass; the workload run 0 underruns
+   * - window, registered (commit 8f97e94)
+     - the table's geometry at +ready_low 2, 5 and 20 (seeds 1 to 3), +place=83 and the twelve
+       placements that underran on the round-robin port
+     - 0 of 22
+   * - window, registered (commit 8f97e94)
+     - +place=1 to 120 at +ready_low=2; +place=121 to 160 at +ready_low 5 and 20
+     - 0 of 200
+   * - window, registered (commit 8f97e94)
+     - the other twelve chip runs and the two directed band cache runs, seed 1
+     - all pass
 
 In placement 83, the oldest-first port put station M's widened second-block prefetch, queued a few
 hundred nanoseconds after the other stations' second blocks, behind all of them: the strip that
