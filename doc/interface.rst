@@ -255,9 +255,10 @@ edge on which REQ_CLK falls. A beat moves at a rising edge of REQ_CLK with REQ_V
 both high. REQ_VALID stays high from the first beat to the last, and may stay high into the next
 request. The chip samples REQ_READY on the CLK edge on which REQ_CLK rises, which gives the receiver
 two CLK cycles (17.39 ns) from a REQ_CLK rising edge to a valid REQ_READY at the pin less the
-8.0 ns input budget. Requests go one whole request at a time. The stations' waiting requests that
-were queued within 8 steps of 32 CLK cycles (2.2 us) of the oldest go round robin after the
-station served last; a request queued later waits until they have gone.
+8.0 ns input budget. Requests go one whole request at a time, and each station's in the order in
+which it queued them. Of the stations' first waiting requests, those queued within 8 steps of 32
+CLK cycles (about 2.2 us) of the oldest go round robin after the station served last, and one
+queued later goes after them.
 
 The tile store answers requests in order with a strip fill of the same station, slot, row pair and
 column block. It accepts at least twelve outstanding requests without holding REQ_READY low, and
