@@ -901,6 +901,15 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      -
      - passed in 1,301 s
      - `ci-8 <ci-8.rst>`_
+   * - ci-9
+     - CI's command at commit 513e315, with the late_start run, beside route-17's clock tree stages
+     -
+     -
+     -
+     -
+     -
+     - passed in 1,394 s
+     - `ci-9 <ci-9.rst>`_
    * - bench-5
      - chip testbench: the peak workload with one station behind (``+test=late_start``), on the
        round-robin, oldest-first and windowed request ports
