@@ -26,3 +26,12 @@ Commit 8f97e94 registers the head tickets first.
      - 05:14
      - +0.152 ns, TNS 0; 720 memory pins buffered
      - +0.194 ns
+   * - clock tree
+     - 05:33
+     - +0.207 ns, hold +0.011 ns (fast)
+     - +0.111 ns, hold +0.001 ns (fast)
+   * - scan hold, spare groups
+     - 05:39
+     - hold +0.028 ns (fast); decap least window 8.5%, 0 of 1,777 under 8%; spares 2.38%, every
+       flip-flop within 114.1 um of a group
+     - +0.028 ns; 8.6%; 2.41%, 114.4 um
