@@ -31,7 +31,7 @@ CTS_INPUTS := $(BUILD)/3_place.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl
 SCAN_HOLD_INPUTS := $(BUILD)/4_cts.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/scan.tcl flow/lib/scan_hold.tcl
 SPARES_INPUTS := $(BUILD)/4_scan.odb $(SETUP) flow/lib/scan.tcl flow/lib/spares.tcl
 GRT_INPUTS := $(BUILD)/4_spares.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/block_diodes.tcl
-ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(SETUP) flow/lib/route.tcl flow/lib/block_diodes.tcl
 REPAIR_INPUTS := $(BUILD)/5_route.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/route_repair.tcl flow/lib/decap.tcl flow/lib/block_diodes.tcl
 ECO_INPUTS := $(BUILD)/5_2_repair.odb $(SETUP) $(REPAIR) $(SDC) flow/lib/timing.tcl flow/lib/extract.tcl \
 	flow/lib/extract_db.tcl flow/lib/route_eco.tcl flow/lib/route_eco_round.tcl flow/lib/eco_buffer.tcl \

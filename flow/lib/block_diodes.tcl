@@ -235,3 +235,23 @@ proc place_memory_input_diodes {} {
     }
     puts "memory input diodes: $fixed at fixed sites within [um $reach_x] um of their pins' x, $loose left to legalization"
 }
+
+# repair_antennas with the nets marked do not touch released for its run. The spares' tie nets are
+# marked so, and repair_antennas stops (ODB-0373) where it would join a diode to one (route-17's
+# global routing, on a spare group's tie net). A diode or a jumper changes no logic and leaves the
+# spares free for a change, so each such net is released for the repair and marked again after it.
+proc repair_antennas_released {args} {
+    set released {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend released $net
+        }
+    }
+    set status [catch {repair_antennas {*}$args} result options]
+    foreach net $released {
+        $net setDoNotTouch 1
+    }
+    puts "repair_antennas_released: [llength $released] do-not-touch nets released for the repair"
+    return -options $options $result
+}

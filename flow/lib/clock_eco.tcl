@@ -205,7 +205,7 @@ puts "clock_eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_clock_eco.rpt
 detailed_route -output_drc $reports/clock_eco_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/clock_eco_antennas.txt]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
+    repair_antennas_released sg13g2_antennanp -iterations 1
     detailed_route -output_drc $reports/clock_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/clock_eco_antennas.txt

@@ -85,7 +85,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # antennas: diodes where the ratio runs over, then the touched nets again
 global_route -start_incremental
 block_diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_released sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
 top_up_decap

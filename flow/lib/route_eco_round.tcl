@@ -231,7 +231,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_route_
 detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 for {set antenna_round 0} {$antenna_round < 3 && [check_antennas -report_file $reports/route_eco_antennas.txt]} {incr antenna_round} {
-    repair_antennas sg13g2_antennanp -iterations 1
+    repair_antennas_released sg13g2_antennanp -iterations 1
     detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/route_eco_antennas.txt

@@ -127,7 +127,7 @@ detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -ve
 
 # the diodes for the new routes, at most three rounds (route-6: one round left 1 of 9 nets)
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/route_repair_antennas.txt]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
+    repair_antennas_released sg13g2_antennanp -iterations 1
     detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/route_repair_antennas.txt
