@@ -6,6 +6,12 @@ under /var/cache: the RTL with the request port's window and its registered head
 flow of commit d5872c4 (diodes at the memories' and pads' pins placed at global routing). Stages
 at their pinned thread counts (four up to global routing, twelve from detailed routing on).
 
+Global routing stopped at 07:20 in its antenna repair, after its timing and hold repair:
+repair_antennas would have joined a diode to ``spare_181_tie905``, a spare group's tie net that the
+spares stage marks do not touch (ODB-0373). The clone was brought to commit ea4f6a3, whose antenna
+repairs release the do-not-touch nets for their run, and ``make final`` went on from 07:22: the
+stages up to the spares stage were up to date, and global routing ran again.
+
 A first start at commit 0e67287 was stopped in the clock tree stage: its placement read −1.275 ns
 (TNS −4.586 ns) at the request port's four ``eligible`` registers, whose inputs came from the
 stations' miss queues across the chip through the age subtraction and two compares in one cycle.
