@@ -41,3 +41,17 @@ Commit 8f97e94 registers the head tickets first.
      - hold +0.028 ns (fast); decap least window 8.5%, 0 of 1,777 under 8%; spares 2.38%, every
        flip-flop within 114.1 um of a group
      - +0.028 ns; 8.6%; 2.41%, 114.4 um
+   * - global routing
+     - 09:00
+     - 1,328 memory input diodes at fixed sites within 3.0 um of their pins' x, 347 more (memory
+       clock inputs, pad inputs, cells driven by memories and pads); −1.201 / −496.6 ns before
+       repair, −0.079 ns on repair's estimates (762 cells sized, 754 buffers, 50 hold buffers);
+       −1.521 / −29.349 ns after the antenna diodes and the incremental routing, worst at station
+       Y's ``fill_dropped_count[3]`` and ``gray[7]`` and station M's interpolator; hold +0.056 ns
+       (fast); no overflow; 0 antenna violations left by check_antennas
+     - −1.443 / −366.4 ns before repair, −0.009 ns on its estimates, −0.608 / −8.064 ns after
+
+The loss of 1.44 ns between the repair's estimates and the stage's end is 0.8 ns more than
+route-14's; its paths were not read in this session. Detailed routing started at 09:00 at twelve
+threads. A strict antenna reading of the detailed routing database (as route-15's early reading)
+waits for it; the later stages follow in the same make run.
