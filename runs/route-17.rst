@@ -52,6 +52,12 @@ Commit 8f97e94 registers the head tickets first.
      - −1.443 / −366.4 ns before repair, −0.009 ns on its estimates, −0.608 / −8.064 ns after
 
 The loss of 1.44 ns between the repair's estimates and the stage's end is 0.8 ns more than
-route-14's; its paths were not read in this session. Detailed routing started at 09:00 at twelve
+route-14's. Read on 5_1_grt.odb with global-route parasitics at the slow corner, the worst path
+(station Y's cache ``fill_address[7]`` to ``fill_dropped_count[3]``, −1.521 ns) ends in weak
+drivers on loaded nets: ``gain1918`` (sg13g2_buf_1) driving 0.159 pF with a slew of 0.82 ns, and
+``_182912_`` (sg13g2_and2_1) driving 0.230 pF with a slew of 1.46 ns, 1.25 ns of delay alone. The
+second (station Y's interpolator to ``gray[7]``, −1.119 ns) is a chain of about forty small gates
+with loads under 0.05 pF. Why the first path's nets grew after repair (the diodes, their
+legalization or the incremental routing) was not found. Detailed routing started at 09:00 at twelve
 threads. A strict antenna reading of the detailed routing database (as route-15's early reading)
 waits for it; the later stages follow in the same make run.
