@@ -42,7 +42,7 @@ Commit 8f97e94 registers the head tickets first.
        flip-flop within 114.1 um of a group
      - +0.028 ns; 8.6%; 2.41%, 114.4 um
    * - global routing
-     - 09:00
+     - 08:55
      - 1,328 memory input diodes at fixed sites within 3.0 um of their pins' x, 347 more (memory
        clock inputs, pad inputs, cells driven by memories and pads); −1.201 / −496.6 ns before
        repair, −0.079 ns on repair's estimates (762 cells sized, 754 buffers, 50 hold buffers);
@@ -58,6 +58,8 @@ drivers on loaded nets: ``gain1918`` (sg13g2_buf_1) driving 0.159 pF with a slew
 ``_182912_`` (sg13g2_and2_1) driving 0.230 pF with a slew of 1.46 ns, 1.25 ns of delay alone. The
 second (station Y's interpolator to ``gray[7]``, −1.119 ns) is a chain of about forty small gates
 with loads under 0.05 pF. Why the first path's nets grew after repair (the diodes, their
-legalization or the incremental routing) was not found. Detailed routing started at 09:00 at twelve
-threads. A strict antenna reading of the detailed routing database (as route-15's early reading)
+legalization or the incremental routing) was not found. Detailed routing started at 08:55 at twelve
+threads; its first iteration stood at 60% with 9,054 violations at 09:39, where route-14's whole
+detailed routing took 26 minutes. Whether the diodes' fixed sites beside the memories' pins slow its
+pin access was not examined. A strict antenna reading of the detailed routing database (as route-15's early reading)
 waits for it; the later stages follow in the same make run.
