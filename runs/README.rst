@@ -933,11 +933,11 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `sources-3 <sources-3.rst>`_
    * - route-17
      - the request port's window and the memories' and pads' diodes, synthesis to GDS in one make
-       run (running: detailed routing from 08:55)
+       run (running: route repair from 10:35)
      - −1.521 (global routing)
      - −29.3
      - +0.056 (fast)
      - 0
-     -
+     - 0 after detailed routing
      - 106,541 logic cells
      - `route-17 <route-17.rst>`_
