@@ -933,7 +933,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `sources-3 <sources-3.rst>`_
    * - route-17
      - the request port's window and the memories' and pads' diodes, synthesis to GDS in one make
-       run (running: route repair from 10:35)
+       run (running: route repair from 10:17)
      - −1.521 (global routing)
      - −29.3
      - +0.056 (fast)

@@ -61,7 +61,7 @@ with loads under 0.05 pF. Why the first path's nets grew after repair (the diode
 legalization or the incremental routing) was not found. Detailed routing started at 08:55 at twelve
 threads; its first iteration stood at 60% with 9,054 violations at 09:39, where route-14's whole
 detailed routing took 26 minutes. Whether the diodes' fixed sites beside the memories' pins slow its
-pin access was not examined. It ended at 10:35 with 0 violations; one antenna round (32 nets)
+pin access was not examined. It ended at 10:17 with 0 violations; one antenna round (32 nets)
 then left 0, and route repair started. A strict antenna reading of its database (5_route.odb,
 streamed to GDS) started beside route repair; neither had finished when this was written. A strict antenna reading of the detailed routing database (as route-15's early reading)
 waits for it; the later stages follow in the same make run.
