@@ -938,6 +938,6 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - −29.3
      - +0.056 (fast)
      - 0
-     - 0 after detailed routing
+     - 0 after detailed routing; antenna (strict, routed database): none over 200
      - 106,541 logic cells
      - `route-17 <route-17.rst>`_

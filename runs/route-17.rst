@@ -62,6 +62,11 @@ legalization or the incremental routing) was not found. Detailed routing started
 threads; its first iteration stood at 60% with 9,054 violations at 09:39, where route-14's whole
 detailed routing took 26 minutes. Whether the diodes' fixed sites beside the memories' pins slow its
 pin access was not examined. It ended at 10:17 with 0 violations; one antenna round (32 nets)
-then left 0, and route repair started. A strict antenna reading of its database (5_route.odb,
-streamed to GDS) started beside route repair; neither had finished when this was written. A strict antenna reading of the detailed routing database (as route-15's early reading)
+then left 0, and route repair started. Route repair had not finished when this was written.
+
+Early antenna reading: ``scripts/check_antenna.sh`` read a GDS streamed from 5_route.odb (before
+route repair; no fill or seal ring) with that database's DEF, at three threads beside route
+repair: the deck ran 3,329 s and found no gate over 200 (0 items, ``PASS antenna_report``), where
+route-15's early reading found station M's bank 1 at 252. The reading is of an intermediate
+database; the final GDS of this run has not been read. A strict antenna reading of the detailed routing database (as route-15's early reading)
 waits for it; the later stages follow in the same make run.
