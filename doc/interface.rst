@@ -256,9 +256,18 @@ both high. REQ_VALID stays high from the first beat to the last, and may stay hi
 request. The chip samples REQ_READY on the CLK edge on which REQ_CLK rises, which gives the receiver
 two CLK cycles (17.39 ns) from a REQ_CLK rising edge to a valid REQ_READY at the pin less the
 8.0 ns input budget. Requests go one whole request at a time, and each station's in the order in
-which it queued them. Of the stations' first waiting requests, those queued within 8 steps of 32
-CLK cycles (about 2.2 us) of the oldest go round robin after the station served last, and one
-queued later goes after them.
+which it queued them. Each request is due at the time at which the modulator's slot of the first
+pixel that needs its strip comes, which the station estimates when it decides to fetch the strip,
+from the codes that its beam has launched and not yet sent, taking its next line to start as soon
+as its present line ends. Times are counted in steps of 32 CLK cycles
+(278 ns) on a count that wraps every 512 steps (142 us), and two times are compared by their
+difference, which orders them right while they lie within 256 steps (71 us) of each other. Each
+waiting request of a station counts as due at the earliest of its own time and the times of the
+requests that the station queued after it. The chip sends the first waiting request of the station whose waiting
+requests are due earliest, round robin after the station served last among stations due in the
+same step. It keeps at most three requests outstanding: a request counts from the CLK edge at which
+the chip takes it from its station, before its first beat, until the chip has parsed the two header
+words of its strip fill, and the next request waits while three count.
 
 The tile store answers requests in order with a strip fill of the same station, slot, row pair and
 column block. It accepts at least twelve outstanding requests without holding REQ_READY low, and
@@ -732,4 +741,7 @@ Requests that meet
    * - Clearing write to IRQ_STATUS as the event recurs
      - The bit stays set.
    * - Two stations with requests ready
-     - Round robin among those queued within 2.2 us of the oldest (Request port).
+     - The station whose waiting requests are due earliest first, round robin among those due in the
+       same step (Request port).
+   * - Three requests outstanding
+     - The next request waits for the first word of a strip fill (Request port).

@@ -24,6 +24,8 @@ module band_cache #(
   input  logic [11:0] launch_prefetch_pair,
   input  logic [1:0]  launch_prefetch_count,
   input  logic        launch_prefetch_down,
+  input  logic [6:0]  launch_lead,
+  input  logic [1:0][7:0] beam_behind,
   input  logic [6:0]  next_line_block,
   input  logic [11:0] next_line_pair,
   input  logic [1:0]  next_line_count,
@@ -45,8 +47,8 @@ module band_cache #(
   output logic [11:0] request_row_pair,
   output logic [6:0]  request_col_block,
   input  logic        request_taken,
-  input  logic [7:0]  queue_ticket,
-  output logic [7:0]  request_ticket,
+  input  logic [8:0]  queue_ticket,
+  output logic [8:0]  request_ticket,
 
   input  logic        bist_enable,
   input  logic        bist_band_men,
@@ -95,6 +97,7 @@ module band_cache #(
   logic             prefetch_want;
   logic [11:0]      prefetch_pair;
   logic [6:0]       prefetch_block;
+  logic [8:0]       prefetch_due;
   logic             allocate;
   logic [11:0]      allocate_pair;
   logic [6:0]       allocate_block;
@@ -104,6 +107,7 @@ module band_cache #(
   logic [11:0]      prefetch_arm_pair;
   logic             prefetch_arm_down;
   logic [6:0]       prefetch_arm_block;
+  logic [6:0]       prefetch_arm_lead;
 
   logic             bank_read;
   logic [8:0]       lookup_address0;
@@ -173,6 +177,7 @@ module band_cache #(
     .launch_prefetch_pair   (launch_prefetch_pair),
     .launch_prefetch_count  (launch_prefetch_count),
     .launch_prefetch_down   (launch_prefetch_down),
+    .launch_lead            (launch_lead),
     .next_line_block        (next_line_block),
     .next_line_pair         (next_line_pair),
     .next_line_count        (next_line_count),
@@ -196,6 +201,7 @@ module band_cache #(
     .prefetch_arm_pair     (prefetch_arm_pair),
     .prefetch_arm_down     (prefetch_arm_down),
     .prefetch_arm_block    (prefetch_arm_block),
+    .prefetch_arm_lead     (prefetch_arm_lead),
     .trailing_valid        (trailing_valid),
     .trailing_block        (trailing_block),
     .entering_block        (entering_block),
@@ -238,6 +244,31 @@ module band_cache #(
     .slot           (victim_slot)
   );
 
+  // Deadline tickets, in the request port's steps of 32 CLK cycles: a beam's pixel in stage 1 is due
+  // at the modulator after the codes that the beam has launched before it, one every 18 cycles, so its
+  // strips are due 18 x beam_behind cycles on (due_now). A prefetch's strips are due `lead` pixels
+  // later, at the first pixel that needs them. Both take the next line to start as soon as the line
+  // before ends, which a later beam detect only makes later.
+  logic [1:0][8:0] due_now;
+  logic [8:0]      arm_due;
+
+  for (genvar b = 0; b < 2; b++) begin : g_due
+    logic [12:0] ahead_cycles;
+
+    assign ahead_cycles = {beam_behind[b], 4'b0} + {4'b0, beam_behind[b], 1'b0};
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        due_now[b] <= '0;
+      else
+        due_now[b] <= queue_ticket + 9'(ahead_cycles[12:5]);
+  end
+
+  logic [10:0] lead_cycles;
+
+  assign lead_cycles = {prefetch_arm_lead, 4'b0} + {3'b0, prefetch_arm_lead, 1'b0};
+  assign arm_due = due_now[use_beam] + 9'(lead_cycles[10:5]);
+
   cache_prefetch u_prefetch (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -249,6 +280,7 @@ module band_cache #(
     .arm_pair       (prefetch_arm_pair),
     .arm_down       (prefetch_arm_down),
     .arm_block      (prefetch_arm_block),
+    .arm_due        (arm_due),
     .tag_valid      (tag_valid),
     .tag_pending    (tag_pending),
     .tag_pair       (tag_pair),
@@ -257,7 +289,8 @@ module band_cache #(
     .victim_found   (victim_found),
     .allocate_want  (prefetch_want),
     .allocate_pair  (prefetch_pair),
-    .allocate_block (prefetch_block)
+    .allocate_block (prefetch_block),
+    .allocate_due   (prefetch_due)
   );
 
   // one slot a cycle, a demand miss before a prefetch
@@ -299,7 +332,9 @@ module band_cache #(
     .clear         (clear),
     .push          (allocate),
     .push_slot     (victim_slot),
-    .push_ticket   (queue_ticket),
+    .push_demand   (demand_want),
+    .push_ticket_demand (due_now[use_beam]),
+    .push_ticket_prefetch (prefetch_due),
     .pop           (request_taken),
     .request_valid (request_valid),
     .request_slot  (queue_slot),

@@ -48,6 +48,8 @@ module beam_launch
   output logic [11:0]       launch_prefetch_pair,
   output logic [1:0]        launch_prefetch_count,
   output logic              launch_prefetch_down,
+  output logic [6:0]        launch_lead,
+  output logic [1:0][7:0]   beam_behind,
   output logic [6:0]        next_line_block,
   output logic [11:0]       next_line_pair,
   output logic [1:0]        next_line_count,
@@ -178,6 +180,11 @@ module beam_launch
         credit[b] <= credit[b] + 1'b1;
   end
 
+  // each beam's codes launched and not yet sent, the pixels ahead of its next launch at the modulator
+  for (genvar b = 0; b < 2; b++) begin : g_behind
+    assign beam_behind[b] = 8'(BEAM_FIFO_DEPTH) - 8'(credit[b]);
+  end
+
   // stage 1 entry
   assign launch_pair_odd = row[12:1];
   assign launch_pair_even = row[12:1] + 12'(row[0]);
@@ -244,6 +251,10 @@ module beam_launch
   assign launch_prefetch_pair = ahead.pair;
   assign launch_prefetch_count = reaches ? ahead.count : 2'd0;
   assign launch_prefetch_down = y_slope[phase][14];
+
+  // Pixels from this one to the first that the prefetch that it arms serves: the next block's first
+  // at dx 1, or else the next line's first, at most 64 on.
+  assign launch_lead = reaches ? distance : remaining < 13'd64 ? 7'(remaining) + 7'd1 : 7'd64;
 
   // First block of the next line of the beam looked up now, from its start to 64 pixels on at the
   // present slope, which the prefetch takes in place of a block past the line's end. The line

@@ -20,6 +20,7 @@ module cache_lookup (
   input  logic [11:0]      launch_prefetch_pair,
   input  logic [1:0]       launch_prefetch_count,
   input  logic             launch_prefetch_down,
+  input  logic [6:0]       launch_lead,
   input  logic [6:0]       next_line_block,
   input  logic [11:0]      next_line_pair,
   input  logic [1:0]       next_line_count,
@@ -46,6 +47,7 @@ module cache_lookup (
   output logic [11:0]      prefetch_arm_pair,
   output logic             prefetch_arm_down,
   output logic [6:0]       prefetch_arm_block,
+  output logic [6:0]       prefetch_arm_lead,
   output logic             trailing_valid,
   output logic [6:0]       trailing_block,
   output logic [6:0]       entering_block,
@@ -81,6 +83,7 @@ module cache_lookup (
     logic [11:0] prefetch_pair;
     logic [1:0]  prefetch_count;
     logic        prefetch_down;
+    logic [6:0]  lead;
   } entry_t;
 
   // Stage 1 holds one entry of each beam. `current` belongs to beam !phase and is looked up now,
@@ -227,6 +230,7 @@ module cache_lookup (
   assign prefetch_arm_pair = ahead ? ahead_pair : next_line_pair;
   assign prefetch_arm_down = ahead ? falling : next_line_down;
   assign prefetch_arm_block = ahead ? current.block + 1'b1 : next_line_block;
+  assign prefetch_arm_lead = current.lead;
 
   // a miss takes the odd-bank strip first
   assign allocate_want = demand && !(present_even && present_odd);
@@ -250,7 +254,8 @@ module cache_lookup (
     line_mod16:     launch_line_mod16,
     prefetch_pair:  launch_prefetch_pair,
     prefetch_count: launch_prefetch_count,
-    prefetch_down:  launch_prefetch_down
+    prefetch_down:  launch_prefetch_down,
+    lead:           launch_lead
   };
 
   always_ff @(posedge clk or negedge rst_n)

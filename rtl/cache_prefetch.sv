@@ -10,6 +10,7 @@ module cache_prefetch (
   input  logic [11:0]      arm_pair,
   input  logic             arm_down,
   input  logic [6:0]       arm_block,
+  input  logic [8:0]       arm_due,
 
   input  logic [7:0]       tag_valid,
   input  logic [7:0]       tag_pending,
@@ -20,7 +21,8 @@ module cache_prefetch (
 
   output logic             allocate_want,
   output logic [11:0]      allocate_pair,
-  output logic [6:0]       allocate_block
+  output logic [6:0]       allocate_block,
+  output logic [8:0]       allocate_due
 );
 
   // per beam: up to four strips of the next block or of the next line's first block, one row pair
@@ -28,6 +30,14 @@ module cache_prefetch (
   logic [1:0][2:0]  count;
   logic [1:0][11:0] pair;
   logic [1:0][6:0]  block;
+  logic [1:0][8:0]  due;
+  logic [1:0]       later;
+
+  // Deadline tickets (Band cache protocol, Request order): the prefetch's first two strips are due at
+  // the first pixel that it serves (arm_due), and each later one 16 steps (28 pixels) after the one
+  // before. Its strips lie a row pair apart from the near end, and at the steepest specified skew the
+  // beam's rows move by 1/32 row a pixel, so each strip after the second is first needed 32 pixels or
+  // more after the one before.
   logic [1:0]       down;
   logic [1:0]       waiting;
 
@@ -50,6 +60,7 @@ module cache_prefetch (
   assign allocate_want = waiting[beam] && !present && !demand_want;
   assign allocate_pair = pair[beam];
   assign allocate_block = block[beam];
+  assign allocate_due = due[beam];
   assign done = waiting[beam] && (present || (allocate_want && victim_found));
 
   for (genvar b = 0; b < 2; b++) begin : g_beam
@@ -58,6 +69,8 @@ module cache_prefetch (
         count[b] <= '0;
         pair[b] <= '0;
         block[b] <= '0;
+        due[b] <= '0;
+        later[b] <= 1'b0;
         down[b] <= 1'b0;
       end else if (clear)
         count[b] <= '0;
@@ -65,10 +78,15 @@ module cache_prefetch (
         count[b] <= arm_count;
         pair[b] <= arm_pair;
         block[b] <= arm_block;
+        due[b] <= arm_due;
+        later[b] <= 1'b0;
         down[b] <= arm_down;
       end else if (done && beam == 1'(b)) begin
         count[b] <= count[b] - 1'b1;
         pair[b] <= down[b] ? pair[b] - 1'b1 : pair[b] + 1'b1;
+        later[b] <= 1'b1;
+        if (later[b])
+          due[b] <= due[b] + 9'd16;
       end
   end
 

@@ -5,17 +5,19 @@ module miss_queue (
 
   input  logic       push,
   input  logic [2:0] push_slot,
-  input  logic [7:0] push_ticket,
+  input  logic       push_demand,
+  input  logic [8:0] push_ticket_demand,
+  input  logic [8:0] push_ticket_prefetch,
   input  logic       pop,
 
   output logic       request_valid,
   output logic [2:0] request_slot,
-  output logic [7:0] request_ticket
+  output logic [8:0] request_ticket
 );
 
   // one entry per slot at most, since only a slot without a fill pending is allocated
   logic [7:0][2:0] slots;
-  logic [7:0][7:0] tickets;
+  logic [7:0][8:0] tickets;
   logic [2:0]      head;
   logic [2:0]      tail;
   logic [3:0]      count;
@@ -26,12 +28,35 @@ module miss_queue (
     else if (push)
       slots[tail] <= push_slot;
 
-  // the request port's ticket at the push, which orders the stations' requests by age
+  // Each entry keeps the earliest deadline ticket of itself and of every request queued behind it, so
+  // the head's ticket is the queue's earliest deadline: the queue goes in order, and a request that
+  // is due soon brings forward the requests ahead of it. Tickets wrap and compare by their difference,
+  // which is right while they lie within 256 steps of each other. Entries outside the queue take part
+  // too; a push overwrites them.
+  // The push's ticket is the demand miss's or the prefetch's. Both are compared with every entry, and
+  // the allocation's choice picks the result, which keeps the lookup's late choice out of the
+  // subtractions.
+  logic [8:0] push_ticket;
+  logic [7:0] push_earlier;
+
+  assign push_ticket = push_demand ? push_ticket_demand : push_ticket_prefetch;
+
+  for (genvar e = 0; e < 8; e++) begin : g_earlier
+    logic [8:0] demand_difference;
+    logic [8:0] prefetch_difference;
+
+    assign demand_difference = push_ticket_demand - tickets[e];
+    assign prefetch_difference = push_ticket_prefetch - tickets[e];
+    assign push_earlier[e] = push_demand ? demand_difference[8] : prefetch_difference[8];
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       tickets <= '0;
     else if (push)
-      tickets[tail] <= push_ticket;
+      for (int e = 0; e < 8; e++)
+        if (3'(e) == tail || push_earlier[e])
+          tickets[e] <= push_ticket;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

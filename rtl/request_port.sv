@@ -1,6 +1,6 @@
 module request_port #(
-  // requests queued within this many ticket steps of the oldest go round robin
-  parameter int TOLERANCE = 8
+  // requests sent and not yet answered by a fill header, at most
+  parameter int OUTSTANDING = 3
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -9,8 +9,9 @@ module request_port #(
   input  logic [3:0][11:0] request_row_pair,
   input  logic [3:0][6:0]  request_col_block,
   output logic [3:0]       request_taken,
-  input  logic [3:0][7:0]  request_ticket,
-  output logic [7:0]       queue_ticket,
+  input  logic [3:0][8:0]  request_ticket,
+  output logic [8:0]       queue_ticket,
+  input  logic            fill_header,
   output logic            req_clk,
   output logic [7:0]      req_data,
   output logic            req_valid,
@@ -24,12 +25,13 @@ module request_port #(
   logic [1:0]  beat;
   logic [1:0]  last_station;
   logic [1:0]  winner;
-  logic [12:0] stamp;
+  logic [13:0] stamp;
   logic [3:0]  head_valid;
-  logic [7:0]  head_ticket [4];
-  logic [7:0]  age [4];
-  logic [7:0]  oldest;
+  logic [8:0]  head_ticket [4];
+  logic [3:0]  later [4];
   logic [3:0]  eligible;
+  logic [2:0]  outstanding;
+  logic        load;
   logic [3:0]  candidates;
   logic        loaded;
   logic [1:0]  loaded_station;
@@ -59,11 +61,12 @@ module request_port #(
     end
   end
 
-  // The ticket is the time in steps of 32 CLK cycles, and each miss queue keeps the ticket of each
-  // of its requests. Requests queued within TOLERANCE steps of the oldest head request go round
-  // robin after the last station served; a request queued later waits for them. The heads' tickets
-  // are registered where they arrive from the stations, and the choice of the eligible heads is
-  // registered again, so it is two cycles old when the port loads a request. A load holds the port
+  // The ticket is the time in steps of 32 CLK cycles, 9 bits wide, and each station gives each of its
+  // requests a deadline ticket: the step at which the pixel that needs its strip is due. Each miss
+  // queue shows the earliest deadline among its requests at its head. The port sends the heads whose
+  // deadline is earliest, round robin after the last station served among equal ones. The heads'
+  // tickets are registered where they arrive from the stations, and the choice of the earliest heads
+  // is registered again, so it is two cycles old when the port loads a request. A load holds the port
   // for at least six cycles, so the choice has seen the heads left by the load before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,7 +76,7 @@ module request_port #(
     end
   end
 
-  assign queue_ticket = stamp[12:5];
+  assign queue_ticket = stamp[13:5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,16 +92,14 @@ module request_port #(
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_age
-    assign age[s] = queue_ticket - head_ticket[s];
-  end
+  // later[s][t]: station t's head is due before station s's; tickets wrap and compare by their
+  // difference, which is right while they lie within 256 steps (71 us) of each other
+  for (genvar s = 0; s < 4; s++) begin : g_later
+    for (genvar t = 0; t < 4; t++) begin : g_other
+      logic [8:0] difference;
 
-  always_comb begin
-    oldest = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (head_valid[s] && age[s] > oldest) begin
-        oldest = age[s];
-      end
+      assign difference = head_ticket[t] - head_ticket[s];
+      assign later[s][t] = head_valid[t] && difference[8];
     end
   end
 
@@ -107,12 +108,12 @@ module request_port #(
       eligible <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        eligible[s] <= head_valid[s] && 8'(oldest - age[s]) <= 8'(TOLERANCE);
+        eligible[s] <= head_valid[s] && later[s] == 4'b0000;
       end
     end
   end
 
-  // round robin after the last station served, over the eligible heads, else over all
+  // round robin after the last station served, over the earliest heads, else over all
   assign candidates = (request_valid & eligible) != 4'b0000 ? request_valid & eligible : request_valid;
 
   always_comb begin
@@ -129,6 +130,22 @@ module request_port #(
   assign beat_data[2] = loaded_row_pair[7:0];
   assign beat_moved = req_valid && ready_sampled;
 
+  // The port keeps at most OUTSTANDING requests at the store, counted from their load to their fill's
+  // header, so that a strip that is due soon waits at the store behind that many at most. The store
+  // answers every request with a fill, in order, and sends queued strips back to back, so it stays
+  // busy while the next request follows a fill header.
+  assign load = !loaded && request_valid != 4'b0000 && outstanding < 3'(OUTSTANDING);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else if (load && !fill_header) begin
+      outstanding <= outstanding + 1'b1;
+    end else if (fill_header && !load && outstanding != '0) begin
+      outstanding <= outstanding - 1'b1;
+    end
+  end
+
   // one whole request at a time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,7 +158,7 @@ module request_port #(
       request_taken <= '0;
     end else begin
       request_taken <= '0;
-      if (!loaded && request_valid != 4'b0000) begin
+      if (load) begin
         loaded <= 1'b1;
         loaded_station <= winner;
         loaded_slot <= request_slot[winner];
@@ -177,5 +194,8 @@ module request_port #(
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 3'(OUTSTANDING))
+    else $error("more requests outstanding than the port keeps");
 
 endmodule

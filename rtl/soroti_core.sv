@@ -73,8 +73,8 @@ module soroti_core
   logic [3:0][11:0] request_row_pair;
   logic [3:0][6:0]  request_col_block;
   logic [3:0]       request_taken;
-  logic [3:0][7:0]  request_ticket;
-  logic [7:0]       queue_ticket;
+  logic [3:0][8:0]  request_ticket;
+  logic [8:0]       queue_ticket;
 
   // memory BIST
   logic                 bist_enable;
@@ -215,6 +215,7 @@ module soroti_core
     .request_taken    (request_taken),
     .request_ticket   (request_ticket),
     .queue_ticket     (queue_ticket),
+    .fill_header      (fill_header),
     .req_clk          (req_clk),
     .req_data         (req_data),
     .req_valid        (req_valid),

@@ -27,8 +27,8 @@ module station
   output logic [11:0]       request_row_pair,
   output logic [6:0]        request_col_block,
   input  logic              request_taken,
-  input  logic [7:0]        queue_ticket,
-  output logic [7:0]        request_ticket,
+  input  logic [8:0]        queue_ticket,
+  output logic [8:0]        request_ticket,
 
   input  logic              bist_enable,
   input  logic              bist_band_men,

@@ -29,8 +29,8 @@ module station_front #(
   output logic [11:0]       request_row_pair,
   output logic [6:0]        request_col_block,
   input  logic              request_taken,
-  input  logic [7:0]        queue_ticket,
-  output logic [7:0]        request_ticket,
+  input  logic [8:0]        queue_ticket,
+  output logic [8:0]        request_ticket,
 
   input  logic              bist_enable,
   input  logic              bist_band_men,
@@ -93,6 +93,8 @@ module station_front #(
   logic [11:0]      launch_prefetch_pair;
   logic [1:0]       launch_prefetch_count;
   logic             launch_prefetch_down;
+  logic [6:0]       launch_lead;
+  logic [1:0][7:0]  beam_behind;
   logic [6:0]       next_line_block;
   logic [11:0]      next_line_pair;
   logic [1:0]       next_line_count;
@@ -142,6 +144,8 @@ module station_front #(
     .launch_prefetch_pair (launch_prefetch_pair),
     .launch_prefetch_count (launch_prefetch_count),
     .launch_prefetch_down (launch_prefetch_down),
+    .launch_lead       (launch_lead),
+    .beam_behind       (beam_behind),
     .next_line_block   (next_line_block),
     .next_line_pair    (next_line_pair),
     .next_line_count   (next_line_count),
@@ -192,6 +196,8 @@ module station_front #(
     .launch_prefetch_pair (launch_prefetch_pair),
     .launch_prefetch_count (launch_prefetch_count),
     .launch_prefetch_down (launch_prefetch_down),
+    .launch_lead          (launch_lead),
+    .beam_behind          (beam_behind),
     .next_line_block     (next_line_block),
     .next_line_pair      (next_line_pair),
     .next_line_count     (next_line_count),

@@ -640,6 +640,106 @@ module soroti_tb;
     finish_run(0, 0, 1);
   endtask
 
+  // Peak workload with the stations' lines starting apart. Beam detect is asynchronous per station,
+  // so the four stations' lines may start at any phase to one another. Every X0 lies on the last
+  // column of a block, the skew is 1/32 a pixel of either sign, and the tile port is busy with fills
+  // first while the store holds REQ_READY low at times beyond twelve outstanding requests. The first
+  // edges come once every first fill has landed, each station's after its own delay from the first;
+  // later edges come as soon as each modulator is idle, so each station keeps its phase. +case=1 to 3
+  // are fixed placements; +phase=N draws a placement, a line length, a start delay and delays of up
+  // to 3,000 cycles (26 us) from seed N.
+  task automatic test_apart();
+    int pairs;
+    int case_index;
+    int phase_seed;
+    int requested;
+    int line_last;
+    int delay;
+    int offset[4];
+    real x0[4];
+    real y0[4];
+    real dy[4];
+    pairs = 7;
+    case_index = 1;
+    phase_seed = 0;
+    ready_low_backlog_permille = 2;
+    void'($value$plusargs("pairs=%d", pairs));
+    void'($value$plusargs("case=%d", case_index));
+    void'($value$plusargs("phase=%d", phase_seed));
+    void'($value$plusargs("ready_low=%d", ready_low_backlog_permille));
+    if (phase_seed != 0) begin
+      int state;
+      state = $urandom(phase_seed);
+      line_last = $urandom_range(4101, 4097);
+      delay = $urandom_range(15, 8);
+      for (int s = 0; s < 4; s++) begin
+        x0[s] = 64.0 * real'($urandom_range(60, 1)) - 1.0 + real'($urandom_range(9999, 0)) / 10000.0;
+        y0[s] = 200.0 + real'($urandom_range(7000, 0)) + real'($urandom_range(9999, 0)) / 10000.0;
+        dy[s] = $urandom_range(1, 0) == 1 ? 1.0 / 32.0 : -1.0 / 32.0;
+        offset[s] = $urandom_range(3000, 0);
+      end
+    end else begin
+      case (case_index)
+        2: begin
+          line_last = 4101;
+          delay = 15;
+          x0 = '{1023.5327, 3711.2004, 191.0087, 2111.4322};
+          y0 = '{236.9650, 5931.7155, 891.4572, 6792.1647};
+          dy = '{-1.0 / 32.0, 1.0 / 32.0, 1.0 / 32.0, -1.0 / 32.0};
+          offset = '{2584, 226, 176, 0};
+        end
+        3: begin
+          line_last = 4099;
+          delay = 14;
+          x0 = '{2431.5870, 575.1084, 2367.0866, 3839.5496};
+          y0 = '{131.3018, 3404.4145, 824.6941, 6253.2218};
+          dy = '{1.0 / 32.0, 1.0 / 32.0, 1.0 / 32.0, -1.0 / 32.0};
+          offset = '{981, 0, 28, 644};
+        end
+        default: begin
+          line_last = 4100;
+          delay = 9;
+          x0 = '{447.4684, 63.5516, 2879.6468, 1471.4922};
+          y0 = '{3476.0169, 2265.7450, 5793.5089, 6304.0956};
+          dy = '{-1.0 / 32.0, -1.0 / 32.0, 1.0 / 32.0, 1.0 / 32.0};
+          offset = '{369, 45, 0, 115};
+        end
+      endcase
+    end
+    sender_random_reaction = 1;
+    note($sformatf("LINE_LAST %0d FACET_DELAY %0d", line_last, delay));
+    for (int s = 0; s < 4; s++) begin
+      station_setup setup;
+      setup = new_setup(s, line_last, 1);
+      setup.facets = 0;
+      setup.holdoff = 0;
+      setup.facet_delay = '{delay, delay, delay, delay, delay, delay, delay, delay};
+      set_curve(setup, x0[s], 1.0, 0.0, 0.0, y0[s], dy[s], 0.0, 1.0);
+      note($sformatf("station %0d X0 %0.4f Y0 %0.4f DY0 %0.5f first edge after %0d cycles", s, x0[s], y0[s],
+                     dy[s], offset[s]));
+      allow_underrun[s] = 1;
+      load_station(s, setup);
+    end
+    sender_filler = 1;
+    for (int s = 0; s < 4; s++)
+      enable_station(s);
+
+    do begin
+      requested = requests_taken.sum();
+      wait_fills_done();
+      wait_cycles(2000);
+    end while (requests_taken.sum() != requested);
+    fork
+      begin wait_cycles(offset[0]); print_back_to_back(0, pairs); end
+      begin wait_cycles(offset[1]); print_back_to_back(1, pairs); end
+      begin wait_cycles(offset[2]); print_back_to_back(2, pairs); end
+      begin wait_cycles(offset[3]); print_back_to_back(3, pairs); end
+    join
+    sender_filler = 0;
+    ready_low_backlog_permille = 0;
+    finish_run(0, 0, 1);
+  endtask
+
   // MBIST starts whose Update-DR meets RST_N, timed from the falling TCK edge in Update-DR; none may
   // run after the reset
   task automatic check_start_at_chip_reset();
@@ -2013,6 +2113,7 @@ module soroti_tb;
       "extremes": fork test_extremes(); join
       "steep": fork test_steep(); join
       "late_start": fork test_late_start(); join
+      "apart": fork test_apart(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!run_finished) begin
@@ -2027,7 +2128,7 @@ module soroti_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    limit_us = (name == "workload" || name == "late_start") ? 8000.0 : 3000.0;
+    limit_us = (name == "workload" || name == "late_start" || name == "apart") ? 8000.0 : 3000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       #(limit_us * 1000.0);

@@ -242,8 +242,8 @@ ruleset st: station_t do
 end;
 
 -- request port: one whole request at a time from any station with a request, fields read from the
--- pending tag; the RTL's order (round robin among the requests queued within a window of the
--- oldest) is one of these
+-- pending tag; the RTL's order (earliest deadline first, round robin among equal deadlines) is one
+-- of these
 ruleset st: station_t do
   rule "request port sends"
     !checking()
