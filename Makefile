@@ -229,6 +229,10 @@ clean:
 unit:
 	sh tests/unit/run_front_units.sh
 	sh tests/unit/run_back_units.sh
+	python3 scripts/fifo_cover.py
+	@if python3 scripts/fifo_cover.py --depth 116 > build/fifo_cover_fault.log; then \
+		echo "fifo_cover.py passed BEAM_FIFO_DEPTH 116"; exit 1; fi; \
+	echo "fifo_cover.py fails at BEAM_FIFO_DEPTH 116: $$(head -1 build/fifo_cover_fault.log)"
 
 # sign-off of the sources: lock, design, bench, mutants and coverage, with BENCH_THREADS cores
 BENCH_THREADS ?= $(NUM_THREADS)

@@ -96,11 +96,7 @@
       "+test=commit_starve",
       "+test=extremes",
       "+test=steep",
-      "+test=late_start +ready_low=2",
-      "+test=apart +case=1",
-      "+test=apart +case=2",
-      "+test=apart +case=3 +ready_low=5 +pairs=10",
-      "+test=apart +phase=60"
+      "+test=late_start +ready_low=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -117,7 +117,7 @@ fill writes the same slot in both. A slot holds a row pair, a column block, vali
 for each beam an in-use bit and a kept bit. Valid and pending are never set together. A fill is
 matched once, on its header at the station entry. It is accepted when its slot is pending with
 the same row pair and column block, and the last data word sets valid. The miss queue holds slot
-numbers and the request port's ticket at each push, and the request port reads the strip's fields
+numbers and a deadline ticket (Request order), and the request port reads the strip's fields
 from the tag, which stays pending until its fill.
 
 Launch and lookup. The beams take fixed turns. In each cycle one beam may launch while the other
@@ -187,16 +187,35 @@ end, upward where the rows rise and downward where they fall. The prefetch has i
 takes a slot only in a cycle in which the demand lookup allocates nothing, and is retried until it
 succeeds or is replaced.
 
-Request order. The request port's ticket is the time in steps of 32 CLK cycles, eight bits wide,
-and each miss queue keeps the ticket at each push beside the slot number. A request's age is the
-ticket less its own. The port registers which of the four stations' head requests lie within 8
-steps (2.2 us) of the oldest head's age, and serves those round robin after the station served
-last; a head queued later waits until they have gone. The ticket wraps after 71 us, so a request
-that waits longer is taken for a young one until it has waited one more wrap; it still goes once
-the older ones have gone. The window keeps the round robin among requests that the stations queue
-about together, as at a line-pair start, and lets a station's requests that were queued well
-before the others' later ones go first (Beam FIFO cover). The fill protocol model lets the port send
-the head request of any station that has one, which covers this order and round robin alike.
+Request order. The request port counts time in steps of 32 CLK cycles on a nine-bit ticket that
+wraps after 142 us. A beam's pixel in stage 1 is due at the modulator after the codes that the beam
+has launched before it, one every 18 cycles, and the launch counts those as BEAM_FIFO_DEPTH less
+the beam's credit (b). A demand miss is therefore due 18b cycles on. A prefetch is due at the first
+pixel that it serves, ``lead`` pixels after the pixel that arms it: 64 less that pixel's column in
+its block for the next block (the distance at dx 1), or for the first block of the next line the
+pixels left in the line plus one, at most 64. Its deadline is taken at the arm, from b and the
+lead, and its first two strips carry it; each later strip is due 16 steps (28 pixels) after the
+one before, since the strips lie a row pair apart from the near end and, at the steepest specified
+skew of 1/32 row a pixel, each strip after the second is first needed 32 pixels or more after the
+one before. Both estimates take the next line to start as
+soon as the line before ends; a later beam detect only makes the strips due later. Each miss queue
+keeps with each entry the earliest deadline of that entry and of every entry queued after it, so
+its head shows the queue's earliest deadline: a station's requests go in the order in which it
+queued them, and one that is due soon brings forward those ahead of it. The port registers the
+four heads' tickets and then which heads are due earliest, comparing tickets by their difference,
+and serves those round robin after the station served last; when the registered choice names no
+station that still waits, it serves round robin among all that wait. A difference orders two
+tickets right while they lie within 256 steps (71 us) of each other. A deadline lies at most
+18 x (128 + 64) cycles and two later strips' 32 steps, 140 steps, ahead, so a head due more than
+116 steps (32 us) ago can be taken
+for one due late; it then goes once the others are served or once its ticket has moved one more
+half wrap, and no station waits for ever. The port keeps at most three requests
+outstanding, from the load of a request to the fill bus's header of its fill, so a strip that is
+due soon finds at most three strips at the store that were sent before it was queued (Beam FIFO
+cover). The store sends queued strips back to back, and with two more queued behind the strip
+whose header has arrived it stays busy while the port sends the next. The fill protocol model lets
+the port send the head request of any station that has one while the store holds fewer than two,
+which covers this order.
 
 Page start and BIST. The parser never waits for a station. A page start runs once no tag of the
 station is pending, and clears its tags, in-use and kept bits, prefetches, miss queue, FIFOs and
@@ -414,8 +433,8 @@ Units
    * - request port
      - ``request_port``
      - CLK
-     - Round robin over the four miss queues among the requests queued within 2.2 us of the
-       oldest, three beats a request, REQ_CLK divider
+     - The four miss queues' first requests by their deadlines, round robin among equal ones, at
+       most three requests outstanding, three beats a request, REQ_CLK divider
    * - global registers
      - ``global_regs``
      - CLK
@@ -1305,9 +1324,10 @@ stated for lines of 4,096 pixels and more (82% of the port), which include a pag
 600 dpi (about 5,000 pixels).
 
 Inside a line, when all four stations enter a block together, their twelve requests (three beats
-each, 70 ns a request at the port) are outstanding at once. The tile store answers the first within
-2 us and sends the rest back to back, so the last strip ends 2.0 + 12 × 0.67 = 10.0 us after the
-requests. The prefetch asks for a block while the beams are still sending the block before, which
+each, 70 ns a request at the port) wait at once, three of them at the store and the rest in the
+stations' miss queues. The tile store answers the first within 2 us and sends the rest back to
+back, since the port sends the next request as each fill's header arrives, so the last strip ends
+2.0 + 12 × 0.67 = 10.0 us after the requests. The prefetch asks for a block while the beams are still sending the block before, which
 gives 10.0 us, and a full FIFO covers more (below).
 
 Line-pair starts load the store most. A line that ends alone in its last block asks for the first
@@ -1316,10 +1336,10 @@ slot (Band cache protocol). The next line's first pixel arms the prefetch of its
 four strips because a line can start anywhere in its block. Its third block follows as soon as the
 fills of the first block land and free their slots, a few microseconds later. When all four
 stations start their lines together on the last column of a block, each asks for up to 3 + 4 + 3
-strips, and up to 40 requests are outstanding before any strip of the fourth block is asked for.
-The store answers them in order, so the 40th strip ends 2.0 + 40 × 0.67 = 28.8 us after the first
-request. The store may hold REQ_READY low beyond twelve outstanding requests, but it stays busy
-meanwhile, so the strips still follow back to back. From the fourth block on, the four stations
+strips, and up to 40 requests wait before any strip of the fourth block is asked for. The port
+keeps three of them at the store and sends the others by their deadlines as fills arrive, and the
+store sends the strips back to back, so the 40th strip ends 2.0 + 40 × 0.67 = 28.8 us after the
+first request. From the fourth block on, the four stations
 need 8.0 us of fills for every 10.0 us of beam time, so the store catches up by about 2 us a block.
 The beam FIFOs cover the line start (Beam FIFO cover). At a page start the first beam detect waits
 for full FIFOs, so the page start absorbs any delay.
@@ -1341,166 +1361,113 @@ line is driven 21 cycles after the last pixel of the line before, so pixel p of 
 18(N + p) + 10 cycles after that first request at the earliest. The strip in place k of the store's
 queue ends 2.0 + 0.67k us after the first request, takes effect within 43 cycles (Soroti-RCU
 interface specification, Tile port), and its waiting pixel reaches the FIFO within 7 more cycles.
-The depth must cover the first pixel of each block against the last strip that the block can need.
+The request port sends strips by their deadlines (Band cache protocol, Request order) and keeps at
+most three requests at the store. The strips that the store sends before the one that pixel p of a
+station needs are therefore those due no later than it, of every station, and at most three that
+were at the store when it was queued. The ticket's steps round a deadline by up to two steps
+(3.6 pixels), so the count takes in the strips due up to 3.6 pixels after pixel p. The depth must
+cover every pixel against the count of strips due by it.
+
+When the four stations start their lines together on the last column of a block (the place at
+which the most strips fall due soonest), each station's strips fall due as follows: the first
+block's first two at pixel 0 and its third 28 pixels later; the second block's widened four at
+pixel 1, 1, 29 and 57; and from the third block on, two at each block's first pixel (65, 129 ...)
+and the third 28 pixels later.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pixel of the next line
-     - Strips queued up to the one it needs
-     - Due after the first request (cycles)
+   * - Pixel p of the next line
+     - Strips due by p + 3.6, four stations
+     - With three at the store
+     - p due after the first request (cycles)
      - Least depth N
    * - 1, second block
-     - 20 (three of every station's first block, two of its second)
+     - 16
+     - 19
      - 18N + 28
-     - 100
-   * - 65, third block
-     - 40 (every station's first three blocks)
-     - 18N + 1,180
-     - 122
-   * - 129, fourth block
-     - 52
-     - 18N + 2,332
-     - 109
-   * - 193, fifth block
-     - 64
-     - 18N + 3,484
      - 96
+   * - 28, third strips of the first two blocks
+     - 24
+     - 27
+     - 18N + 514
+     - 103
+   * - 62, within two steps of the third block
+     - 36
+     - 39
+     - 18N + 1,126
+     - 120
+   * - 126, fourth block
+     - 48
+     - 51
+     - 18N + 2,278
+     - 108
+   * - 190, fifth block
+     - 60
+     - 63
+     - 18N + 3,430
+     - 95
 
-The skew has either sign, and the table holds for both. Each prefetch asks for its strips from the
-near end of its range (Band cache protocol, Prefetch), so where rows fall the strips of a block
-come in the mirror order of those where rows rise, and the strips that pixel p needs hold the same
-places in the store's queue. At pixel 1 a beam on an odd row r needs row pairs (r − 1)/2 and
-(r + 1)/2 in both cases: where rows rise the widened prefetch of the second block starts at
-(r − 1)/2 and steps up, and where they fall it starts at (r + 1)/2 and steps down, so they are its
-first two strips either way. Were a falling prefetch to start at the far end of its range, as a
-prefetch that always steps up from the range's lowest row pair does, pixel 1's strips would come
-last of the widened range's four: 28 strips queued (three of every station's first block, four of
-its second), due 18N + 28 cycles after the first request against 2.0 + 28 × 0.67 = 20.8 us, which
-needs N = 134, beyond the accepted range of 32 to 128.
+The third block binds at N = 120. With four requests at the store it would need 125, which is why
+the port keeps three. The skew has either sign, and the table holds for both: each prefetch asks for
+its strips from the near end of its range (Band cache protocol, Prefetch), so where rows fall the
+strips of a block come in the mirror order of those where rows rise. At pixel 1 a beam on an odd
+row r needs row pairs (r − 1)/2 and (r + 1)/2 in both cases: where rows rise the widened prefetch of
+the second block starts at (r − 1)/2 and steps up, and where they fall it starts at (r + 1)/2 and
+steps down, so they are its first two strips, which carry the prefetch's deadline, either way.
 
-The table counts every station's strips up to the block named, which holds while each station's
-block goes to the store before any station's next block. A station whose line-start strips come
-last in the store's order looks up its first pixels last, and queues its later blocks a few
-microseconds after the other stations: a beam's first lookup in a block arms the prefetch of the
-next block, and comes only once the pixel before it has left. Served round robin alone, one request
-of each station in turn, each strip of such a late block waits behind one strip of every other
-station's next block once those are queued: with REQ_READY held low while twelve or more requests
-are outstanding, a fourth block's last strip can take place 58 of the line pair's requests, due
-2.0 + 58 × 0.67 = 40.9 us after the first request, which needs N = 135. The request port therefore
-lets a request queued more than 2.2 us after the oldest waiting one go only after it (Band cache
-protocol, Request order). The others' next blocks are queued about one block time (10 us of beam)
-after their present ones, and the late station's present block only a few microseconds after
-theirs, so the late block was queued well over 2.2 us before the others' next blocks, goes first,
-and keeps the places that the table counts. Within a line-pair start the
-stations queue their first blocks within about a microsecond of each other, and the round robin
-among them keeps the counts of the table's first rows; served strictly oldest first, a station whose
-first block was queued a little after the others' would instead find all of the others' second
-blocks ahead of its pixel-1 strips. This is argued here and not model-checked; the peak workload
-runs with one station behind show it (run bench-5).
+Lines that start at any phase. When the other stations' lines start x pixels before a station's,
+their strips due by that station's pixel p are those due by their own pixel p + x. Their first
+requests came 18x cycles earlier, and the store, busy from the first of them, has had those cycles
+too. Beyond a line-pair start a station's strips fall due three per 64 pixels, so three stations'
+strips take 6.0 us of the store's time for every 10.0 us of line, and the extra pixels bring more
+time than strips, except where the first strips of the others' next block fall just inside them.
+``scripts/fifo_cover.py`` evaluates the bound for every pixel p up to 256 and every x up to 512
+pixels in quarter pixels, with all three other stations x ahead (a station less far ahead counts
+fewer strips in the same time); beyond those ranges the counts repeat every block and the margin
+grows by 4 us a block. At BEAM_FIFO_DEPTH 122 and three outstanding requests its least margin is 37
+cycles, at p = 62 with x = 0: lines that start together are the worst case. At 116 it finds −71
+cycles, and with four outstanding requests at 122 −40 cycles. ``make unit`` runs it on the RTL's
+depth and limit, and again at 116, where it must fail. The bound rests on these
+assumptions, which are argued here and not model-checked: each prefetch asks for the most strips
+that its rules allow (three a block, four for the widened second block) and no demand miss adds
+one; the store is busy from the earliest first request (a busy time that starts later counts fewer
+strips); and a station's strips are queued in the order of their deadlines, so that the earliest
+deadline of a queue, which the port reads at its head, is the head's own.
 
-The third block binds, and BEAM_FIFO_DEPTH is 122, whose full FIFO covers 122 × 18 × 8.695 ns =
-19.1 us. The peak workload run puts all four stations in this geometry, with the beam-detect edges
-of all four together; its rows rise on C and M and fall on Y and K. With rows rising on all four
-stations (run bench-3):
+Before the port sent strips by their deadlines it took them in the order in which the stations
+queued them, and a station whose lines started a few microseconds after the others' queued its
+line-start strips, due within a pixel or two, when the others queued blocks due 10 to 20 us later,
+which then went first or took turns with them (run bench-6). A line's first block is requested one
+FIFO's depth before its first pixel, whenever that comes, so no order of queueing times can keep
+the strips' places for every phase.
 
-.. list-table::
-   :header-rows: 1
-
-   * - BEAM_FIFO_DEPTH
-     - Seeds run
-     - Seeds with underruns
-     - Most underruns in one run
-   * - 88
-     - 1 to 3
-     - 1 to 3
-     - 1,050
-   * - 96
-     - 1 to 3
-     - 1 to 3
-     - 504
-   * - 104
-     - 1 to 4
-     - 1 to 4
-     - 239
-   * - 112
-     - 1 to 3
-     - 1 to 3
-     - 34
-   * - 116
-     - 1 to 9
-     - 8
-     - 2
-   * - 118
-     - 1, 3, 8
-     - 1, 3, 8
-     - 2
-   * - 120
-     - 1 to 15
-     - none
-     - 0
-   * - 122
-     - 1 to 9
-     - none
-     - 0
-   * - 124
-     - 1 to 6
-     - none
-     - 0
-   * - 128
-     - 1 to 3
-     - none
-     - 0
-
-With rows rising on C and M and falling on Y and K, the run's present form (run bench-4):
+BEAM_FIFO_DEPTH is 122, whose full FIFO covers 122 × 18 × 8.695 ns = 19.1 us. The rule was to set
+the depth within 32 to 128 to bring the chip nearest 31,000 cells, which would give 32, but the
+underrun target binds. Each entry holds four flip-flops (code, line-start bit, commit mark) with a
+load enable. The peak workload runs put every station in the geometry of the table. With the
+mended port and the depth changed in the package alone (run bench-6):
 
 .. list-table::
    :header-rows: 1
 
    * - BEAM_FIFO_DEPTH
-     - Seeds run
-     - Seeds with underruns
+     - Runs with underruns, of 21
      - Most underruns in one run
-   * - 104
-     - 1 to 6
-     - 1 to 6
-     - 160
-   * - 112
-     - 1 to 6
-     - 1 to 6
-     - 25
+   * - 110
+     - 1 (late_start, placement 1)
+     - 27
    * - 116
-     - 1 to 6
-     - none
-     - 0
-   * - 118
-     - 1 to 6
-     - none
-     - 0
-   * - 120
-     - 1 to 6
      - none
      - 0
    * - 122
-     - 1 to 12
-     - none
-     - 0
-   * - 128
-     - 1 to 6
      - none
      - 0
 
-At 122 entries the run also printed without an underrun over 12 line pairs with every station's rows
-rising, every station's rows falling, and C and Y against M and K, three seeds each (run bench-4).
-Before the prefetch ordered its strips from the near end, the same run underran in 12 of 12 seeds
-at 122 entries (101 codes 0 in 11 of them).
-
-With rows rising, every seed run passes from 120 entries, two fewer than the derivation, because a fill takes effect
-sooner than the interface's 43 cycles. Near that limit a seed's result does not fall steadily with the
-depth (116 passes seeds that 118 fails), because the depth moves every launch and so the order of
-the requests at the store. The rule was to set the depth within 32 to 128 to bring the chip nearest
-31,000 cells, which would give 32, but the underrun target binds. Each entry holds four flip-flops
-(code, line-start bit, commit mark) with a load enable.
+The 21 runs are the workload run, late_start at placements 1 to 4, and the run with lines that
+start apart at its three fixed placements and at phases 1 to 13. The runs pass at depths below the
+bound's 120 because the bound takes every prefetch at its most strips and every fill at the
+interface's 43 cycles.
 
 Beam-detect latency
 ~~~~~~~~~~~~~~~~~~~

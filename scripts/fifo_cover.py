@@ -9,10 +9,14 @@ strips due soonest), the others' lines start x pixels before the late station's,
 busy from the first request of the earliest line-pair start. The script prints the least margin in
 CLK cycles over pixels p and phases x and exits 1 when a margin is negative.
 
-Usage: fifo_cover.py [--depth N] [--outstanding K]
+Usage: fifo_cover.py [--depth N] [--outstanding K]; by default N and K are read from the RTL.
 """
 import argparse
+import os
+import re
 import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 
 CLK_NS = 8.695
 PIXEL = 18                      # CLK cycles a pixel
@@ -45,11 +49,26 @@ def margin(depth, outstanding, p, x, due):
     return deadline - finish
 
 
+def rtl_parameter(path, name):
+    """An integer parameter's default in an RTL file; an unparsed file stops the check."""
+    with open(os.path.join(ROOT, path)) as source:
+        found = re.findall(r"parameter\s+int\s+" + name + r"\s*=\s*(\d+)", source.read())
+    if len(found) != 1:
+        print(f"{name} not found once in {path}")
+        print("FAIL")
+        sys.exit(1)
+    return int(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--depth", type=int, default=122)
-    parser.add_argument("--outstanding", type=int, default=3)
+    parser.add_argument("--depth", type=int)
+    parser.add_argument("--outstanding", type=int)
     args = parser.parse_args()
+    if args.depth is None:
+        args.depth = rtl_parameter("rtl/soroti_pkg.sv", "BEAM_FIFO_DEPTH")
+    if args.outstanding is None:
+        args.outstanding = rtl_parameter("rtl/request_port.sv", "OUTSTANDING")
     due = deadlines()
     worst = None
     for p in range(0, 257):

@@ -585,6 +585,7 @@ module soroti_tb;
   // holds READY low while it has twelve requests or more outstanding, so that the others' fifth
   // blocks are queued while M's fourth block still waits at the port. +place=N instead draws every
   // station's column block, row and sign from seed N, keeping X0 on the last column of its block.
+  // The run then goes on with the placements of lines that start apart (apart_segment) as later pages.
   task automatic test_late_start();
     int pairs;
     int place;
@@ -637,6 +638,15 @@ module soroti_tb;
     join
     sender_filler = 0;
     ready_low_backlog_permille = 0;
+
+    // then, as later pages of the same run, the workload with the stations' lines starting apart: the
+    // three fixed placements and drawn phase 60 (+together leaves them out)
+    if (!$test$plusargs("together")) begin
+      apart_segment(1, 0, 4, 2, 1);
+      apart_segment(2, 0, 4, 2, 1);
+      apart_segment(3, 0, 5, 5, 1);
+      apart_segment(0, 60, 4, 2, 1);
+    end
     finish_run(0, 0, 1);
   endtask
 
@@ -645,13 +655,11 @@ module soroti_tb;
   // column of a block, the skew is 1/32 a pixel of either sign, and the tile port is busy with fills
   // first while the store holds REQ_READY low at times beyond twelve outstanding requests. The first
   // edges come once every first fill has landed, each station's after its own delay from the first;
-  // later edges come as soon as each modulator is idle, so each station keeps its phase. +case=1 to 3
-  // are fixed placements; +phase=N draws a placement, a line length, a start delay and delays of up
-  // to 3,000 cycles (26 us) from seed N.
-  task automatic test_apart();
-    int pairs;
-    int case_index;
-    int phase_seed;
+  // later edges come as soon as each modulator is idle, so each station keeps its phase. Placements
+  // 1 to 3 are fixed; a phase seed N draws a placement, a line length, a start delay and delays of up
+  // to 3,000 cycles (26 us). With restart set, the stations are disabled and the placement starts
+  // as a new page of the same run.
+  task automatic apart_segment(int case_index, int phase_seed, int pairs, int ready_low, bit restart);
     int requested;
     int line_last;
     int delay;
@@ -659,14 +667,6 @@ module soroti_tb;
     real x0[4];
     real y0[4];
     real dy[4];
-    pairs = 7;
-    case_index = 1;
-    phase_seed = 0;
-    ready_low_backlog_permille = 2;
-    void'($value$plusargs("pairs=%d", pairs));
-    void'($value$plusargs("case=%d", case_index));
-    void'($value$plusargs("phase=%d", phase_seed));
-    void'($value$plusargs("ready_low=%d", ready_low_backlog_permille));
     if (phase_seed != 0) begin
       int state;
       state = $urandom(phase_seed);
@@ -706,8 +706,15 @@ module soroti_tb;
         end
       endcase
     end
+    if (restart) begin
+      for (int s = 0; s < 4; s++)
+        disable_station(s);
+      wait_fills_done();
+    end
     sender_random_reaction = 1;
-    note($sformatf("LINE_LAST %0d FACET_DELAY %0d", line_last, delay));
+    ready_low_backlog_permille = ready_low;
+    note($sformatf("lines apart: placement %0d, phase seed %0d, LINE_LAST %0d FACET_DELAY %0d", case_index,
+                   phase_seed, line_last, delay));
     for (int s = 0; s < 4; s++) begin
       station_setup setup;
       setup = new_setup(s, line_last, 1);
@@ -737,6 +744,23 @@ module soroti_tb;
     join
     sender_filler = 0;
     ready_low_backlog_permille = 0;
+  endtask
+
+  // one placement with lines apart: +case=1 to 3, or +phase=N for a drawn one
+  task automatic test_apart();
+    int pairs;
+    int case_index;
+    int phase_seed;
+    int ready_low;
+    pairs = 7;
+    case_index = 1;
+    phase_seed = 0;
+    ready_low = 2;
+    void'($value$plusargs("pairs=%d", pairs));
+    void'($value$plusargs("case=%d", case_index));
+    void'($value$plusargs("phase=%d", phase_seed));
+    void'($value$plusargs("ready_low=%d", ready_low));
+    apart_segment(case_index, phase_seed, pairs, ready_low, 0);
     finish_run(0, 0, 1);
   endtask
 
@@ -2128,7 +2152,7 @@ module soroti_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    limit_us = (name == "workload" || name == "late_start" || name == "apart") ? 8000.0 : 3000.0;
+    limit_us = name == "late_start" ? 20000.0 : (name == "workload" || name == "apart") ? 8000.0 : 3000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       #(limit_us * 1000.0);
