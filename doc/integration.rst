@@ -120,6 +120,8 @@ receivers see each clock and its data as they leave the package.
 - Request port. REQ_DATA and REQ_VALID change on the CLK edge on which REQ_CLK falls, and the tile
   store takes a beat at the next rising edge of REQ_CLK. The chip samples REQ_READY on the CLK edge
   on which REQ_CLK rises, two CLK cycles after the REQ_CLK rising edge that the store answers.
+  The chip keeps at most three requests outstanding, from its station to the parsed header of
+  their strip fills (Soroti-RCU interface specification, Request port).
 - Laser ports. PIX_DATA_x changes on the falling edges of PIX_CLK_x, and the laser driver samples on
   the rising edges. Pixel 0 of a line is driven 9 CLK cycles ahead of the line's first rising edge,
   so it has the same window as the pixels that follow. Between lines PIX_CLK_x and PIX_DATA_x are 0.
@@ -308,8 +310,8 @@ Open items
 ----------
 
 The RTL at the README's commit mends seven defects of release 1.0's RTL, among them the request
-port's order with one station behind (Soroti-RCU plan, Beam FIFO cover), and no layout of that RTL
-has been finished. The last finished layout, route-14, is of the RTL before the request port's
+port's order, which now sends the strips by their deadlines whatever the phase between the
+stations' lines (Soroti-RCU plan, Beam FIFO cover), and no layout of that RTL has been finished. The last finished layout, route-14, is of the RTL before the request port's
 change. It passed the sign-off command with only the tool row open (run signoff-17: SIGNOFF OPEN),
 but its GDS breaks the antenna rule at three memory inputs when the memories' own metal and gates
 are counted (Soroti-RCU plan, Timing closure), and its metal-only change is not signed off on it.

@@ -744,4 +744,7 @@ Requests that meet
      - The station whose waiting requests are due earliest first, round robin among those due in the
        same step (Request port).
    * - Three requests outstanding
-     - The next request waits for the first word of a strip fill (Request port).
+     - The next request waits until the chip has parsed the header of a strip fill (Request port).
+   * - Strip fill lost to a tile FIFO overflow
+     - Its slot waits for it, and its station's next page start with it, until RST_N. It counts as
+       one of the three outstanding requests until RST_N.

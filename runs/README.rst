@@ -933,7 +933,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `sources-3 <sources-3.rst>`_
    * - route-17
      - the request port's window and the memories' and pads' diodes, synthesis to GDS in one make
-       run (running: route repair from 10:17)
+       run; stopped in route repair when the session ended, its build folder not kept
      - −1.521 (global routing)
      - −29.3
      - +0.056 (fast)
@@ -941,3 +941,34 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - 0 after detailed routing; antenna (strict, routed database): none over 200
      - 106,541 logic cells
      - `route-17 <route-17.rst>`_
+   * - bench-6
+     - chip testbench: the peak workload with the stations' lines starting apart (``+test=apart``),
+       on the windowed port and the deadline order; depth and outstanding limit varied
+     -
+     -
+     -
+     -
+     - window: +case=1 77 underruns, 7 of 66 drawn phases underran; deadline order (commit
+       4186839): none in the runs; 110 entries fail one lines-together run
+     -
+     - `bench-6 <bench-6.rst>`_
+   * - route-18
+     - the request port's deadline order (commit 4186839) and the memories' and pads' diodes,
+       synthesis to GDS in one make run (running)
+     - +0.204 (placement)
+     - 0
+     -
+     -
+     -
+     - 109,588 logic cells
+     - `route-18 <route-18.rst>`_
+   * - sources-4
+     - sign-off of the sources with the request port's deadline order (commit 08de9b4)
+     -
+     -
+     -
+     -
+     - lock, design, bench (twelve runs, the late_start run with its pages of lines apart),
+       coverage 100%, mutants 96.7% and 80%
+     -
+     - `sources-4 <sources-4.rst>`_

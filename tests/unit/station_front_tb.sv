@@ -83,6 +83,8 @@ module station_front_tb;
     .request_row_pair    (request_row_pair),
     .request_col_block   (request_col_block),
     .request_taken       (request_taken),
+    .queue_ticket        (queue_ticket),
+    .request_ticket      (request_ticket),
     .bist_enable         (1'b0),
     .bist_band_men       (1'b0),
     .bist_band_wen       (1'b0),
@@ -553,6 +555,88 @@ module station_front_tb;
 
   request_t requests [$];
   request_t request_log [$];
+
+  // Deadline tickets (Soroti-RCU plan, Band cache protocol, Request order), from the plan's rules: the
+  // ticket counts steps of 32 cycles; a beam's pixel in stage 1 is due 18 cycles for each code that
+  // the beam has launched and not yet sent (BEAM_FIFO_DEPTH less its credit); a prefetch's first two
+  // strips are due `lead` pixels later and each later strip 16 steps after the one before; each miss
+  // queue entry holds the earliest ticket of itself and the entries queued after it.
+  logic [8:0] queue_ticket;
+  logic [8:0] request_ticket;
+  int         ref_due_now [2];
+  int         ref_prefetch_due [2];
+  bit         ref_prefetch_later [2];
+  int         ref_queue [$];
+  int         deadline_errors = 0;
+  int         deadline_pushes = 0;
+
+  logic [13:0] stamp = '0;
+
+  always @(posedge clk)
+    stamp <= stamp + 1'b1;
+
+  assign queue_ticket = stamp[13:5];
+
+  function automatic bit ticket_before(int a, int b);
+    return ((a - b) & 511) >= 256;
+  endfunction
+
+  always @(posedge clk)
+    if (!rst_n || dut.u_cache.clear) begin
+      ref_queue.delete();
+      if (!rst_n)
+        for (int b = 0; b < 2; b++) begin
+          ref_due_now[b] = 0;
+          ref_prefetch_due[b] = 0;
+          ref_prefetch_later[b] = 1'b0;
+        end
+    end else begin
+      automatic int beam = int'(dut.u_cache.u_lookup.lookup_beam);
+      automatic int pushed;
+      // the ticket that a push takes, before this edge's updates
+      if (dut.u_cache.allocate) begin
+        pushed = dut.u_cache.demand_want ? ref_due_now[beam] : ref_prefetch_due[int'(dut.u_cache.u_prefetch.beam)];
+        deadline_pushes++;
+        if (int'(dut.u_cache.u_queue.push_ticket) != pushed) begin
+          if (deadline_errors < 5)
+            $display("  cycle %0d: %s allocation pushed ticket %0d, the plan's rules give %0d", cycle,
+                     dut.u_cache.demand_want ? "demand" : "prefetch", dut.u_cache.u_queue.push_ticket, pushed);
+          deadline_errors++;
+        end
+      end
+      if (ref_queue.size() > 0) begin
+        automatic int earliest = ref_queue[0];
+        foreach (ref_queue[i])
+          if (ticket_before(ref_queue[i], earliest))
+            earliest = ref_queue[i];
+        if (int'(request_ticket) != earliest) begin
+          if (deadline_errors < 5)
+            $display("  cycle %0d: head ticket %0d, earliest queued %0d", cycle, request_ticket, earliest);
+          deadline_errors++;
+        end
+      end
+      if (request_taken && ref_queue.size() > 0)
+        void'(ref_queue.pop_front());
+      if (dut.u_cache.allocate)
+        ref_queue.push_back(pushed);
+      // prefetch state: an arm takes the lookup's beam, a strip done moves the next one on
+      if (!dut.u_cache.u_prefetch.clear) begin
+        automatic int arm_due = (ref_due_now[beam] + ((18 * int'(dut.u_cache.prefetch_arm_lead)) >> 5)) & 511;
+        automatic bit done = dut.u_cache.u_prefetch.done;
+        automatic int pb = int'(dut.u_cache.u_prefetch.beam);
+        for (int b = 0; b < 2; b++)
+          if (dut.u_cache.prefetch_arm && beam == b) begin
+            ref_prefetch_due[b] = arm_due;
+            ref_prefetch_later[b] = 1'b0;
+          end else if (done && pb == b) begin
+            if (ref_prefetch_later[b])
+              ref_prefetch_due[b] = (ref_prefetch_due[b] + 16) & 511;
+            ref_prefetch_later[b] = 1'b1;
+          end
+      end
+      for (int b = 0; b < 2; b++)
+        ref_due_now[b] = (int'(queue_ticket) + ((18 * (DEPTH - int'(dut.u_launch.credit[b]))) >> 5)) & 511;
+    end
   int       store_latency = 40;
   bit       store_hold = 1'b0;
   int       slow_row_pair = -1;
@@ -811,7 +895,11 @@ module station_front_tb;
     setting_t s;
     int       past_end;
     int       last_block;
+    int       prefetched;
+    int       demanded;
+    longint   long_start;
     $display("long lines with the steepest skew");
+    long_start = cycle;
     s = curved(make_setting(30.5, 1.003, 61.0, 1.0 / 32.0, 0.4, 1.0, 700));
     store_latency = 120;
     release_period = 9;
@@ -828,6 +916,22 @@ module station_front_tb;
     $display("  %0d requests, %0d past the last block, %0d lookups found a strip missing",
              request_log.size(), past_end, stall_cycles);
     check(past_end == 0, "no request past the line's last block");
+    prefetched = 0;
+    demanded = 0;
+    foreach (allocations[i])
+      if (allocations[i].cycle >= long_start) begin
+        if (allocations[i].demand)
+          demanded++;
+        else
+          prefetched++;
+      end
+    $display("  %0d strips allocated by the prefetch, %0d by demand misses", prefetched, demanded);
+    // every strip of a block after its first is asked for by the prefetch too, so the demand lookup
+    // seldom allocates
+    check(prefetched >= 4 * demanded, "the prefetch allocates four strips for every demand miss or more");
+    $display("  %0d pushes checked against the plan's deadline rules, %0d mismatches", deadline_pushes,
+             deadline_errors);
+    check(deadline_pushes > 100 && deadline_errors == 0, "every deadline ticket as the plan's rules give");
     release_period = 1;
     store_latency = 40;
   endtask
