@@ -972,3 +972,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
        coverage 100%, mutants 96.7% and 80%
      -
      - `sources-4 <sources-4.rst>`_
+   * - ci-10
+     - CI's command at commit 23bd6c9, with the deadline order, beside route-18's global routing
+     -
+     -
+     -
+     -
+     -
+     - passed in 1,141 s
+     - `ci-10 <ci-10.rst>`_
