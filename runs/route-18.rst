@@ -27,3 +27,36 @@ database files' times.
      - 00:40
      - +0.190 ns, hold +0.015 ns (fast)
      - +0.207 ns, hold +0.011 ns (fast)
+   * - scan hold, spare groups
+     - 00:44
+     - hold +0.028 ns (fast); decap least window 8.7%, 0 of 1,777 under 8%; spares 2.34%, every
+       flip-flop within 120.0 um of a group
+     - +0.028 ns; 8.5%; 2.38%, 114.1 um
+   * - global routing
+     - 01:52
+     - 1,328 memory input diodes at fixed sites within 3.0 um of their pins' x, 349 more; −2.412 /
+       −474.7 ns before repair, −0.066 ns on repair's estimates (736 cells sized, 792 buffers),
+       2,235 hold buffers for hold −0.025 ns (fast) with 2,389 endpoints under the 0.1 ns margin;
+       −1.598 / −85.98 ns after the legalization, the antenna diodes and the incremental routing,
+       worst at station K's modulator ``delay_count``; hold +0.028 ns (fast); no overflow
+     - −1.201 / −496.6 ns before repair, −0.079 ns on its estimates, 50 hold buffers, −1.521 /
+       −29.349 ns after
+
+Read on 5_1_grt.odb with global-route parasitics at the slow corner, the worst path (−1.598 ns)
+runs from station K's modulator ``holdoff_count[0]`` through the count's borrow chain (about 25
+NOR, NAND and inverter stages, every load under 0.04 pF) to ``delay_count[13]``, with the capturing
+clock 0.45 ns before the launching one. On 4_spares.odb with placement parasitics the same endpoint
+read +0.347 ns and its data path was 1.9 ns shorter. Ten of the sixteen cells of the chain looked up
+moved between the two databases, by up to 57 um (``_123895_``) and 46 um (``_123891_``): the
+detailed placement that legalizes the repair's 792 buffers and the 2,235 hold buffers, in a core
+whose free sites the spares stage has filled with decap, pushed them apart (the log warns that
+fillers are in place, DPL-0037). That accounts for part of the loss; how much comes from the
+global routes' layers against the placement estimate was not separated. Route-17 inserted 50 hold
+buffers at the same step and lost 1.44 ns on other paths, so the hold buffers are not the whole
+cause. The recovery path from RST_N through the test-mode reset mux to station K's
+``bank0_read_data`` read −0.88 ns in scan mode on 4_spares.odb (8.695 ns budget), and +0.50 ns in
+function mode on 5_1_grt.odb; in signoff-17 the same path passed scan mode with 2.56 ns. No stage
+repairs scan-mode setup, so it is left to the sign-off's reading.
+
+Detailed routing started at 01:52 at twelve threads.
+
