@@ -954,11 +954,11 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `bench-6 <bench-6.rst>`_
    * - route-18
      - the request port's deadline order (commit 4186839) and the memories' and pads' diodes,
-       synthesis to GDS in one make run (running)
-     - +0.204 (placement)
+       synthesis to GDS in one make run (running: detailed routing from 01:52)
+     - −1.598 (global routing)
+     - −86.0
+     - +0.028 (fast)
      - 0
-     -
-     -
      -
      - 109,588 logic cells
      - `route-18 <route-18.rst>`_
