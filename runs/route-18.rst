@@ -58,5 +58,17 @@ cause. The recovery path from RST_N through the test-mode reset mux to station K
 function mode on 5_1_grt.odb; in signoff-17 the same path passed scan mode with 2.56 ns. No stage
 repairs scan-mode setup, so it is left to the sign-off's reading.
 
-Detailed routing started at 01:52 at twelve threads.
+A copy of the global routing stage with a report after each step (2 threads, from the same
+4_spares.odb, beside detailed routing) separated the loss: −2.412 ns before repair, −0.066 ns
+(TNS −0.33 ns) after the setup repair, −0.066 ns after the hold repair (hold +0.100 ns, fast),
+−1.598 ns (TNS −72.9 ns) after the detailed placement and incremental routing that follow, and
+−0.066 ns again (TNS −0.08 ns) after a second setup repair on those routes, which left hold at
+−0.121 ns (fast). The whole loss comes at the legalization of the repairs' cells: the stage holds
+every decap cell FIRM (so that decap stays in the rows beside the memories), and the cells that
+the repairs add must push logic aside. The copy's script is not part of the flow.
+
+Detailed routing ran from 01:52 to 02:40 at twelve threads (route-17's took 82 minutes): 0
+violations, −1.526 ns (TNS −66.8 ns), hold +0.059 ns (fast). Three antenna rounds left one net:
+station K's ``staged_displacement[484]`` at the input of hold buffer ``hold29203``, 284 on Metal2
+against 200. Route repair started at 02:40.
 
