@@ -70,5 +70,15 @@ the repairs add must push logic aside. The copy's script is not part of the flow
 Detailed routing ran from 01:52 to 02:40 at twelve threads (route-17's took 82 minutes): 0
 violations, −1.526 ns (TNS −66.8 ns), hold +0.059 ns (fast). Three antenna rounds left one net:
 station K's ``staged_displacement[484]`` at the input of hold buffer ``hold29203``, 284 on Metal2
-against 200. Route repair started at 02:40.
+against 200.
+
+Route repair ran from 02:40 to 03:23: extraction, repair (30 more diodes), routing of every signal
+net again on the kept global routes, and read −0.699 ns (TNS −19.8 ns), hold +0.058 ns (fast),
+where route-14 read −0.946 ns. Its decap top-up found two 200 um windows under 8% with no free
+sites to fill, at (2415, 1967) um with 7.8% and (2465, 1967) um with 7.7%. The route ECO started
+at 03:23.
+
+The stage copy above went on with a second detailed placement and incremental routing after its
+second setup repair, and read −0.808 ns (TNS −17.9 ns) with hold −0.121 ns (fast): each
+legalization of added cells loses setup again, so repeating the repair does not converge by itself.
 
