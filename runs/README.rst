@@ -954,12 +954,12 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `bench-6 <bench-6.rst>`_
    * - route-18
      - the request port's deadline order (commit 4186839) and the memories' and pads' diodes,
-       synthesis to GDS in one make run (running: detailed routing from 01:52)
-     - −1.598 (global routing)
-     - −86.0
-     - +0.028 (fast)
+       synthesis to GDS in one make run (running: route ECO from 03:23)
+     - −0.699 (route repair)
+     - −19.8
+     - +0.058 (fast)
      - 0
-     -
+     - 0 after detailed routing; one antenna net left
      - 109,588 logic cells
      - `route-18 <route-18.rst>`_
    * - sources-4
