@@ -954,10 +954,10 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `bench-6 <bench-6.rst>`_
    * - route-18
      - the request port's deadline order (commit 4186839) and the memories' and pads' diodes,
-       synthesis to GDS in one make run (running: route ECO from 03:23)
-     - −0.699 (route repair)
-     - −19.8
-     - +0.058 (fast)
+       synthesis to GDS in one make run (running: route ECO's second round)
+     - −0.611 (route ECO, first round)
+     - −26.3
+     - +0.056 (fast)
      - 0
      - 0 after detailed routing; one antenna net left
      - 109,588 logic cells

@@ -76,7 +76,12 @@ Route repair ran from 02:40 to 03:23: extraction, repair (30 more diodes), routi
 net again on the kept global routes, and read −0.699 ns (TNS −19.8 ns), hold +0.058 ns (fast),
 where route-14 read −0.946 ns. Its decap top-up found two 200 um windows under 8% with no free
 sites to fill, at (2415, 1967) um with 7.8% and (2465, 1967) um with 7.7%. The route ECO started
-at 03:23.
+at 03:23. Its first round sized to −0.338 ns on the extraction, put seven buffers on long nets
+(−0.208 ns on its estimates) and, after routing 357 nets again, read −0.611 ns (TNS −26.3 ns),
+hold +0.056 ns (fast), with 14 slew, load or fanout misses off the pads. Its second round, with a
+setup margin of 0.433 ns, read −0.361 ns on the extraction after sizing and −0.383 ns (TNS
+−5.2 ns) on its estimates after its buffers, and was routing when this was written (04:15). The
+clock ECO and the final stage follow in the same make run.
 
 The stage copy above went on with a second detailed placement and incremental routing after its
 second setup repair, and read −0.808 ns (TNS −17.9 ns) with hold −0.121 ns (fast): each
