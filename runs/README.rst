@@ -954,7 +954,7 @@ and memories left out (logic cells). Area is standard-cell area with utilization
      - `bench-6 <bench-6.rst>`_
    * - route-18
      - the request port's deadline order (commit 4186839) and the memories' and pads' diodes,
-       synthesis to GDS in one make run (running: route ECO's second round)
+       synthesis to GDS in one make run (running: route ECO's third round)
      - −0.611 (route ECO, first round)
      - −26.3
      - +0.056 (fast)

@@ -80,8 +80,11 @@ at 03:23. Its first round sized to −0.338 ns on the extraction, put seven buff
 (−0.208 ns on its estimates) and, after routing 357 nets again, read −0.611 ns (TNS −26.3 ns),
 hold +0.056 ns (fast), with 14 slew, load or fanout misses off the pads. Its second round, with a
 setup margin of 0.433 ns, read −0.361 ns on the extraction after sizing and −0.383 ns (TNS
-−5.2 ns) on its estimates after its buffers, and was routing when this was written (04:15). The
-clock ECO and the final stage follow in the same make run.
+−5.2 ns) on its estimates after its buffers, and after routing its changed nets read −1.460 ns
+(TNS −159.4 ns) with 21 slew, load or fanout misses off the pads: worse than the first round, as
+route-14's rounds were not. The stage goes on from the best round's routes; its third round was
+running when this was written (04:46). The clock ECO and the final stage follow in the same make
+run.
 
 The stage copy above went on with a second detailed placement and incremental routing after its
 second setup repair, and read −0.808 ns (TNS −17.9 ns) with hold −0.121 ns (fast): each
