@@ -1,5 +1,5 @@
-route-18: the layout with the request port's deadline order and the memories' and pads' diodes (running)
-=========================================================================================================
+route-18: the layout with the request port's deadline order and the memories' and pads' diodes (unfinished)
+============================================================================================================
 
 ``make final`` ran from 00:17 in a fresh clone of commit 4186839, its build folder an empty folder
 under /var/cache: the RTL with the request port's deadline order and its outstanding limit, and the
@@ -82,9 +82,10 @@ hold +0.056 ns (fast), with 14 slew, load or fanout misses off the pads. Its sec
 setup margin of 0.433 ns, read −0.361 ns on the extraction after sizing and −0.383 ns (TNS
 −5.2 ns) on its estimates after its buffers, and after routing its changed nets read −1.460 ns
 (TNS −159.4 ns) with 21 slew, load or fanout misses off the pads: worse than the first round, as
-route-14's rounds were not. The stage goes on from the best round's routes; its third round was
-running when this was written (04:46). The clock ECO and the final stage follow in the same make
-run.
+route-14's rounds were not. The stage goes on from the best round's routes. Its third round put
+49 buffers on long nets (−0.461 ns, TNS −7.2 ns on its estimates) and was routing 4,779 changed
+nets at 05:31, when this was written. The clock ECO and the final stage follow in the same make
+run; the session's end stops the run before them, and its build folder lies outside the project.
 
 The stage copy above went on with a second detailed placement and incremental routing after its
 second setup repair, and read −0.808 ns (TNS −17.9 ns) with hold −0.121 ns (fast): each
